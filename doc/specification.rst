@@ -1,0 +1,312 @@
+Siguniang-MTD specification
+===========================
+
+Siguniang-MTD re-detects the samples of a tape data set that the per-track
+detectors of the controller could not correct. The controller replays the
+buffered samples of all 16 tracks through one instance of ``mtd_top``. We
+detect adjacent tracks in pairs (0 and 1, 2 and 3, up to 14 and 15) with one
+16-state trellis per pair, whose states hold the last two bits of both tracks,
+so intertrack interference is part of the channel model instead of noise. Two
+identical engines each retire one trellis step, two track bits, per cycle of
+the 144 MHz core clock. Together they keep up with 16 tracks at 36 Mb/s.
+
+The block is one flat level in IHP SG13G2, built with OpenROAD-flow-scripts and
+our own Tcl hooks. The ports and registers are specified in full in
+:doc:`interface`. This document is the plan: function, pipeline, memories,
+clocking, floorplan, and the derivation of the main sizes.
+
+Data flow
+---------
+
+Engine 0 detects tracks 0 to 7 and engine 1 tracks 8 to 15, selected by
+``s_axis_tid[3]``. Within an engine, ``tid[2:1]`` names the pair and
+``tid[0]`` the slot (slot A is the even track, slot B the odd one).
+
+.. code-block:: none
+
+   s_axis -> mtd_ingest -+-> engine 0: sample buffer -> branch metric -> ACS -> traceback -> reversal -+-> mtd_output -> m_axis
+                         +-> engine 1: (the same)                                                     -+
+   reg_* -> mtd_reg_bridge -> mtd_regbank -> offsets, levels, scale, control, status, counters
+
+An input beat carries eight signed 6-bit samples of one track, the earliest in
+bits 5:0. An output beat carries 32 decided bits of one track, the earliest in
+bit 0.
+
+Detection
+---------
+
+Trellis
+~~~~~~~
+
+At step *n* the joint state is ``S = {a[n], a[n-1], b[n], b[n-1]}`` (bit 3 down
+to bit 0), where *a* are the bits of slot A and *b* those of slot B. A bit of 1
+is the positive write level. The four predecessors of a state differ in
+``a[n-2]`` and ``b[n-2]``, so a decision is the 2-bit value
+``{a[n-2], b[n-2]}`` of the chosen predecessor, and a step of 16 states is 32
+decision bits (state *s* in bits ``2s+1:2s``).
+
+Level table and branch metrics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 16 levels are signed 6-bit values shared by all tracks. Slot A is compared
+with ``LEVEL[{a[n], a[n-1], a[n-2], b[n]}]`` and slot B with
+``LEVEL[{b[n], b[n-1], b[n-2], a[n]}]``: a track's own three bits and the
+partner's current bit. The distance of sample *x* to level *y* is
+
+.. code-block:: none
+
+   D = min((x - y)^2 >> SCALE, 2^(PM_WIDTH-4) - 1)
+
+and D is 0 for every level where the slot has no sample at that step (see
+Skew). Each slot has 16 distances, and the 64 transition metrics are the sums
+``T = D_A + D_B`` over the 64 combinations of the two tracks' three bits. A
+transition metric is below ``2^(PM_WIDTH-3)``.
+
+Add-compare-select
+~~~~~~~~~~~~~~~~~~
+
+Path metrics are ``PM_WIDTH`` bits wide and wrap. For each state the four
+candidates are the predecessor's metric plus the transition metric. Candidate
+*i* is smaller than candidate *j* when bit ``PM_WIDTH-1`` of
+``(c_i - c_j) mod 2^PM_WIDTH`` is set. The state takes the smallest candidate,
+and on equal candidates the lowest decision value. At the first step of a pair
+every predecessor metric is taken as zero.
+
+The comparison is exact while any two candidates differ by less than
+``2^(PM_WIDTH-1)``. Any state is reached from any other in two steps, so the
+stored metrics spread by at most twice the largest transition metric and the
+candidates by at most three times, below ``3 * 2^(PM_WIDTH-3)``. The table
+gives the bound for each width.
+
+.. list-table:: Candidate spread against the modulo range
+   :header-rows: 1
+
+   * - PM_WIDTH
+     - Largest distance
+     - Largest transition metric
+     - Largest candidate spread
+     - Half range
+   * - 9
+     - 31
+     - 62
+     - 186
+     - 256
+   * - 10
+     - 63
+     - 126
+     - 378
+     - 512
+   * - 11
+     - 127
+     - 254
+     - 762
+     - 1024
+   * - 12
+     - 255
+     - 510
+     - 1530
+     - 2048
+
+Best final state
+~~~~~~~~~~~~~~~~
+
+After the last step of a pair, the best final state is the state with the
+smallest path metric by the same modulo comparison, the lowest state on a tie.
+
+Traceback
+~~~~~~~~~
+
+Decisions are written to three survivor banks of 512 steps, used as one ring
+by step number: step *n* lies in bank ``(n / 512) mod 3``, word
+``(n mod 512) / 2``, half ``n mod 2`` (the even step in bits 31:0). When the
+ACS completes the last step of a bank, the traceback makes one pass over the
+two banks before it: it starts in state 0 at the last step of the newer bank,
+converges through it, and decodes the older bank, two steps a cycle. Wherever
+the pass reaches the last step of a pair, it takes that pair's best final state
+instead of the state it has. The decided bits of step *n* are ``S[3]`` for slot
+A and ``S[1]`` for slot B, where *S* is the traced state at step *n*. The
+state at step *n-1* is ``{S[2], dA, S[0], dB}``, where ``{dA, dB}`` is the
+decision of state *S* at step *n*.
+
+The bits of a pair therefore depend on the pair's own samples, and on where its
+steps fall in the banks only when the survivor paths of the pair take longer
+than 512 steps to merge. The reference model checks every generated case for
+that and reports its longest merge depth, so that a case cannot pass or fail on
+the bank phase.
+
+Skew
+~~~~
+
+Each track has an offset of 0 to 255 in ``OFFSET[track]``, captured for both
+tracks of a pair when the pair's first beat is accepted. With offsets ``oA``
+and ``oB``, let ``m = min(oA, oB)``, ``rA = oA - m``, ``rB = oB - m`` and
+``d = |oA - oB|``. Sample *i* of slot A is detected at pair step ``i + rA`` and
+sample *i* of slot B at ``i + rB``. A pair of tracks with ``LA`` and ``LB``
+samples spans ``max(LA + rA, LB + rB)`` steps, which is ``L + d`` for equal
+lengths. Where a slot has no sample, its distances are zero. The lagging
+track's bits are taken back from pair step ``i + r`` to sample *i* before they
+are packed, so each output track holds exactly its own *L* bits.
+
+Pair placement
+~~~~~~~~~~~~~~
+
+Steps are numbered continuously in each engine. The first step of a pair is
+the smallest multiple of 8 that is no earlier than each of these:
+
+- the end of the previous pair;
+- 512 steps after the start of the previous pair;
+- the step the ACS will reach a few cycles after the pair's first beat.
+
+When a pair's first beat arrives before the previous pair ends, which is the
+normal case for data sets of 512 samples or more, the pair follows with no idle
+cycle. Steps that belong to no pair are filler steps, with all distances zero.
+The engine runs filler steps while any accepted pair still has bits that the
+traceback has not decoded, which flushes the last pair through the banks
+without further input.
+
+Output order
+~~~~~~~~~~~~
+
+Bits of slot A at samples ``32k`` to ``32k+31`` form the output beat *k* of the
+even track; likewise slot B. A track whose length is not a multiple of 32 has
+its last beat padded with zeros above its last bit. ``m_axis_tlast`` is set on
+the last beat of each track. Within one engine, beats leave in the order of
+the pair step of their last bit, and the even track first where two beats end
+on the same step. The output merges the two engines round-robin, so the order
+between engines depends on timing.
+
+Memories
+--------
+
+Each engine has eight single-port macros behind wrappers. ``A_DLY`` is tied
+high and the BIST inputs are tied off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Macro
+     - Count
+     - Use
+   * - ``mtd_sram_256x48``
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 4
+     - sample rings: two per slot, words 0 to 255 and 256 to 511 of a
+       512-word ring of 8 samples
+   * - ``mtd_sram_256x64``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 3
+     - survivor banks, two steps a word, written a half word a step with the
+       bit mask
+   * - ``mtd_sram_64x64``
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 1
+     - reversal: four blocks of 16 words, each word 32 steps of both slots
+
+Sample rings
+~~~~~~~~~~~~
+
+Aligned position *p* of a slot lies in ring word ``(p / 8) mod 512``, lane
+``p mod 8``. The sample buffer shifts each beat to its position and writes
+whole words, so a beat whose position is not a multiple of 8 completes one
+word and leaves the rest in a holding register until the next beat or the
+track's last beat. A macro takes one access a cycle, and the read, one word
+per slot every eight steps, has priority over the write.
+
+Since the pair's first step is a multiple of 8, no ring word holds samples of
+two pairs, and lanes outside a slot's samples are never used.
+
+The ring of 4096 samples gives the partner-lead rule of :doc:`interface`: the
+end of a beat may lead the partner's next sample by at most 4088 aligned
+positions. One word of the ring is the margin for the holding register.
+
+Survivor banks
+~~~~~~~~~~~~~~
+
+Writing one bank takes 512 cycles. In the same time the traceback reads the
+other two, one word a cycle, so the three banks keep pace with no idle cycle.
+The last word of a bank is taken from the write register rather than read back,
+because the pass starts the cycle after the bank's last step. Reads run ahead
+of the state logic through a short FIFO, so the best-state latency never
+delays the release of a bank.
+
+Reversal
+~~~~~~~~
+
+The traceback decodes a bank from its last step down. Its bits are gathered 32
+steps to a word and written into one of four 16-word blocks; the output packer
+reads a block from its first word once the block is complete. Four blocks cover
+the block being written, the block being read and two of output backpressure.
+When the output stalls long enough, the backpressure reaches the traceback, the
+ACS and then ``s_axis_tready``. Nothing is dropped.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``mtd_ingest``
+     - input register and skid buffer, steering by ``tid[3]``, pair opening
+       and offset capture, protocol error detection
+   * - ``mtd_sample_buffer``
+     - realignment and ring writes for both slots, word reads for the steps
+   * - ``mtd_branch_metric``
+     - 32 distances and 64 transition metrics, pipelined
+   * - ``mtd_acs``
+     - 16 state units, decisions, best-state finder
+   * - ``mtd_traceback``
+     - survivor ring writes, traceback passes, pair-end handling
+   * - ``mtd_reversal``
+     - reversal memory, output packing and beat order
+   * - ``mtd_engine_control``
+     - step issue, pair descriptors, filler steps, stalls, counters
+   * - ``mtd_engine``
+     - one engine
+   * - ``mtd_output``
+     - round-robin merge, output register and skid buffer
+   * - ``mtd_regbank``
+     - registers in the core domain
+   * - ``mtd_reg_bridge``
+     - the ``reg_clk`` side of the register port
+   * - ``mtd_sync``, ``mtd_reset_sync``, ``mtd_clock_gate``, ``mtd_sram_*``
+     - wrappers that keep kit cells out of the units
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup and hold uncertainty
+     - Domain
+   * - ``clk``
+     - 6.944 ns, 40 ns in shift
+     - 200 ps, 50 ps
+     - engines, ingest, output, register bank
+   * - ``reg_clk``
+     - 20 ns, 40 ns in shift
+     - 600 ps, 50 ps
+     - register bridge
+
+The clocks are asynchronous. Each domain's reset is synchronized by
+``mtd_reset_sync``, a three-stage chain: the second stage resets the port
+handshake flops and the third resets the rest of the domain. Both stages
+assert and release on clock edges, so a port goes idle one edge before the
+logic behind it is reset and a port flop never sees its input change at an
+untimed moment. In ``shift`` mode ``test_mode`` selects the raw reset.
+
+Clock gates (``mtd_clock_gate`` around ``sg13g2_slgcp_1``) sit on the engines'
+datapaths, the traceback, the sample buffers and the register bank. Their test
+enable is ``scan_en``.
+
+Modes
+-----
+
+In ``func`` ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1, both
+clocks run at 25 MHz and eight scan chains shift, chains 0 to 6 over the
+``clk`` flops and chain 7 over the ``reg_clk`` flops.
