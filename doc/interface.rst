@@ -187,9 +187,11 @@ Broken rules that the block counts in ``ERRORS0`` or ``ERRORS1``:
 
 - a beat for another pair of an engine while its pair is open: the beat is
   taken as the next beat of the same slot in the open pair;
-- a track whose last beat leaves a length that is not a multiple of 32;
-- a pair whose tracks end at different lengths: the pair spans the longer
-  track and each track keeps its own length at the output.
+- a track whose last beat leaves a length that is not a multiple of 32,
+  counted once for each such track;
+- a pair whose tracks end at different lengths, counted once for the pair:
+  the pair spans ``max(LA + rA, LB + rB)`` steps and each track keeps its own
+  length at the output.
 
 Decided-bit stream
 ------------------

@@ -130,9 +130,10 @@ decision of state *S* at step *n*.
 
 The bits of a pair therefore depend on the pair's own samples, and on where its
 steps fall in the banks only when the survivor paths of the pair take longer
-than 512 steps to merge. The reference model checks every generated case for
-that and reports its longest merge depth, so that a case cannot pass or fail on
-the bank phase.
+than 512 steps to merge. The banked result equals a full traceback from the
+best final state whenever every merge depth of the pair is at most 512. The
+reference model checks every generated case for that and reports its longest
+merge depth, so that a case cannot pass or fail on the bank phase.
 
 Skew
 ~~~~

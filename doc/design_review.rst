@@ -1,0 +1,126 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written, and
+again for the cases below. Each finding has a failing case worked from the
+plan, a fix that is now part of the specification, and the test or run that
+covers it. Test runs are named by their plusargs in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Clean all-zero data with levels that make every wrong branch saturate.
+       With distances saturating at 127 the candidates into state 0 are 0, 381,
+       381 and 762, and ``0 - 762 mod 1024`` reads as positive, so the
+       comparisons loop and the true path is lost at every width from 9 to 12.
+     - high
+     - Distances saturate at ``2^(PM_WIDTH-4) - 1``, so the candidates spread
+       by less than ``2^(PM_WIDTH-1)`` (378 against 512 at 10 bits).
+     - bench ``test=r1``; model tests at PM_WIDTH 9, 10 and 12, including the
+       unfixed bound failing; RTL runs at PM_WIDTH 9 and 12 by ``make
+       test-widths``
+   * - R2
+     - A data set of 1056 samples leaves a 32-step last survivor block, and
+       whole-bank hand-over stalls the ACS about 480 cycles (2.75 bits a cycle).
+     - high
+     - Survivor banks and sample rings are continuous rings; a pair starts
+       right behind the previous one and the traceback switches to the old
+       pair's best final state where it ends inside a bank.
+     - bench ``test=workload`` (L = 2560) and ``test=r2`` (L = 1056), both
+       measuring the cycles between pairs
+   * - R3
+     - Offsets 0 and 8 on a 2048-sample pair span 2056 steps; whole-bank
+       hand-over stalls about 504 cycles, and running only 2048 steps drops
+       the lagging track's last 8 bits.
+     - high
+     - A pair takes ``L + d`` steps in the continuous rings, and the lagging
+       track's bits are moved back by *d* before packing.
+     - bench ``test=r3``: every bit of both tracks, figure against
+       ``4L/(L + d)``
+   * - R4
+     - Offsets 64 and 0 with the partner lead counted in samples: track 0
+       fills both its sample macros, its next beat waits for a bank that is
+       read only after track 1 arrives, and ``s_axis_tready`` stays low for
+       good.
+     - high
+     - The partner-lead rule is stated in aligned positions with one word of
+       margin (4088), offsets range from 0 to 255, and the outcome of breaking
+       the rule is specified.
+     - bench ``test=r4``: the rule at its exact limit with offsets 255 and 0
+       in both signs
+   * - R5
+     - A flop that only registers ``m_axis_tready`` learns of a transfer one
+       edge late, so the output register sends a beat twice or loses one.
+     - medium
+     - ``m_axis_tready`` drives the load enables of the output register and
+       the skid buffer through one gate level, budgeted at 2.8 ns (3.8 ns after
+       the late change).
+     - bench ``test=stalls``: random and long stalls, no loss or duplication;
+       the path in the placed timing report
+   * - R6
+     - ``rst_n`` falls 0.2 ns before the ``reg_clk`` edge that loads
+       ``reg_rdata`` (A); ``reg_rst_n`` falls before the core's write edge and
+       reset address flops turn 0x23 into 0x03 (B).
+     - medium
+     - The bridge's address, data and direction flops and the core's read
+       holding register have no reset and load only for an access; the
+       specification lists the outcomes of an access in flight at each reset.
+     - bench ``test=reset_core`` and ``test=reset_reg``: every phase of a read
+       and of a write, and an access in the first cycle after each reset
+   * - R7
+     - ``rst_n`` falls with a beat in the output flops, and ``m_axis_tvalid``
+       and the data flops clear at slightly different times unrelated to
+       ``clk``.
+     - medium
+     - Port handshake flops take the synchronized reset and go idle on a
+       clock edge.
+     - bench ``test=reset_core``: random phases of stream transfers, whole
+       beats checked at both ports
+   * - S1
+     - With the internal reset asserted asynchronously and the port flops on
+       the synchronized reset, the ports accept up to three beats while the
+       logic behind them is already in reset, and the cleared logic changes
+       the D input of ``s_axis_tready`` inside its setup window.
+     - high
+     - Each domain's reset asserts and releases on clock edges through
+       ``mtd_reset_sync``: the port flops reset on the second edge and the
+       rest of the domain on the third, so no port accepts a transfer while
+       the logic behind it is in reset.
+     - bench ``test=reset_core``: no transfer from the second edge after
+       ``rst_n`` falls until the core is out of reset
+   * - S2
+     - Tracks with offsets 0 and 8 and L = 2560; the controller programs the
+       next retry's offsets and levels after the last input beat, while most
+       of the set is still inside the block, and the output side shifts the
+       bits by the new offset.
+     - medium
+     - Offsets are captured for both tracks at a pair's first beat and travel
+       with the pair to the output. ``LEVEL`` and ``SCALE`` may be written
+       only while ``STATUS`` reads 0.
+     - bench ``test=workload``: offsets rewritten while pairs are in flight
+   * - S3
+     - After a core reset alone, the buffer manager keeps sending the rest of
+       an interrupted data set, which the block takes as a new pair with
+       default offsets and unequal lengths.
+     - medium
+     - After a core reset ``s_axis_tready`` stays low until
+       ``CONTROL.ENABLE`` is written, and the sender must restart at the first
+       beat of a data set.
+     - bench ``test=reset_core``: ``s_axis_tready`` low until the enable is
+       written, then a restarted data set decodes correctly
+   * - S4
+     - Back-to-back pairs of 32 samples put 48 pair ends into the three
+       survivor banks, which the pair-end queue cannot hold, so bits are lost
+       or the ACS stalls with the bank never filling.
+     - medium
+     - A pair takes at least 512 steps, so three banks hold at most three pair
+       ends and the queue of four never fills. Shorter pairs are followed by
+       filler steps, and the zero-bubble promise holds from ``L + d`` = 512.
+     - bench ``test=short``: pairs of 32, 64, 256 and 512 samples back to back
