@@ -224,7 +224,6 @@ module mtd_engine #(
     .best_valid     (best_valid),
     .best_state     (best_state),
     .tb_ready       (tb_ready),
-    .decoded_step   (),
     .bits_write     (bits_write),
     .bits_address   (bits_address),
     .bits_data      (bits_data),

@@ -15,7 +15,6 @@ module mtd_traceback (
   input  logic        best_valid,
   input  logic [3:0]  best_state,
   output logic        tb_ready,
-  output logic [15:0] decoded_step,
   output logic        bits_write,
   output logic [5:0]  bits_address,
   output logic [63:0] bits_data,
@@ -402,7 +401,6 @@ module mtd_traceback (
       end_head       <= '0;
       bits_write     <= 1'b0;
       bits_block_end <= 1'b0;
-      decoded_step   <= '0;
     end else begin
       if (state_fire) begin
         trace_first <= pass_last;
@@ -415,9 +413,6 @@ module mtd_traceback (
       end
       bits_write     <= state_fire && in_older && word_now[3:0] == 4'd0;
       bits_block_end <= state_fire && pass_last;
-      if (bits_write && bits_block_end) begin
-        decoded_step <= decoded_step + 16'd512;
-      end
     end
   end
 

@@ -47,7 +47,6 @@ module traceback_tb;
   logic        best_valid;
   logic [3:0]  best_state;
   logic        tb_ready;
-  logic [15:0] decoded_step;
   logic        bits_write;
   logic [5:0]  bits_address;
   logic [63:0] bits_data;
@@ -79,7 +78,6 @@ module traceback_tb;
     .best_valid     (best_valid),
     .best_state     (best_state),
     .tb_ready       (tb_ready),
-    .decoded_step   (decoded_step),
     .bits_write     (bits_write),
     .bits_address   (bits_address),
     .bits_data      (bits_data),
@@ -302,10 +300,6 @@ module traceback_tb;
         if (cycle + 1 - dec_cycle[base] > lat_bits_max) lat_bits_max = cycle + 1 - dec_cycle[base];
         if (bits_block_end) begin
           blocks_written++;
-          if (int'(decoded_step) != ((blocks_written - 1) * 512) % 65536) begin
-            $error("decoded_step %0d before block %0d", decoded_step, blocks_written);
-            errors++;
-          end
         end
       end
 
