@@ -120,7 +120,7 @@ covers it. Test runs are named by their plusargs in ``design.json``.
        survivor banks, which the pair-end queue cannot hold, so bits are lost
        or the ACS stalls with the bank never filling.
      - medium
-     - A pair takes at least 512 steps, so three banks hold at most three pair
-       ends and the queue of four never fills. Shorter pairs are followed by
+     - A pair starts at least 512 steps after the previous one, so three
+       banks hold at most seven pair ends and the queue of eight never fills. Shorter pairs are followed by
        filler steps, and the zero-bubble promise holds from ``L + d`` = 512.
      - bench ``test=short``: pairs of 32, 64, 256 and 512 samples back to back

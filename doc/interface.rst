@@ -174,7 +174,9 @@ tracks and of the other engine's pair freely within these rules:
 4. After a core reset, the sender starts again at the first beat of a data set
    once ``CONTROL.ENABLE`` has been written to 1.
 
-``s_axis_tready`` is low while ``CONTROL.ENABLE`` is 0. When the beat cannot be
+``s_axis_tready`` is low while ``CONTROL.ENABLE`` is 0, and follows a write of
+``ENABLE`` on the next ``clk`` edge, so one more beat can be taken in the cycle
+after ``ENABLE`` is written to 0. When the beat cannot be
 written because the track's ring is full, ``s_axis_tready`` falls, and it
 holds beats of both engines until the ring has space. A beat accepted when
 ``s_axis_tready`` is high is never lost.
@@ -183,12 +185,15 @@ The offsets of both tracks of a pair are captured when the pair's first beat
 is accepted. An offset written later applies from the next pair of that
 engine.
 
-Broken rules that the block counts in ``ERRORS0`` or ``ERRORS1``:
+Broken rules that the block counts in ``ERRORS0`` or ``ERRORS1``, once for
+each event and up to two a beat, are:
 
 - a beat for another pair of an engine while its pair is open: the beat is
   taken as the next beat of the same slot in the open pair;
 - a track whose last beat leaves a length that is not a multiple of 32,
   counted once for each such track;
+- a beat for a track that has already sent its last beat while its partner
+  has not: the beat is dropped;
 - a pair whose tracks end at different lengths, counted once for the pair:
   the pair spans ``max(LA + rA, LB + rB)`` steps and each track keeps its own
   length at the output.
@@ -236,10 +241,14 @@ An access is a four-phase handshake on ``reg_clk``:
 4. The block lowers ``reg_ack``. The host may raise ``reg_req`` for the next
    access once ``reg_ack`` is low.
 
-``reg_ack`` rises between 6 and 12 ``reg_clk`` cycles after ``reg_req`` with
-the nominal clocks, and falls within 3 cycles of ``reg_req`` falling. The block
-takes each request exactly once. A request raised while the block still
-finishes the previous handshake waits.
+``reg_ack`` rises 4 to 6 ``reg_clk`` cycles after ``reg_req`` rises at an
+idle port, and up to 8 cycles after it when the request follows the previous
+``reg_ack`` at once. It falls on the first ``reg_clk`` edge after ``reg_req``
+falls. The block takes each request exactly once. A request raised while the
+block still finishes the previous handshake waits, and the bridge ignores
+``reg_req`` for two cycles after it lowers its own request, so that an
+acknowledge repeated by a core reset is never taken for the next access.
+Only ``reg_wdata[7:0]`` is used, because no register is wider than 8 bits.
 
 Register map
 ~~~~~~~~~~~~

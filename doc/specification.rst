@@ -70,7 +70,9 @@ candidates are the predecessor's metric plus the transition metric. Candidate
 *i* is smaller than candidate *j* when bit ``PM_WIDTH-1`` of
 ``(c_i - c_j) mod 2^PM_WIDTH`` is set. The state takes the smallest candidate,
 and on equal candidates the lowest decision value. At the first step of a pair
-every predecessor metric is taken as zero.
+every predecessor metric is taken as zero. Path metrics have no reset, so
+decisions of filler steps before the first pair after a reset are undefined
+and never reach the output.
 
 The comparison is exact while any two candidates differ by less than
 ``2^(PM_WIDTH-1)``. Any state is reached from any other in two steps, so the
@@ -156,7 +158,8 @@ the smallest multiple of 8 that is no earlier than each of these:
 
 - the end of the previous pair;
 - 512 steps after the start of the previous pair;
-- the step the ACS will reach a few cycles after the pair's first beat.
+- two ring words past the word that the sample buffer reads next, so that
+  the pair's first words are written before they are read.
 
 When a pair's first beat arrives before the previous pair ends, which is the
 normal case for data sets of 512 samples or more, the pair follows with no idle
@@ -226,10 +229,18 @@ Survivor banks
 
 Writing one bank takes 512 cycles. In the same time the traceback reads the
 other two, one word a cycle, so the three banks keep pace with no idle cycle.
-The last word of a bank is taken from the write register rather than read back,
-because the pass starts the cycle after the bank's last step. Reads run ahead
+Each step is written as a half word in the cycle it arrives, so the bank holds
+its last word when the pass starts in the next cycle. Reads run ahead
 of the state logic through a short FIFO, so the best-state latency never
 delays the release of a bank.
+
+The pair-end queue holds the last step and best final state of eight pairs.
+A pair starts at least 512 steps after the previous pair's start, but a short
+pair ends soon after it starts, so ends can come two at a time and the three
+banks with the decision FIFO hold up to seven of them. An entry is made when
+the pair's last decision arrives and released when the pass that decodes its
+bank ends. Bank numbers are kept as counters modulo 3 on both sides, because a
+16-bit step number does not divide into banks of 512 steps modulo 3.
 
 Reversal
 ~~~~~~~~
@@ -250,8 +261,8 @@ Units
    * - Unit
      - Function
    * - ``mtd_ingest``
-     - input register and skid buffer, steering by ``tid[3]``, pair opening
-       and offset capture, protocol error detection
+     - input register and two-beat queue, steering by ``tid[3]``, lookup of
+       the pair's two offsets
    * - ``mtd_sample_buffer``
      - realignment and ring writes for both slots, word reads for the steps
    * - ``mtd_branch_metric``
@@ -263,7 +274,8 @@ Units
    * - ``mtd_reversal``
      - reversal memory, output packing and beat order
    * - ``mtd_engine_control``
-     - step issue, pair descriptors, filler steps, stalls, counters
+     - pair opening and offset capture, pair descriptors, step issue, filler
+       steps, broken-rule detection
    * - ``mtd_engine``
      - one engine
    * - ``mtd_output``
@@ -274,6 +286,40 @@ Units
      - the ``reg_clk`` side of the register port
    * - ``mtd_sync``, ``mtd_reset_sync``, ``mtd_clock_gate``, ``mtd_sram_*``
      - wrappers that keep kit cells out of the units
+
+Pipeline and latencies
+----------------------
+
+The figures below are cycles of ``clk`` with no stall, measured in the unit
+testbenches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Cycles
+   * - beat taken at ``s_axis``
+     - beat offered to its engine
+     - 2
+   * - beat taken by the engine
+     - its first sample at the branch metric
+     - 6 at least
+   * - step issued
+     - distances and transition metrics
+     - 3
+   * - transition metrics
+     - decisions of the step
+     - 1
+   * - decisions of a pair's last step
+     - best final state
+     - 2
+   * - decision
+     - its bits in the reversal memory
+     - 789 to 1546, by the step's place in its bank
+   * - last step of a pair
+     - last output beat of the pair
+     - 1144 to 1539, by the bank phase
 
 Clocks and resets
 -----------------

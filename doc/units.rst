@@ -118,10 +118,6 @@ bits (``step_valid``, ``sample_a``, ``present_a``, ``sample_b``,
      - at least 16 more decisions can be taken; engine control issues only
        while it is high and has at most 12 steps between issue and
        ``dec_valid``
-   * - ``decoded_step``
-     - traceback, control, 16 bits
-     - the first step whose bits have not yet been written to the reversal
-       memory
 
 ``mtd_reversal`` reads the oldest descriptor through ``desc_*`` signals and
 releases it with ``desc_pop`` when the pair's last beat has left.
@@ -131,7 +127,7 @@ Module ports
 
 Widths use ``TW = PM_WIDTH - 3``, the width of a transition metric.
 
-``mtd_branch_metric #(PM_WIDTH)``: ``clk``, ``rst_n``; in ``step_valid``,
+``mtd_branch_metric #(PM_WIDTH)``: ``clk``, ``rst_n``, ``scan_en``; in ``step_valid``,
 ``step_first``, ``step_last``, ``sample_a[5:0]``, ``present_a``,
 ``sample_b[5:0]``, ``present_b``, ``levels[95:0]``, ``scale[2:0]``; out
 ``tm_valid``, ``tm_first``, ``tm_last``, ``tm[64*TW-1:0]``. Transition metric
@@ -139,20 +135,44 @@ Widths use ``TW = PM_WIDTH - 3``, the width of a transition metric.
 {b[n], b[n-1], b[n-2]}``. The latency is fixed, with no stall: the flags come
 out with the metrics of their step.
 
-``mtd_acs #(PM_WIDTH)``: ``clk``, ``rst_n``; in ``tm_valid``, ``tm_first``,
+``mtd_acs #(PM_WIDTH)``: ``clk``, ``rst_n``, ``scan_en``; in ``tm_valid``, ``tm_first``,
 ``tm_last``, ``tm``; out ``dec_valid``, ``dec[31:0]``, ``dec_last``,
 ``best_valid``, ``best_state[3:0]``. Path metrics change only on
 ``tm_valid``.
 
 ``mtd_traceback``: ``clk``, ``rst_n``, ``scan_en``; in ``dec_valid``, ``dec``,
-``dec_last``, ``best_valid``, ``best_state``; out ``tb_ready``,
-``decoded_step[15:0]``; and its own signals to ``mtd_reversal``.
+``dec_last``, ``best_valid``, ``best_state``; out ``tb_ready``; and the
+reversal signals below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Function
+   * - ``bits_write``
+     - traceback, reversal
+     - write one reversal word
+   * - ``bits_address``
+     - traceback, reversal, 6 bits
+     - ``{block, word}``
+   * - ``bits_data``
+     - traceback, reversal, 64 bits
+     - slot A in bits 31:0 and slot B in bits 63:32, step ``32 word + i`` of
+       the block in bit *i*
+   * - ``bits_block_end``
+     - traceback, reversal
+     - the last word of a block (word 0)
+   * - ``block_release``
+     - reversal, traceback
+     - a block has been read and is free again
 
 ``mtd_reversal``: ``clk``, ``rst_n``, ``scan_en``; its own signals from
 ``mtd_traceback``; the two oldest descriptors ``desc0_*`` and ``desc1_*``
 (``valid``, ``first_step[15:0]``, ``ra[7:0]``, ``rb[7:0]``, ``la[15:0]``,
 ``la_valid``, ``lb[15:0]``, ``lb_valid``, ``pair[1:0]``); out ``desc_pop``
-(which is also the engine's ``pair_done``); and the engine's ``out_*``
+(registered, one cycle after the pair's last beat is taken, and also the
+engine's ``pair_done``); and the engine's ``out_*``
 signals. A 32-step reversal word can hold the end of one pair and the start
 of the next, never more, because a pair spans at least 512 steps.
 

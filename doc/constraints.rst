@@ -1,0 +1,123 @@
+Timing constraints
+==================
+
+``mtd_top`` is timed in two modes, each with its own SDC file. In ``func``
+(``constraints/func.sdc``) ``clk`` runs at 6.944 ns and ``reg_clk`` at 20 ns,
+and ``scan_en`` and ``test_mode`` are held at 0 by case analysis. In ``shift``
+(``constraints/shift.sdc``) both clocks run at 40 ns and both test ports are
+held at 1. The clocks are asynchronous in both modes. Every port is driven by
+an ``sg13g2_buf_4`` and loaded with 20 fF, and cells and nets are derated by
+5% early and late.
+
+The flow reads the functional constraints with ``scan_en`` and ``test_mode``
+left free, so that its repairs see the scan and raw-reset paths as well.
+Those paths are timed there at the functional periods, which is stricter than
+shift.
+
+Port budgets
+------------
+
+Every port delay counts from the mean clock arrival at the registers
+(``at_mean_arrival``), so a budget is the time left outside the block whatever
+the clock tree's insertion delay turns out to be.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, min and max (ns)
+     - Output delay, min and max (ns)
+   * - ``s_axis_*``, ``m_axis_*``
+     - ``clk``
+     - 0.0, 2.8
+     - 0.0, 2.8
+   * - ``reg_*``
+     - ``reg_clk``
+     - 0.0, 9.0
+     - 0.0, 9.0
+   * - ``scan_en``, ``test_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 0.0, 2.8
+     - 0.0, 2.8
+   * - ``scan_en``, ``test_mode``, ``scan_in[7]``, ``scan_out[7]``
+     - ``reg_clk``
+     - 0.0, 9.0
+     - 0.0, 9.0
+   * - ``rst_n``, ``reg_rst_n``
+     - ``clk``, ``reg_clk``
+     - 0.0, bounded as below
+     -
+
+The stream and register budgets are the specification's. The test ports have
+no functional budget of their own. They are given the budget of the
+interface on the same clock, so that the flow, which leaves them free, builds
+the ``scan_en`` tree and the chain ends for the functional clock. Note that
+``scan_en`` and ``test_mode`` reach flops of both clocks, so they carry a
+delay on each.
+
+In shift mode the tester drives every input 10 ns after the clock edge and
+strobes every output 10 ns before the next edge, each with a skew of 2 ns.
+That gives the same budget to every port, on the clock of its chain or
+interface, and leaves 28 ns of the 40 ns cycle for a path from an input to a
+flop or from a flop to an output.
+
+.. list-table:: Shift mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, min and max (ns)
+     - Output delay, min and max (ns)
+   * - streams, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[6:0]``,
+       ``scan_out[6:0]``
+     - ``clk``
+     - 8.0, 12.0
+     - 0.0, 12.0
+   * - register port, ``reg_rst_n``, ``scan_en``, ``test_mode``,
+       ``scan_in[7]``, ``scan_out[7]``
+     - ``reg_clk``
+     - 8.0, 12.0
+     - 0.0, 12.0
+
+The output minimum of 0 ns is kept, although the strobe would allow more,
+so that an output never changes within the clock edge it is launched from.
+In shift mode ``test_mode`` hands the flop resets to the tester, so the reset
+pins are ordinary tester inputs with recovery and removal checks.
+
+Exceptions
+----------
+
+Each exception below stands with a comment in the SDC files and applies in
+both modes unless stated. There is no false path on whole clocks and no clock
+group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Reason
+   * - ``set_max_delay -ignore_clock_latency`` 6.0 ns from ``reg_clk`` to
+       ``clk`` and from ``clk`` to ``reg_clk``, with ``set_false_path -hold``
+       on the same pairs
+     - The request and acknowledge of the register port cross through
+       two-flop synchronizers, and the address, write data and read data are
+       held stable from before the request until after the acknowledge, at
+       least two cycles of the receiving clock. The crossings have no clock
+       relation to meet. A bound below one ``clk`` period keeps each crossing
+       wire settled before the synchronizer's output can use it.
+   * - ``set_max_delay -ignore_clock_latency`` 5.0 ns from ``rst_n`` and
+       10.0 ns from ``reg_rst_n``, with ``set_false_path -hold`` from each
+       (functional mode)
+     - With ``test_mode`` at 0 each reset pin feeds only the first stage of
+       its domain's three-stage synchronizer, so its arrival has no clock
+       relation. Each bound is under one cycle of the reset's clock, which
+       keeps the edge of margin in the minimum reset length of the
+       specification (4 cycles for three stages).
+   * - ``set_case_analysis`` on ``scan_en`` and ``test_mode``
+     - Both ports are static in each mode, at 0 in ``func`` and at 1 in
+       ``shift``.
+
+In the flow, where ``test_mode`` is free, the reset bounds also cover the raw
+reset paths to every flop's reset pin. A 5 ns bound there is met with an
+ordinary buffer tree from the west edge.
