@@ -40,7 +40,7 @@ the clock tree's insertion delay turns out to be.
      - ``clk``
      - 0.0, 2.8
      - 0.0, 2.8
-   * - ``scan_en``, ``test_mode``, ``scan_in[7]``, ``scan_out[7]``
+   * - ``scan_in[7]``, ``scan_out[7]``
      - ``reg_clk``
      - 0.0, 9.0
      - 0.0, 9.0
@@ -53,8 +53,9 @@ The stream and register budgets are the specification's. The test ports have
 no functional budget of their own. They are given the budget of the
 interface on the same clock, so that the flow, which leaves them free, builds
 the ``scan_en`` tree and the chain ends for the functional clock. Note that
-``scan_en`` and ``test_mode`` reach flops of both clocks, so they carry a
-delay on each.
+``scan_en`` and ``test_mode`` reach flops of both clocks. Both are static, so
+each is given ``clk`` alone, and their paths into ``reg_clk`` flops fall
+under the crossing bound below.
 
 In shift mode the tester drives every input 10 ns after the clock edge and
 strobes every output 10 ns before the next edge, each with a skew of 2 ns.
@@ -74,8 +75,7 @@ flop or from a flop to an output.
      - ``clk``
      - 8.0, 12.0
      - 0.0, 12.0
-   * - register port, ``reg_rst_n``, ``scan_en``, ``test_mode``,
-       ``scan_in[7]``, ``scan_out[7]``
+   * - register port, ``reg_rst_n``, ``scan_in[7]``, ``scan_out[7]``
      - ``reg_clk``
      - 8.0, 12.0
      - 0.0, 12.0
@@ -105,7 +105,9 @@ group.
        held stable from before the request until after the acknowledge, at
        least two cycles of the receiving clock. The crossings have no clock
        relation to meet. A bound below one ``clk`` period keeps each crossing
-       wire settled before the synchronizer's output can use it.
+       wire settled before the synchronizer's output can use it. The paths of
+       the static ``scan_en`` and ``test_mode`` into ``reg_clk`` flops fall
+       under the same bound.
    * - ``set_max_delay -ignore_clock_latency`` 5.0 ns from ``rst_n`` and
        10.0 ns from ``reg_rst_n``, with ``set_false_path -hold`` from each
        (functional mode)

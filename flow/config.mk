@@ -1,0 +1,83 @@
+# mtd_top on ihp-sg13g2, for OpenROAD-flow-scripts
+
+export DESIGN_NAME = mtd_top
+export DESIGN_NICKNAME = mtd_top
+export PLATFORM = ihp-sg13g2
+
+export PROJECT_HOME := $(abspath $(dir $(DESIGN_CONFIG))..)
+export FLOW_SCRIPTS = $(PROJECT_HOME)/flow/scripts
+
+# Sources
+export VERILOG_FILES ?= $(addprefix $(PROJECT_HOME)/,$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_HOME)/design.json))
+export SDC_FILE = $(PROJECT_HOME)/flow/mtd_top.sdc
+# SDC_FILE is gone by the tree stage, so the hooks read this one
+export TIMING_CONSTRAINTS = $(SDC_FILE)
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/load_timing.tcl
+
+# Corners and macros
+SRAMS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+# The timing corners read copies of the SRAM views with a usable A_DOUT
+# capacitance limit, made by the project's Makefile
+export SRAM_LIB_DIR ?= $(WORK_HOME)/sram_lib
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_LIB_DIR)/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_LIB_DIR)/$(sram)_fast_1p32V_m55C.lib)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 6944
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/die_size.tcl
+export CORE_UTILIZATION_TARGET = 47
+export CORE_ASPECT = 1.6
+export DIE_MARGIN = 10
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export PIN_ORDER_DIR = $(PROJECT_HOME)/flow/pins
+export NORTH_PIN_LAYER = Metal2
+export WEST_PIN_LAYER = Metal3
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export MACRO_PLACE_HALO = 40 40
+export MACRO_CHANNEL = 60
+export MACRO_CORRIDOR = 40
+export STACK_CLEARANCE = 350
+export CENTER_BAND = 900
+export CHANNEL_MAX_DENSITY = 40
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export PLACE_REPAIR_TNS = 30
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.05
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_adjust.tcl
+
+# Finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export SKIP_REPORT_METRICS ?= 0
+export NUM_CORES ?= 8

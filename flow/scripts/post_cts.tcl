@@ -1,0 +1,7 @@
+# Port budgets against the built tree, then timing repair
+set ::clock_tree_built 1
+set ::test_ports_free 1
+source $::env(TIMING_CONSTRAINTS)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement

@@ -1,0 +1,16 @@
+# A copy of the placed database with one pin on the south edge and one SRAM
+# turned so that its pins face away from the channel
+
+read_db $::env(GOOD_DB)
+source [file join [file dirname [info script]] .. scripts stack.tcl]
+
+place_pin -pin_name s_axis_tvalid -layer Metal2 -location {1000.0 0.0} -pin_size {0.2 1.0} -force_to_die_boundary
+
+set macro [lindex [engine_macros 0] 1]
+set box [$macro getBBox]
+$macro setPlacementStatus PLACED
+$macro setOrient R0
+$macro setLocation [$box xMin] [$box yMin]
+$macro setPlacementStatus FIRM
+
+write_db $::env(BAD_DB)

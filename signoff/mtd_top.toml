@@ -1,0 +1,45 @@
+include = "signoff/mtd_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/mtd_top/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/mtd_top/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/mtd_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# Budgets that the specification's limits leave open, derived in the
+# constraints document: every port in shift, and the scan ports in func
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [8.0, 12.0]
+output_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = ["scan_in[7]", "scan_out[7]"]
+modes = ["func"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 2.8]
+output_ns = [0.0, 2.8]
