@@ -121,7 +121,7 @@ def pair_spec(engine, pair, offsets, lengths, seed, sigma=2.5):
             "seed": seed, "sigma": sigma}
 
 
-def setup(notes, pm_width=10, scale=model.DEFAULT_SCALE, levels=model.DEFAULT_LEVELS):
+def setup(notes, pm_width=9, scale=model.DEFAULT_SCALE, levels=model.DEFAULT_LEVELS):
     return {"notes": notes, "pm_width": pm_width, "scale": scale, "levels": list(levels)}
 
 

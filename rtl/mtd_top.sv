@@ -1,6 +1,6 @@
 // Siguniang-MTD block: two detection engines between the sample and decided-bit streams
 module mtd_top #(
-  parameter int PM_WIDTH = 10
+  parameter int PM_WIDTH = 9
 ) (
   input  logic        clk,
   input  logic        reg_clk,
