@@ -16,7 +16,8 @@ endef
 
 SHELL = /bin/bash
 
-.PHONY: synth floorplan place flow-ci check-floorplan test-check-floorplan clean-flow sram-libs
+.PHONY: synth floorplan place global-place flow-ci check-floorplan test-check-floorplan clean-flow sram-libs \
+	test test-model test-units check-function early ci picture
 
 # SRAM views for the timing corners
 # The kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 in pF, a value
@@ -40,13 +41,50 @@ floorplan: sram-libs
 place: sram-libs
 	$(call logged,$(ORFS) place,place)
 
+global-place: sram-libs
+	$(call logged,$(ORFS) $(RESULTS)/3_3_place_gp.odb,global-place)
+
+CHECK_DB ?= $(RESULTS)/3_place.odb
+
 check-floorplan:
-	$(call logged,WORK_HOME=$(WORK_HOME) openroad -exit -no_splash flow/scripts/check_floorplan.tcl,check)
+	$(call logged,WORK_HOME=$(WORK_HOME) CHECK_DB=$(CHECK_DB) openroad -exit -no_splash flow/scripts/check_floorplan.tcl,check)
 
 test-check-floorplan:
-	$(call logged,flow/tests/check_floorplan_bad.sh $(RESULTS) $(WORK_HOME)/check_bad,check-bad)
+	$(call logged,flow/tests/check_floorplan_bad.sh $(CHECK_DB) $(WORK_HOME)/check_bad,check-bad)
 
-flow-ci: place check-floorplan test-check-floorplan
+flow-ci: global-place
+	$(MAKE) check-floorplan CHECK_DB=$(RESULTS)/3_3_place_gp.odb
+	$(MAKE) test-check-floorplan CHECK_DB=$(RESULTS)/3_3_place_gp.odb
 
 clean-flow:
 	$(ORFS) clean_all
+
+# Verification
+SIGNOFF_OUT = build/signoff
+
+test-model:
+	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+
+test-units:
+	tests/unit/run_acs.sh
+	tests/unit/run_traceback.sh
+	tests/unit/run_engine.sh
+	sh tests/unit/run_top_units.sh
+
+check-function:
+	signoff run signoff/mtd_top.toml --only lock,design,bench -j 8 --out $(SIGNOFF_OUT)/function
+
+early:
+	signoff run signoff/mtd_top.toml --early $(RESULTS)/3_3_place_gp.odb -j 8 --out $(SIGNOFF_OUT)/early
+
+test: test-model test-units check-function
+
+ci: test flow-ci early
+
+# Layout picture of the placed design for the README (a generated file)
+PICTURE_DB ?= $(RESULTS)/3_place.odb
+
+picture:
+	mkdir -p $(WORK_HOME)/picture
+	PICTURE_DB=$(PICTURE_DB) PICTURE_DUMP=$(WORK_HOME)/picture/layout.txt openroad -exit -no_splash flow/scripts/layout_dump.tcl
+	python3 flow/scripts/layout_picture.py $(WORK_HOME)/picture/layout.txt doc/images/placed.png 4000

@@ -1,10 +1,10 @@
 #!/bin/sh
 # The floorplan check must reject a spoiled copy of the placed database.
-# Usage: check_floorplan_bad.sh RESULTS_DIR SCRATCH_DIR
+# Usage: check_floorplan_bad.sh DATABASE SCRATCH_DIR
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 mkdir -p "$2"
-export GOOD_DB="$1/3_place.odb"
+export GOOD_DB="$1"
 export BAD_DB="$2/spoiled.odb"
 openroad -exit -no_splash "$here/spoil_floorplan.tcl" > "$2/spoil.log" 2>&1
 
