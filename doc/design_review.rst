@@ -23,9 +23,10 @@ covers it. Test runs are named by their plusargs in ``design.json``.
      - high
      - Distances saturate at ``2^(PM_WIDTH-4) - 1``, so the candidates spread
        by less than ``2^(PM_WIDTH-1)`` (378 against 512 at 10 bits).
-     - bench ``test=r1``; model tests at PM_WIDTH 9, 10 and 12, including the
-       unfixed bound failing; RTL runs at PM_WIDTH 9 and 12 by ``make
-       test-widths``
+     - bench ``test=r1`` at the design's PM_WIDTH of 9; the engine testbench
+       (``tests/unit/run_engine.sh``) on the R1 cases at PM_WIDTH 9, 10 and
+       12; model tests at the same widths, including the unfixed bound
+       breaking the six-compare select
    * - R2
      - A data set of 1056 samples leaves a 32-step last survivor block, and
        whole-bank hand-over stalls the ACS about 480 cycles (2.75 bits a cycle).

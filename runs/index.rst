@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command. Slack is at the
+slow corner in ``func`` with ideal clocks before the clock tree, 5% OCV and
+the specification's uncertainty. Area is standard-cell area without the
+macros. Runs with a record have their own page.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (mm2)
+     - Record
+   * - ``synth-pm9``, ``synth-pm10``, ``synth-pm12``
+     - 6661cc9
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 0.96 (PM_WIDTH 9)
+     - :doc:`synth-pm-width`
+   * - ``place-pm10``
+     - 6661cc9 (PM_WIDTH 10)
+     - detailed placement
+     - -0.229
+     - -2.84
+     - -0.55
+     - not routed
+     - not run
+     - 1.34
+     - :doc:`place`
+   * - ``place-pm9``
+     - 4441258
+     - detailed placement
+     - -0.06
+     - -0.19
+     - -0.61
+     - not routed
+     - not run
+     - 1.28
+     - :doc:`place`
+   * - ``bench-pm9``
+     - 1dc406d
+     - ``signoff --only lock,design,bench``
+     -
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 runs pass, 4.00 decided bits a cycle
+   * - ``early-pm9``
+     - 1dc406d
+     - ``signoff --early`` on ``3_3_place_gp.odb``
+     -
+     -
+     -
+     -
+     -
+     -
+     - PARTIAL: lock, sdc, constrained and exceptions pass
