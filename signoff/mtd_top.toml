@@ -43,3 +43,11 @@ name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 2.8]
 output_ns = [0.0, 2.8]
+
+# Scan chains are stitched by placement, so the RTL's scan ports stand
+# unconnected and the functional comparison holds the test inputs at 0
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into eight chains after placement"
