@@ -208,6 +208,19 @@ def errors():
     return setup(notes), specs
 
 
+def noisy():
+    rng = random.Random(9000)
+    specs = []
+    for index in range(2):
+        for engine in (0, 1):
+            offset = rng.randint(0, 64)
+            specs.append(pair_spec(engine, 2 + index, (offset, offset + rng.randint(0, 8)), 1024,
+                                   9000 + 10 * engine + index, sigma=6.0))
+    notes = ["Heavy noise, so that many decisions are close and a small error in one",
+             "distance or transition metric changes the decided bits."]
+    return setup(notes), specs
+
+
 CASES = {
     "workload.txt": workload,
     "r1_pm9.txt": lambda: largest_spread(9),
@@ -219,6 +232,7 @@ CASES = {
     "stalls.txt": stalls,
     "short.txt": short,
     "errors.txt": errors,
+    "noisy.txt": noisy,
 }
 
 

@@ -69,3 +69,13 @@ macros. Runs with a record have their own page.
      -
      -
      - PARTIAL: lock, sdc, constrained and exceptions pass
+   * - ``cts-pm9``
+     - 1dc406d
+     - clock tree and post-tree setup repair
+     - -1.61
+     - -79.35
+     - 11,530 endpoints fail
+     - not routed
+     - not run
+     -
+     - :doc:`cts`

@@ -1372,6 +1372,11 @@ module mtd_tb;
       for (int i = 0; i < pair_out_count[p]; i++)
         if (out_data[pair_out_first[p] + i] != 0) `FAIL(("r1 case expects nonzero bits"))
     check_counters("after R1");
+
+    // heavy noise with the default levels, written once both engines are idle
+    load_case("noisy.txt", set);
+    run_set(set);
+    check_counters("after the noisy pairs");
   endtask
 
   task automatic report_fit(string label, output real figure, output real bound);

@@ -64,7 +64,7 @@ Yosys with `read_slang`, Verilator, KLayout, and Python 3 with pytest.
 
 | Command | What it does |
 |---|---|
-| `make test` | model tests, unit testbenches, and `signoff run --only lock,design,bench` |
+| `make test` | model tests, unit testbenches, and `signoff run --only lock,design,bench,mutants` |
 | `make ci` | `make test`, the flow through global placement with the floorplan check and its bad-input test, and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place` | the flow's stages, into `build/flow` |
 | `make picture` | the layout picture above |
