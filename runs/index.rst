@@ -59,6 +59,17 @@ macros. Runs with a record have their own page.
      -
      -
      - 12 of 12 runs pass, 4.00 decided bits a cycle
+   * - ``function-pm9``
+     - 09da20f
+     - ``signoff --only lock,design,bench,mutants``
+     -
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 runs pass, 4.00 decided bits a cycle; mutants 25 of 30
+       (bar 26) and the control draw passing
    * - ``early-pm9``
      - 1dc406d
      - ``signoff --early`` on ``3_3_place_gp.odb``
