@@ -351,6 +351,59 @@ Clock gates (``mtd_clock_gate`` around ``sg13g2_slgcp_1``) sit on the engines'
 datapaths, the traceback, the sample buffers and the register bank. Their test
 enable is ``scan_en``.
 
+Floorplan
+---------
+
+The outline is a rectangle at 1.6:1 with the long edge north, sized from the
+synthesized area at 47% starting utilization (standard cells and macros over
+the core). At PM_WIDTH 9 the cells take 0.957 mm2 and the 16 macros 1.227
+mm2, so the core is 2.184 / 0.47 = 4.647 mm2, or 2726.9 x 1704.8 um, and the
+die adds 10 um on each side (2747.0 x 1727.5 um). The die is fixed at RTL
+freeze from the frozen netlist's area.
+
+Each engine's eight macros form a stack against a side edge, engine 0 on the
+west and engine 1 on the east, mirrored. From north to south a stack holds
+the four sample macros, the three survivor banks and the reversal memory.
+The macros face each other in pairs across 60 um channels, R0 above MX, so
+both pin edges of a pair face its channel and each channel opens toward the
+centre. The stack height is seven macros of 118.78 um, one of 64.4 um, four
+channels and a 40 um corridor at the back-to-back joint nearest mid-height,
+1175.9 um in all, which leaves 529 um above each stack for the register
+logic, the ingest and the output merge. The channels are capped at 40%
+density by partial blockages, so that only the SRAM interface flops, ties
+and hold buffers sit in them, and the macros carry 40 um halos.
+
+The logic fills the centre band between the stacks, engine 0 in its west
+half and engine 1 in its east half. The ingest sits under the input pins in
+the middle of the north edge, the output merge under the output pins on the
+east part of the north edge, and the register bridge and bank in the
+north-west corner with the west-edge pins. The pin orders are the committed
+files ``flow/pins/north.order`` and ``flow/pins/west.order``.
+
+Budgets
+-------
+
+SRAM read. At the slow corner a read takes 5.26 ns from ``A_CLK`` to
+``A_DOUT``, 5.52 ns with the 5% derate. Of the 6.944 ns period, 0.2 ns of
+uncertainty and about 0.1 ns of flop setup leave 1.1 ns for the wire to the
+capture flop, 1.6 ns once the SRAM clocks arrive 0.5 ns ahead of the register
+clocks as planned. Every read port is therefore captured by a flop with no
+logic in front, placed in the channel within about 100 um of its pin.
+
+SRAM hold. ``A_DIN`` needs up to 1.08 ns of hold at the slow corner. With the
+SRAM clock 0.5 ns early, about 0.6 ns of data delay is needed, of which a
+flop's clock-to-output gives about 0.35 ns, so each SRAM input needs a few
+tenths of a nanosecond of hold padding.
+
+ACS. The recursion holds one PM_WIDTH-bit add, six parallel modulo
+comparisons and a four-way select. Synthesized and placed alone at PM_WIDTH
+10 it arrives at about 5.2 ns, 0.9 ns inside the period after uncertainty
+and derate, and it is not among the failing paths of the full placement.
+
+Channels. A survivor or reversal channel carries the address, data, mask and
+control pins of two macros, about 207 to 251 nets, against about 284
+horizontal tracks on Metal3 and Metal5 across 60 um.
+
 Modes
 -----
 
