@@ -34,7 +34,8 @@ for case in "$root"/tests/cases/*.txt; do
 done
 
 # Sustained rate: back-to-back pairs of 2560 samples, no gaps, no stalls
-"$build/obj_w10/Vengine_tb" +case="$root/tests/cases/workload.txt" +gap=0 +stall=0 +rate=1 \
+width=$(awk '$1 == "config" { print $2; exit }' "$root/tests/cases/workload.txt")
+"$build/obj_w$width/Vengine_tb" +case="$root/tests/cases/workload.txt" +gap=0 +stall=0 +rate=1 \
   | tee "$build/rate.log"
 
 echo "$(grep -c '^PASS' "$build/sim.log") runs passed, $(grep -c '^FAIL' "$build/sim.log") failed"
