@@ -2,7 +2,7 @@
 # Builds the traceback unit testbench and runs it on generated cases
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=/var/cache/mtd/build/unit_tb
+build=${BUILD:-$root/build/unit_tb}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 cd "$build"
