@@ -45,16 +45,17 @@ global-place: sram-libs
 	$(call logged,$(ORFS) $(RESULTS)/3_3_place_gp.odb,global-place)
 
 CHECK_DB ?= $(RESULTS)/3_place.odb
+CHECK_LEGALIZE ?= 0
 
 check-floorplan:
-	$(call logged,WORK_HOME=$(WORK_HOME) CHECK_DB=$(CHECK_DB) openroad -exit -no_splash flow/scripts/check_floorplan.tcl,check)
+	$(call logged,WORK_HOME=$(WORK_HOME) CHECK_DB=$(CHECK_DB) CHECK_LEGALIZE=$(CHECK_LEGALIZE) openroad -exit -no_splash flow/scripts/check_floorplan.tcl,check)
 
 test-check-floorplan:
-	$(call logged,flow/tests/check_floorplan_bad.sh $(CHECK_DB) $(WORK_HOME)/check_bad,check-bad)
+	$(call logged,CHECK_LEGALIZE=$(CHECK_LEGALIZE) flow/tests/check_floorplan_bad.sh $(CHECK_DB) $(WORK_HOME)/check_bad,check-bad)
 
 flow-ci: global-place
-	$(MAKE) check-floorplan CHECK_DB=$(RESULTS)/3_3_place_gp.odb
-	$(MAKE) test-check-floorplan CHECK_DB=$(RESULTS)/3_3_place_gp.odb
+	$(MAKE) check-floorplan CHECK_DB=$(RESULTS)/3_3_place_gp.odb CHECK_LEGALIZE=1
+	$(MAKE) test-check-floorplan CHECK_DB=$(RESULTS)/3_3_place_gp.odb CHECK_LEGALIZE=1
 
 clean-flow:
 	$(ORFS) clean_all

@@ -32,6 +32,12 @@ if {[dict get $settings POST_FLOORPLAN_TCL] ne {$(FLOW_SCRIPTS)/scan_replace.tcl
 }
 
 read_db $database
+
+# Global placement leaves cells over the keep-outs until legalization, so an
+# unlegalized database is legalized here, in memory only, before the checks
+if {[info exists ::env(CHECK_LEGALIZE)] && $::env(CHECK_LEGALIZE)} {
+    detailed_placement
+}
 source [file join $project flow scripts stack.tcl]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
