@@ -90,3 +90,14 @@ macros. Runs with a record have their own page.
      - not run
      -
      - :doc:`cts`
+   * - ``ci-b67cca9``
+     - b67cca9
+     - ``.ci/run`` on a clean clone with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     -
+     - passes in 27 minutes; mutants open as listed, early sign-off PARTIAL
+       with its four checks passing

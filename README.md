@@ -58,9 +58,9 @@ Open:
 - Coverage is not collected yet; it starts at RTL freeze.
 - The design is one flat level, so flat timing across a hierarchy does not
   apply.
-- `make ci` takes about 35 minutes on 15 cores, against an aim of 20: the
-  bench with its mutants takes about 13 minutes and synthesis through global
-  placement about 16.
+- `make ci` took 27 minutes on a clean clone at commit b67cca9, against an
+  aim of 20: the bench with its mutants takes about 13 minutes and synthesis
+  through global placement with the floorplan check about 12.
 
 ## Tools
 
