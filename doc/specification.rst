@@ -393,15 +393,19 @@ logic in front, placed in the channel within about 100 um of its pin.
 SRAM hold. ``A_DIN`` needs up to 1.08 ns of hold at the slow corner. With the
 SRAM clock 0.5 ns early, about 0.6 ns of data delay is needed, of which a
 flop's clock-to-output gives about 0.35 ns, so each SRAM input needs a few
-tenths of a nanosecond of hold padding.
+tenths of a nanosecond of hold padding. These two budgets are derived from the
+SRAM views; the early SRAM clock is not built yet (run ``cts-pm9``), so
+neither is measured.
 
 ACS. The recursion holds one PM_WIDTH-bit add, six parallel modulo
-comparisons and a four-way select. Synthesized and placed alone at PM_WIDTH
-10 it arrives at about 5.2 ns, 0.9 ns inside the period after uncertainty
-and derate, and it is not among the failing paths of the full placement.
+comparisons and a four-way select. In a trial placement of the unit alone at
+PM_WIDTH 10, kept outside the table of runs, it arrived at about 5.2 ns, 0.9
+ns inside the period after uncertainty and derate. In the full placement of
+run ``place-pm9`` it is not among the failing paths.
 
 Channels. A survivor or reversal channel carries the address, data, mask and
-control pins of two macros, about 207 to 251 nets, against about 284
+control pins of two macros, by the plan's count about 207 to 251 nets,
+against about 284
 horizontal tracks on Metal3 and Metal5 across 60 um.
 
 Modes

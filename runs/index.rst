@@ -101,3 +101,24 @@ macros. Runs with a record have their own page.
      -
      - passes in 27 minutes; mutants open as listed, early sign-off PARTIAL
        with its four checks passing
+   * - ``mutants-1``, ``mutants-2``
+     - 1dc406d, 70a6dcf
+     - ``signoff --only mutants``
+     -
+     -
+     -
+     -
+     -
+     -
+     - 25 of 30 caught both times; :doc:`mutants-and-ci`
+   * - ``ci-1``, ``ci-2``
+     - 09da20f, 3aa674b
+     - ``.ci/run`` on a clean clone
+     -
+     -
+     -
+     -
+     -
+     -
+     - failed: engine rate check at the wrong width, then halo cells before
+       legalization; :doc:`mutants-and-ci`

@@ -1,0 +1,53 @@
+Mutant runs and the first CI runs
+=================================
+
+Mutants
+-------
+
+Run ``mutants-1`` (commit 1dc406d) was the first mutant draw on a passing
+bench:
+
+.. code-block:: none
+
+   FAIL  mutants      1 of 2 items passed, 402 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught
+
+The survivors were two single transition-metric bits, a saturation compare
+bit, the traceback's best-state flag at a pair end on a bank's last step, and
+one clock gate's test enable, and in the control draw the round-robin
+preference, an ingest valid flag without its reset and a descriptor write
+condition. Run ``mutants-2`` (commit 70a6dcf) added the ``[[inserted]]``
+entry that holds ``scan_en`` and ``test_mode`` at 0, so that the clock-gate
+survivor could be set aside. The analysis did not set it aside, and the count
+stayed at 25 of 30. Run ``function-pm9`` (commit 09da20f) added the
+heavy-noise case ``noisy.txt`` to the R1 run, so that close decisions expose
+single metric bits. The bench still passes, but the same five survivors
+remain, so the miss is listed in ``tb/pending``. The control draw passes in
+all three runs.
+
+CI
+--
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Result
+     - Cause and fix
+   * - ``ci-1``
+     - 09da20f
+     - failed in ``test-units`` after 3 minutes
+     - the engine rate check used the PM_WIDTH 10 build while the cases are
+       generated at 9; it now takes the width from the case (commit
+       3aa674b)
+   * - ``ci-2``
+     - 3aa674b
+     - failed in ``check-floorplan`` after 31 minutes
+     - on the database of global placement 55 cells still sat in macro halos,
+       which legalization removes; the check now legalizes an in-memory copy
+       when given ``CHECK_LEGALIZE=1``, and the spoiled database still fails
+   * - ``ci-b67cca9``
+     - b67cca9
+     - passed in 27 minutes
+     -
