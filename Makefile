@@ -16,7 +16,7 @@ endef
 
 SHELL = /bin/bash
 
-.PHONY: synth floorplan place global-place flow-ci check-floorplan test-check-floorplan clean-flow sram-libs \
+.PHONY: steps synth floorplan place global-place flow-ci check-floorplan test-check-floorplan clean-flow sram-libs \
 	test test-model test-units check-function early ci picture
 
 # SRAM views for the timing corners
@@ -89,3 +89,51 @@ picture:
 	mkdir -p $(WORK_HOME)/picture
 	PICTURE_DB=$(PICTURE_DB) PICTURE_DUMP=$(WORK_HOME)/picture/layout.txt openroad -exit -no_splash flow/scripts/layout_dump.tcl
 	python3 flow/scripts/layout_picture.py $(WORK_HOME)/picture/layout.txt doc/images/placed.png 4000
+
+# One stage or a run of stages of the flow without remaking earlier ones, for
+# work on a database that is already built (STEPS=do-cts, say)
+STEPS ?=
+steps:
+	$(call logged,$(ORFS) $(STEPS),$(subst $(eval) ,-,$(STEPS)))
+
+# Whole flow to GDS, sign-off and the project's own checks on the final layout
+FINAL_DB = $(RESULTS)/6_final.odb
+FINAL_GDS = $(RESULTS)/6_final.gds
+FINAL_SPEF = $(RESULTS)/6_final.spef
+OWN_OUT = build/own
+
+.PHONY: finish signoff own-checks clock-report check-topmetal2 test-check-topmetal2 check-final-floorplan
+
+finish: sram-libs
+	$(call logged,$(ORFS) finish,finish)
+
+# The clock report at every corner of both modes, failing at the end if any
+# corner failed
+clock-report:
+	mkdir -p $(OWN_OUT)
+	status=0; \
+	for mode in func shift; do \
+	  for corner in slow typ fast; do \
+	    CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
+	      CLOCK_OUT=$(OWN_OUT)/clock_$${mode}_$$corner.txt \
+	      openroad -exit -no_splash flow/scripts/clock_report.tcl > $(OWN_OUT)/clock_$${mode}_$$corner.log 2>&1 || status=1; \
+	    cat $(OWN_OUT)/clock_$${mode}_$$corner.txt || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+check-topmetal2:
+	$(PYTHON_EXE) flow/scripts/check_topmetal2.py $(FINAL_GDS)
+
+test-check-topmetal2:
+	flow/tests/check_topmetal2_bad.sh $(WORK_HOME)/check_topmetal2
+
+check-final-floorplan:
+	$(MAKE) check-floorplan CHECK_DB=$(FINAL_DB)
+
+own-checks:
+	$(MAKE) -k scan-shift reset-x clock-report check-final-floorplan check-topmetal2
+
+signoff: finish
+	signoff run signoff/mtd_top.toml -j 8 --out $(SIGNOFF_OUT)/mtd_top; \
+	status=$$?; $(MAKE) own-checks || status=1; exit $$status

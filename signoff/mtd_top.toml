@@ -51,3 +51,34 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into eight chains after placement"
+
+# Register port crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.request", "u_regbank.ack"]
+reason = "four-phase request and acknowledge, each through a two-flop synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.access_addr", "u_reg_bridge.access_write", "u_reg_bridge.access_wdata"]
+reason = "address, direction and write data are held from before the request rises until after the acknowledge falls, and the core uses them only in the cycle that its synchronized request shows the access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regbank.read_data"]
+reason = "read data is held from before the acknowledge rises until the next access, and the bridge loads reg_rdata only when its synchronized acknowledge shows it"
+
+# Resets, released through three-stage synchronizers in functional mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and is released through the core's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.stage1"]
+modes = ["func"]
+reason = "reg_rst_n asserts asynchronously and is released through the register port's reset synchronizer"

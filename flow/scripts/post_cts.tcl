@@ -1,3 +1,6 @@
+# SRAM clocks ahead of the registers
+source $::env(FLOW_SCRIPTS)/sram_clock_tap.tcl
+
 # Port budgets against the built tree, then timing repair
 set ::clock_tree_built 1
 set ::test_ports_free 1
