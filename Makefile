@@ -137,3 +137,15 @@ own-checks:
 signoff: finish
 	signoff run signoff/mtd_top.toml -j 8 --out $(SIGNOFF_OUT)/mtd_top; \
 	status=$$?; $(MAKE) own-checks || status=1; exit $$status
+
+# Four-state reset check in Icarus, and its test on copies with a port flop's
+# reset tied off (RESET_X_NETLIST=$(RESULTS)/6_final.v for the routed netlist)
+RESET_X_NETLIST ?= $(RESULTS)/1_2_yosys.v
+
+.PHONY: reset-x test-reset-x
+
+reset-x:
+	tests/reset/run_reset_x.sh $(RESET_X_NETLIST)
+
+test-reset-x:
+	tests/reset/test_reset_x_bad.sh $(RESET_X_NETLIST)
