@@ -132,7 +132,7 @@ check-final-floorplan:
 	$(MAKE) check-floorplan CHECK_DB=$(FINAL_DB)
 
 own-checks:
-	$(MAKE) -k scan-shift reset-x clock-report check-final-floorplan check-topmetal2
+	$(MAKE) -k scan-shift reset-x clock-report check-final-floorplan check-topmetal2 RESET_X_NETLIST=$(RESULTS)/6_final.v
 
 signoff: finish
 	signoff run signoff/mtd_top.toml -j 8 --out $(SIGNOFF_OUT)/mtd_top; \

@@ -7,17 +7,17 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set corner $::env(CLOCK_CORNER)
 set mode $::env(CLOCK_MODE)
-set views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
-set view [dict get $views $corner]
+set cell_views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 
 # Views of the corner
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_liberty $platform/lib/sg13g2_stdcell_$view.lib
+read_liberty $platform/lib/sg13g2_stdcell_[dict get $cell_views $corner].lib
 foreach size {256x48 256x64 64x64} {
     set macro RM_IHPSG13_1P_${size}_c2_bm_bist
     read_lef $platform/lef/$macro.lef
-    read_liberty $platform/lib/${macro}_$view.lib
+    read_liberty $platform/lib/${macro}_[dict get $sram_views $corner].lib
 }
 read_db $::env(CLOCK_DB)
 
