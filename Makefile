@@ -149,3 +149,15 @@ reset-x:
 
 test-reset-x:
 	tests/reset/test_reset_x_bad.sh $(RESET_X_NETLIST)
+
+# Scan shift through every chain of a netlist, and its test on a copy with one
+# chain broken
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+
+.PHONY: scan-shift test-scan-shift
+
+scan-shift:
+	tests/scan/run_scan_shift.sh $(SCAN_NETLIST)
+
+test-scan-shift:
+	tests/scan/test_scan_shift_bad.sh $(SCAN_NETLIST)
