@@ -76,6 +76,9 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_adjust.tcl
+# The run goes on to write its database and congestion report when overflow
+# is left, so that it can be judged; detailed routing starts only without it
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # Finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
