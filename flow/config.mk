@@ -79,6 +79,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_adjust.tcl
 # The run goes on to write its database and congestion report when overflow
 # is left, so that it can be judged; detailed routing starts only without it
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Detailed routing stops after 30 passes, so that a run that does not
+# converge ends with its markers in a bounded time
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # Finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,85 @@
+First full pass
+===============
+
+This pass takes the placed database of ``place-pm9`` (RTL and placement
+of commit 4441258) through the clock tree, routing and GDS, and then runs the
+whole sign-off. Each stage restarts from the database of the stage before,
+so the runs below share their placement.
+
+Clock tree with early SRAM clocks (``cts-tap``, commit cffb76d)
+----------------------------------------------------------------
+
+The first tree (:doc:`cts`) spent its repair on test-port paths. The flow's
+SDC now holds ``test_mode`` at 0, because no sign-off mode times a path from
+it, and times ``scan_en`` from the clock edge. After the tree,
+``flow/scripts/sram_clock_tap.tcl`` moves each SRAM clock pin up the chain of
+delay buffers that the tree builder had inserted to balance it, to the net
+that clocks it about 0.5 ns before the register mean. The 50 buffers that
+were left without a load are removed.
+
+.. code-block:: none
+
+   SRAM clock tap: register mean 3.786 ns, SRAM target 3.286 ns
+   SRAM clock tap: moved 16 SRAM clock pins, removed 50 buffers
+   [INFO RSZ-0032] Inserted 792 hold buffers.
+   Took 198 seconds: repair_timing -setup_margin 0.0 -hold_margin 0.05 ...
+
+The tree stage took 8 minutes in place of 21. The project's clock report
+(``flow/scripts/clock_report.tcl``, placement parasitics) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Register mean (ns)
+     - Register skew (ns)
+     - SRAM lead on the mean (ns)
+     - Decided-bit flops against the mean (ns)
+   * - slow
+     - 3.787
+     - 0.562
+     - 0.463 to 0.579
+     - -0.016 (earlier)
+   * - fast
+     - 1.981
+     - 0.372
+     - 0.176 to 0.280
+     - -0.007 (earlier)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner, ``func``
+     - ``cts-pm9``
+     - ``cts-tap``
+   * - setup WNS, TNS (ns)
+     - -1.61, -79.35
+     - -0.31, -4.31
+   * - hold WNS (ns)
+     - 11,530 endpoints failing
+     - +0.05
+   * - failing setup paths
+     - test ports
+     - pair opening in the sample buffers
+
+Every remaining setup miss ends in ``write_word`` or ``done_word`` of a
+sample buffer, from ``u_ingest.head_beat``: the head beat's track selects
+the pair's two offsets from the 16 in the register bank (about 1.6 ns), then
+come the offset difference, the first ring word and its increment. The
+launching flop is clocked 0.5 ns after the capturing one.
+
+Global routing
+--------------
+
+``grt-1`` (commit cffb76d) reserved 0.65 of Metal2, 0.5 of Metal3 and 0.15
+above, as the flat blocks that we had routed before. It did not converge:
+after 25 of the 30 extra iterations 4,511 vertical and 1,166 horizontal
+gcells still overflowed (5,957 and 2,527 tracks), nearly all over the
+survivor and reversal banks of both stacks, where only the 60 um channels
+carry vertical tracks and every SRAM pin escapes on Metal2. The run was
+stopped.
+
+``grt-2`` (commit 8378035) kept more of the lower layers (0.35, 0.3, 0.1).
+The overflow halved (2,212 vertical and 818 horizontal tracks after 15
+iterations), and what was left sat over engine 1's survivor banks and the
+east side of the center band next to them. It was stopped as well.
