@@ -9,10 +9,13 @@ held at 1. The clocks are asynchronous in both modes. Every port is driven by
 an ``sg13g2_buf_4`` and loaded with 20 fF, and cells and nets are derated by
 5% early and late.
 
-The flow reads the functional constraints with ``scan_en`` and ``test_mode``
-left free, so that its repairs see the scan and raw-reset paths as well.
-Those paths are timed there at the functional periods, which is stricter than
-shift.
+The flow reads the functional constraints with ``scan_en`` left free, so
+that its repairs see the scan paths as well, timed there at the functional
+period, which is stricter than shift. The flow's own file
+(``flow/mtd_top.sdc``) holds ``test_mode`` at 0, because no sign-off mode
+times a path from it (it is 0 in ``func`` and 1 in ``shift``), and times
+``scan_en`` from the clock edge, because it is static in both modes and has
+28 ns in shift.
 
 Port budgets
 ------------

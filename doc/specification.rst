@@ -393,9 +393,13 @@ logic in front, placed in the channel within about 100 um of its pin.
 SRAM hold. ``A_DIN`` needs up to 1.08 ns of hold at the slow corner. With the
 SRAM clock 0.5 ns early, about 0.6 ns of data delay is needed, of which a
 flop's clock-to-output gives about 0.35 ns, so each SRAM input needs a few
-tenths of a nanosecond of hold padding. These two budgets are derived from the
-SRAM views; the early SRAM clock is not built yet (run ``cts-pm9``), so
-neither is measured.
+tenths of a nanosecond of hold padding. The tree builder balances the SRAM
+clock pins against the registers with chains of delay buffers, so after the
+tree each SRAM pin is moved up its chain to the net that clocks it about
+0.5 ns before the register mean (``flow/scripts/sram_clock_tap.tcl``). In run
+``cts-tap`` the SRAM clocks lead the mean by 0.46 to 0.58 ns at the slow
+corner, the worst SRAM read has 0.6 ns of slack and no SRAM input misses hold
+after repair, with placement parasitics.
 
 ACS. The recursion holds one PM_WIDTH-bit add, six parallel modulo
 comparisons and a four-way select. In a trial placement of the unit alone at
