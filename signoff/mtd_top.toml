@@ -82,3 +82,14 @@ from = ["reg_rst_n"]
 to = ["u_reg_reset.stage1"]
 modes = ["func"]
 reason = "reg_rst_n asserts asynchronously and is released through the register port's reset synchronizer"
+
+# Register port bits that no register uses
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register is wider than 8 bits, so only reg_wdata[7:0] is written, as the interface specifies"
+
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[16]", "reg_rdata[17]", "reg_rdata[19]", "reg_rdata[21]", "reg_rdata[23]", "reg_rdata[25]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[31]"]
+reason = "above bit 15 only the ID register has bits, and these are 0 in its value 0x4D540009, so they read 0 at every address"

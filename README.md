@@ -75,7 +75,11 @@ Yosys with `read_slang`, Verilator, KLayout, and Python 3 with pytest.
 |---|---|
 | `make test` | model tests, unit testbenches, and `signoff run --only lock,design,bench,mutants` |
 | `make ci` | `make test`, the flow through global placement with the floorplan check and its bad-input test, and `signoff run --early` on the placed database |
-| `make synth`, `make floorplan`, `make place` | the flow's stages, into `build/flow` |
+| `make synth`, `make floorplan`, `make place`, `make finish` | the flow's stages, into `build/flow`; `finish` runs it to the GDS |
+| `make steps STEPS=do-5_1_grt` | one stage of the flow on the database already built, without remaking earlier stages |
+| `make signoff` | the flow to GDS, the whole `signoff run`, then `make own-checks` |
+| `make own-checks` | the project's checks of the final layout: scan shift through every chain, the four-state reset simulation, clock arrival at every corner, the floorplan check and the TopMetal2 check |
+| `make test-scan-shift`, `make test-reset-x`, `make test-check-topmetal2`, `make test-check-floorplan` | each of those checks on a spoiled input, where it must fail |
 | `make picture` | the layout picture above |
 
 `build/` is a link to a folder outside the checkout and is never committed.
