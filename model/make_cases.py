@@ -7,6 +7,8 @@ import os
 import random
 import sys
 
+import numpy as np
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import mtd_model as model  # noqa: E402
 
@@ -221,6 +223,173 @@ def noisy():
     return setup(notes), specs
 
 
+# Faults in the metric arithmetic
+
+# We keep a pair in a fault-checked case only if it shows a fault that no
+# earlier pair of the case shows, where a fault shows when the model with it
+# decides other bits. A tm fault forces one bit of one transition metric at
+# every step, and an edge fault lets one slot's distance to one level
+# saturate one magnitude early.
+
+def transition_faults(pm_width):
+    return [("tm", j, bit, value) for j in range(64) for bit in range(pm_width - 3)
+            for value in (0, 1)]
+
+
+def edge_faults():
+    return [("edge", slot, level) for slot in (0, 1) for level in range(16)]
+
+
+def edge_magnitude(pm_width, scale):
+    limit = model.distance_limit(pm_width)
+    threshold = next(m for m in range(65) if m * m >= (limit + 1) << scale)
+    return threshold - 1
+
+
+def acs_stack(metrics, pm_width):
+    """model.acs on a stack of metric sets at once."""
+    count, steps = metrics.shape[:2]
+    branch = metrics[:, :, model.TRANSITION]
+    mask = (1 << pm_width) - 1
+    sign = pm_width - 1
+    decisions = np.zeros((count, steps, model.STATES), dtype=np.int64)
+    metric = np.zeros((count, model.STATES), dtype=np.int64)
+    for n in range(steps):
+        candidate = (metric[:, model.PREDECESSOR] + branch[:, n]) & mask
+        difference = candidate[:, :, 1::2] - candidate[:, :, 0::2]
+        take = (difference >> sign) & 1
+        winner = candidate[:, :, 0::2] + take * difference
+        final = winner[:, :, 1] - winner[:, :, 0]
+        upper = (final >> sign) & 1
+        metric = winner[:, :, 0] + upper * final
+        decisions[:, n] = 2 * upper + np.take_along_axis(take, upper[:, :, None], 2)[:, :, 0]
+    return decisions, metric
+
+
+def visible_faults(setup, pair, faults):
+    levels, scale, pm_width = setup["levels"], setup["scale"], setup["pm_width"]
+    samples_a = model.beats_to_samples(pair.beats_a)
+    samples_b = model.beats_to_samples(pair.beats_b)
+    shift_a, shift_b, steps = model.alignment(pair.offset_a, pair.offset_b,
+                                              len(samples_a), len(samples_b))
+    limit = model.distance_limit(pm_width)
+    distances = (model.slot_distances(samples_a, shift_a, steps, levels, scale, limit),
+                 model.slot_distances(samples_b, shift_b, steps, levels, scale, limit))
+    metrics = model.transition_metrics(*distances)
+
+    # steps where a slot's sample sits at the edge magnitude of each level
+    edge = []
+    for samples, shift in ((samples_a, shift_a), (samples_b, shift_b)):
+        at_edge = np.zeros((steps, 16), dtype=bool)
+        magnitude = np.abs(np.asarray(samples)[:, None] - np.asarray(levels)[None, :])
+        at_edge[shift:shift + len(samples)] = magnitude == edge_magnitude(pm_width, scale)
+        edge.append(at_edge)
+
+    stack, tried = [metrics], []
+    for fault in faults:
+        if fault[0] == "tm":
+            _, j, bit, value = fault
+            changed = metrics.copy()
+            changed[:, j] = changed[:, j] | (1 << bit) if value else changed[:, j] & ~(1 << bit)
+        else:
+            _, slot, level = fault
+            if not edge[slot][:, level].any():
+                continue
+            moved = [distances[0].copy(), distances[1].copy()]
+            moved[slot][edge[slot][:, level], level] = limit
+            changed = model.transition_metrics(*moved)
+        stack.append(changed)
+        tried.append(fault)
+
+    decisions, final = acs_stack(np.stack(stack), pm_width)
+    outcomes = []
+    for index in range(len(stack)):
+        states = model.traceback(decisions[index], model.best_state(final[index], pm_width))
+        outcomes.append(([(states[i + shift_a] >> 3) & 1 for i in range(len(samples_a))],
+                         [(states[i + shift_b] >> 1) & 1 for i in range(len(samples_b))]))
+    reference = model.detect_pair(samples_a, samples_b, pair.offset_a, pair.offset_b,
+                                  levels, scale, pm_width, with_depth=False)
+    assert outcomes[0] == (reference.bits_a, reference.bits_b), "stacked ACS differs from the model"
+    return {fault for fault, outcome in zip(tried, outcomes[1:]) if outcome != outcomes[0]}
+
+
+def covering_specs(setup, faults, draw, first_seed, limit=400):
+    kept, hidden = [], list(faults)
+    for seed in range(first_seed, first_seed + limit):
+        if not hidden:
+            return kept
+        spec = draw(seed)
+        pair, _ = make_pair(setup, spec, 0)
+        shown = visible_faults(setup, pair, hidden)
+        if shown:
+            kept.append(spec)
+            hidden = [fault for fault in hidden if fault not in shown]
+    if hidden:
+        raise RuntimeError(f"{len(hidden)} faults never show, first {hidden[0]}")
+    return kept
+
+
+# Every pair of a fault-checked case has the same offsets. The engine takes a
+# pair's offsets when it takes the first beat, which can be well after the
+# beat was accepted at s_axis, so new offsets for a later pair of the same
+# number could otherwise reach a waiting pair (see capture.txt).
+def on_both_engines(specs):
+    both = []
+    for index, spec in enumerate(specs):
+        for engine in (0, 1):
+            both.append(dict(spec, engine=engine, pair=index % 4))
+    return both
+
+
+def metric_bits():
+    notes = ["Default levels and heavy noise. Every bit of every transition metric,",
+             "forced to 0 or to 1, changes the decided bits of some pair, and each",
+             "pair is sent to both engines."]
+    settings = setup(notes)
+
+    def draw(seed):
+        return pair_spec(0, 0, (5, 18), 480, seed, sigma=10.0)
+
+    return settings, on_both_engines(covering_specs(settings, transition_faults(9), draw, 10000))
+
+
+def saturation_edges():
+    notes = ["Levels 9 and -10 by the own bit and heavy noise that drives samples to",
+             "the rails, 22 away from a level. Every slot's distance to every level",
+             "saturating one magnitude early changes the decided bits of some pair."]
+    settings = setup(notes, levels=[-10] * 8 + [9] * 8)
+
+    def draw(seed):
+        return pair_spec(0, 0, (9, 0), 480, seed, sigma=25.0)
+
+    return settings, on_both_engines(covering_specs(settings, edge_faults(), draw, 11000))
+
+
+def offset_capture():
+    rng = random.Random(12000)
+    specs = []
+    for index in range(16):
+        for engine in (0, 1):
+            offset = rng.randint(0, 231)
+            offsets = (offset, offset + rng.randint(0, 24))[::rng.choice((1, -1))]
+            specs.append(pair_spec(engine, index % 4, offsets, 480, 12000 + 10 * engine + index))
+    notes = ["Sixteen pairs of 480 samples per engine with new offsets on every pair, so that",
+             "a sender running ahead writes the offsets of a pair while the first",
+             "beat of the previous pair of that number still waits for its engine."]
+    return setup(notes), specs
+
+
+def bank_edges():
+    # An idle engine opens a pair at step 32 of a bank, so these spans end
+    # pairs on steps 511, 510, 511 and, from step 0, 511 of a bank.
+    plan = (((0, 32), 448), ((31, 0), 448), ((0, 32), 1472), ((0, 0), 512))
+    specs = [pair_spec(engine, index, offsets, length, 13000 + 10 * engine + index)
+             for index, (offsets, length) in enumerate(plan) for engine in (0, 1)]
+    notes = ["Pairs that end on the last two steps of a survivor bank when they",
+             "follow an idle engine back to back."]
+    return setup(notes), specs
+
+
 CASES = {
     "workload.txt": workload,
     "r1_pm9.txt": lambda: largest_spread(9),
@@ -233,6 +402,10 @@ CASES = {
     "short.txt": short,
     "errors.txt": errors,
     "noisy.txt": noisy,
+    "metrics.txt": metric_bits,
+    "saturation.txt": saturation_edges,
+    "capture.txt": offset_capture,
+    "banks.txt": bank_edges,
 }
 
 

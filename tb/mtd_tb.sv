@@ -1357,6 +1357,23 @@ module mtd_tb;
     ready_percent = 100;
     run_set(set);
     check_counters("after both resets and a short workload");
+
+    // test_mode passes rst_n straight to the flops, so the port idles before the next edge
+    test_mode = 1'b1;
+    write_register(ADDR_CONTROL, 1);
+    while (s_axis_tready !== 1'b1) @(negedge clk);
+    #(clk_period / 8.0);
+    pulses_pending = 1;
+    fork
+      pulse_core_reset(core_reset_ns);
+    join_none
+    #(clk_period / 8.0);
+    if (s_axis_tready !== 1'b0) `FAIL(("s_axis_tready stays high with rst_n low in test mode"))
+    wait_pulses();
+    repeat (4) @(negedge clk);
+    test_mode = 1'b0;
+    expect_register(ADDR_CONTROL, 0, "after a core reset in test mode");
+    expect_register(ADDR_SCALE, 4, "after a core reset in test mode");
     $display("reset_both: %0d expected beats dropped by resets, %0d beats withdrawn", dropped_beats, withdrawn_beats);
   endtask
 
@@ -1377,6 +1394,14 @@ module mtd_tb;
     load_case("noisy.txt", set);
     run_set(set);
     check_counters("after the noisy pairs");
+
+    // every transition metric bit and every saturation edge decides some bits
+    load_case("metrics.txt", set);
+    run_set(set);
+    check_counters("after the metric-bit pairs");
+    load_case("saturation.txt", set);
+    run_set(set);
+    check_counters("after the saturation-edge pairs");
   endtask
 
   task automatic report_fit(string label, output real figure, output real bound);
@@ -1411,6 +1436,12 @@ module mtd_tb;
     report_intervals("r2", 1);
     report_fit("r2", figure, bound);
     $display("r2: %.2f bits a cycle, %.2f with no idle cycle", figure, bound);
+
+    // pair ends on the last steps of a survivor bank, from idle engines
+    collect_fit = 0;
+    load_case("banks.txt", set);
+    run_set(set);
+    check_counters("after the bank-edge pairs");
   endtask
 
   task automatic test_r3();
@@ -1520,6 +1551,15 @@ module mtd_tb;
     check_counters("after the errors case");
   endtask
 
+  // Not among the signed-off runs: it fails on the current RTL (tb/pending)
+  task automatic test_offset_capture();
+    int set;
+    load_case("capture.txt", set);
+    startup();
+    run_set(set);
+    check_counters("after the capture pairs");
+  endtask
+
   // Main
   initial begin
     #0.1;
@@ -1535,6 +1575,7 @@ module mtd_tb;
       "r4":         test_r4();
       "stalls":     test_stalls();
       "short":      test_short();
+      "offset_capture": test_offset_capture();
       default:      `FAIL(("unknown test %s", test_name))
     endcase
     $display("test %s: %0d cycles, %0d beats in, %0d beats checked, %0d register accesses",
