@@ -7,3 +7,13 @@
 set_global_routing_layer_adjustment Metal2 0.2
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
+
+# Clock nets without the tree's wide-spacing rule
+# With the rule, the router ran round after round of 30 congestion passes,
+# taking it off one clock net at a time over the SRAM channels. The clock
+# nets are routed at the default rule from the start instead.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
