@@ -122,3 +122,57 @@ macros. Runs with a record have their own page.
      -
      - failed: engine rate check at the wrong width, then halo cells before
        legalization; :doc:`mutants-and-ci`
+   * - ``cts-tap``
+     - cffb76d
+     - clock tree, SRAM clock tap, setup and hold repair
+     - -0.31
+     - -4.31
+     - +0.05
+     - not routed
+     - not run
+     -
+     - :doc:`first-pass`
+   * - ``grt-1``, ``grt-2``, ``grt-3``
+     - cffb76d, 8378035, 56977b3
+     - global route, stopped
+     -
+     -
+     -
+     - 8,484, 3,030 and about 2,000 tracks, not converging
+     - not run
+     -
+     - :doc:`first-pass`
+   * - ``place-offset``
+     - not committed
+     - detailed placement of a trial RTL that looks the offsets up as a
+       beat enters the ingest head
+     - -0.15
+     - -1.22
+     -
+     - not routed
+     - not run
+     -
+     - :doc:`first-pass`; not adopted
+   * - ``function-2``
+     - e7f4712
+     - ``signoff --only lock,design,bench,mutants``
+     -
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 runs pass; mutants 28 of 30, control draw 17 of 20;
+       coverage 100% of lines and branches (``coverage-after``)
+   * - ``pre-tap``
+     - 3b40ae3
+     - ``signoff --only size,structure,equiv,rtl,gatesim`` on the
+       database of ``cts-tap``
+     -
+     -
+     -
+     -
+     -
+     -
+     - size, equiv and gatesim pass; structure passed once the register
+       port's unused bits were listed; rtl fails on 220 ACS registers
