@@ -100,3 +100,8 @@ set_input_delay {*}$register_clock -max 9.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$register_clock -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$register_clock -max 9.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$register_clock -min 0.0 [get_ports {scan_out[7]}]
+
+# SRAM read ports
+# The kit's SRAM views give A_DOUT a capacitance limit of 6.4e-14 pF, a value
+# meant in farads, which no cell input meets. The pins are held to 64 fF.
+set_max_capacitance 0.064 [get_pins -hierarchical */A_DOUT*]

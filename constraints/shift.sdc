@@ -62,3 +62,8 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] 6.0
 # Hold on the same crossings is covered by the synchronizers and the handshake
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# SRAM read ports
+# The kit's SRAM views give A_DOUT a capacitance limit of 6.4e-14 pF, a value
+# meant in farads, which no cell input meets. The pins are held to 64 fF.
+set_max_capacitance 0.064 [get_pins -hierarchical */A_DOUT*]

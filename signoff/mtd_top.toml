@@ -93,3 +93,8 @@ reason = "no register is wider than 8 bits, so only reg_wdata[7:0] is written, a
 what = "constant_output"
 names = ["reg_rdata[16]", "reg_rdata[17]", "reg_rdata[19]", "reg_rdata[21]", "reg_rdata[23]", "reg_rdata[25]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[31]"]
 reason = "above bit 15 only the ID register has bits, and these are 0 in its value 0x4D540009, so they read 0 at every address"
+
+# SRAM read ports, held to the SDC's 64 fF
+[[timing.macro_pin]]
+name = ["*/A_DOUT*"]
+reason = "the kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 in pF units, meant as 64 fF, which no cell input meets"
