@@ -1,4 +1,4 @@
-include = "signoff/mtd_top.limits.toml"
+include = ["signoff/mtd_top.limits.toml", "signoff/mtd_top.sources.toml"]
 design = "design.json"
 patience = 4
 
