@@ -82,13 +82,14 @@ test: test-model test-units check-function
 
 ci: test flow-ci early
 
-# Layout picture of the placed design for the README (a generated file)
-PICTURE_DB ?= $(RESULTS)/3_place.odb
+# Layout picture of the routed design for the README (a generated file)
+PICTURE_DB ?= $(RESULTS)/6_final.odb
+PICTURE_PNG ?= doc/images/routed.png
 
 picture:
 	mkdir -p $(WORK_HOME)/picture
 	PICTURE_DB=$(PICTURE_DB) PICTURE_DUMP=$(WORK_HOME)/picture/layout.txt openroad -exit -no_splash flow/scripts/layout_dump.tcl
-	python3 flow/scripts/layout_picture.py $(WORK_HOME)/picture/layout.txt doc/images/placed.png 4000
+	python3 flow/scripts/layout_picture.py $(WORK_HOME)/picture/layout.txt $(PICTURE_PNG) 4000
 
 # One stage or a run of stages of the flow without remaking earlier ones, for
 # work on a database that is already built (STEPS=do-cts, say)

@@ -14,6 +14,7 @@ foreach blockage [$block getBlockages] {
 }
 
 foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
     set box [$inst getBBox]
     set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}]
     puts $out "$kind [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
