@@ -73,7 +73,7 @@ test-units:
 	sh tests/unit/run_top_units.sh
 
 check-function:
-	signoff run signoff/mtd_top.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/function
+	signoff run signoff/mtd_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
 
 early:
 	signoff run signoff/mtd_top.toml --early $(RESULTS)/3_3_place_gp.odb -j 8 --out $(SIGNOFF_OUT)/early

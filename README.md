@@ -73,7 +73,7 @@ Yosys with `read_slang`, Verilator, KLayout, and Python 3 with pytest.
 
 | Command | What it does |
 |---|---|
-| `make test` | model tests, unit testbenches, and `signoff run --only lock,design,bench,mutants` |
+| `make test` | model tests, unit testbenches, and `signoff run --only lock,design,bench,coverage,mutants` |
 | `make ci` | `make test`, the flow through global placement with the floorplan check and its bad-input test, and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place`, `make finish` | the flow's stages, into `build/flow`; `finish` runs it to the GDS |
 | `make steps STEPS=do-5_1_grt` | one stage of the flow on the database already built, without remaking earlier stages |
