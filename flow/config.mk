@@ -77,8 +77,13 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_adjust.tcl
 # The run goes on to write its database and congestion report when overflow
-# is left, so that it can be judged; detailed routing starts only without it
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# is left, so that it can be judged. The overflow over the SRAM stacks stayed
+# at 2,000 to 3,000 tracks from the 5th to the 30th pass, so 10 are run.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Repair after global routing reroutes every pass over the congested
+# channels again (over 15 minutes for 211 buffers), so it is left to the
+# tree stage and the final ECO
+export SKIP_INCREMENTAL_REPAIR = 1
 # Detailed routing stops after 30 passes, so that a run that does not
 # converge ends with its markers in a bounded time
 export DETAILED_ROUTE_END_ITERATION = 30
