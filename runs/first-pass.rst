@@ -83,3 +83,36 @@ stopped.
 The overflow halved (2,212 vertical and 818 horizontal tracks after 15
 iterations), and what was left sat over engine 1's survivor banks and the
 east side of the center band next to them. It was stopped as well.
+
+``grt-3`` (commit 56977b3) reserved 0.2 of Metal2 and Metal3 and 0.1 above.
+Its overflow stayed between 1,900 and 2,600 tracks from pass to pass, and
+after each 30 passes the router took the tree's wide-spacing rule off one
+more clock net and started another 30. It was stopped after three such
+rounds. In the congestion report most overflowing gcells have a capacity of
+0 and a usage of 1: they lie over a survivor bank, and the net that crosses
+them joins the same pin of two banks in different channels, for example
+
+.. code-block:: none
+
+   violation type: Vertical congestion
+       srcs: net:net41374
+       comment: capacity:0 usage:1 overflow:1
+       bbox = (2124.0000, 237.6000) - (2131.2000, 244.8000) on Layer -
+
+``grt-4`` (commit 0238051) took the wide-spacing rule off every clock net
+before routing. It ended after 30 passes with 3,001 tracks of overflow
+(Metal2 1,457, Metal3 606, Metal4 887, Metal5 51), at 21% of the routing
+resources in use and 6.71 m of wire. Metal4 and Metal5 carry 3% and 8% of
+their tracks, so the overflow is local to the channels and their mouths,
+not a shortage of tracks over the die. Its incremental repair then spent
+over 15 minutes rerouting the congested channels for 211 buffers, and it
+was stopped too.
+
+``grt-5`` (commit fc8981d) runs 10 passes and no repair after global
+routing, and detailed routing starts from it with the overflow left, which
+breaks our own rule of routing only without overflow. We took that step so
+that the first pass reaches a GDS and a whole sign-off run in this session.
+The cure for the overflow is in the floorplan and is left for the next pass:
+the shared address and data nets of the survivor banks should reach each
+bank from the centre band, and engine 1's logic should be kept off the mouth
+of its survivor channels (the ACS region that the placer rejected).
