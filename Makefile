@@ -162,3 +162,12 @@ scan-shift:
 
 test-scan-shift:
 	tests/scan/test_scan_shift_bad.sh $(SCAN_NETLIST)
+
+# Hand-off views: GDS, LEF and Liberty (one session a corner, so that each
+# view keeps its own corner's delays), with the final netlist, SPEF and SDC
+# beside them in $(RESULTS)
+.PHONY: views
+views:
+	for corner in slow fast; do $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; done
+	ls -l $(FINAL_GDS) $(RESULTS)/mtd_top.lef $(RESULTS)/mtd_top_slow.lib $(RESULTS)/mtd_top_fast.lib \
+	  $(RESULTS)/6_final.v $(FINAL_SPEF) $(RESULTS)/6_final.sdc
