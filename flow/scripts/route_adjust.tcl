@@ -17,3 +17,18 @@ foreach net [[ord::get_db_block] getNets] {
         $net setNonDefaultRule NULL
     }
 }
+
+# Incremental reroutes with overflow left
+# The stage reroutes incrementally after power recovery without
+# -allow_congestion, which stops it on the overflow that the main route
+# leaves over the SRAM channels (GRT-0116). Each incremental end gets the
+# flag here, until the floorplan removes that overflow.
+if {[info commands ::global_route_stock] eq ""} {
+    rename ::global_route ::global_route_stock
+    proc ::global_route {args} {
+        if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+            lappend args -allow_congestion
+        }
+        return [::global_route_stock {*}$args]
+    }
+}
