@@ -84,6 +84,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # channels again (over 15 minutes for 211 buffers), so it is left to the
 # tree stage and the final ECO
 export SKIP_INCREMENTAL_REPAIR = 1
+# Antenna diodes are added after detailed routing only: after global routing
+# their incremental reroute over the congested channels ran past 15 minutes
+export SKIP_ANTENNA_REPAIR = 1
 # Detailed routing stops after 30 passes, so that a run that does not
 # converge ends with its markers in a bounded time
 export DETAILED_ROUTE_END_ITERATION = 30
