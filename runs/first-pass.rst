@@ -116,3 +116,23 @@ The cure for the overflow is in the floorplan and is left for the next pass:
 the shared address and data nets of the survivor banks should reach each
 bank from the centre band, and engine 1's logic should be kept off the mouth
 of its survivor channels (the ACS region that the placer rejected).
+
+``grt-5`` needed two more changes before it wrote its database: the stage's
+incremental reroute after power recovery has no ``-allow_congestion`` and
+stopped on the overflow (GRT-0116), so ``route_adjust.tcl`` adds the flag to
+each incremental end, and the reroute after antenna repair ran past 15
+minutes, so antennas are repaired after detailed routing only (commits
+0c42f3c and 747d893). It ended with 1,888 tracks of overflow (Metal2 620,
+Metal3 437, Metal4 650, Metal5 181). Timing at global route, without repair,
+from ``5_global_route.rpt``:
+
+.. code-block:: none
+
+   tns max -701.26
+   wns max -5.90
+   hold violation count 234
+
+The worst path ends at ``A_DIN[23]`` of a survivor bank of engine 0, whose
+net has been routed round the stack: its last buffer drives 0.61 pF at a
+slew of 1.48 ns, and the pin sees 5.0 ns. Those detours are what the
+skipped repair would have rebuffered.
