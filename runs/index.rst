@@ -176,3 +176,29 @@ macros. Runs with a record have their own page.
      -
      - size, equiv and gatesim pass; structure passed once the register
        port's unused bits were listed; rtl fails on 220 ACS registers
+   * - ``grt-4``, ``grt-5``
+     - 0238051, 747d893
+     - global route; ``grt-4`` stopped in its repair, ``grt-5`` written
+       without repair
+     - -5.90 (``grt-5``, unrepaired)
+     - -701.26
+     - 234 endpoints fail
+     - 3,001 and 1,888 tracks
+     - not run
+     -
+     - :doc:`first-pass`
+   * - ``logic-grt``
+     - 747d893
+     - ``signoff --only`` the function, logic, placement, macro and grid
+       checks on the database of ``grt-5``
+     -
+     -
+     -
+     -
+     -
+     - 1.44 (placed cells, 57.4% utilization)
+     - lock, design, bench, coverage (100%, 100%), mutants (28 of 30, 17 of
+       20), gatesim, size, equiv, structure, crossings, placement and
+       macros pass; rtl fails on 220 ACS registers; grid fails on 32,100
+       supply pins of late cells, which the final stage connects; sdc,
+       constrained and exceptions need a routed database
