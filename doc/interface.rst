@@ -181,9 +181,12 @@ written because the track's ring is full, ``s_axis_tready`` falls, and it
 holds beats of both engines until the ring has space. A beat accepted when
 ``s_axis_tready`` is high is never lost.
 
-The offsets of both tracks of a pair are captured when the pair's first beat
-is accepted. An offset written later applies from the next pair of that
-engine.
+The offsets of both tracks of a pair are read in the ``clk`` cycle after
+``s_axis`` accepts the pair's first beat, and they travel with that beat
+however long it waits for its engine. A write acknowledged before the first
+beat is sent applies to the pair, and a write requested after the beat is
+accepted applies from the next pair of that engine. A write in flight while
+the beat is accepted can apply to either.
 
 Broken rules that the block counts in ``ERRORS0`` or ``ERRORS1``, once for
 each event and up to two a beat, are:
@@ -270,7 +273,7 @@ writes. Addresses not listed read as zero and ignore writes.
      - 7:0
      - read/write
      - 0
-     - skew offset of track *t*, captured at each pair's first beat
+     - skew offset of track *t*, read for each pair at its first beat
    * - 0x10 to 0x1F
      - ``LEVEL[i]``
      - 5:0

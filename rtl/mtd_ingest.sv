@@ -76,6 +76,25 @@ module mtd_ingest (
     end
   end
 
+  // The offsets of a beat's pair are read in the cycle after s_axis accepts
+  // the beat and travel with it through the queue, so an offset written
+  // while the beat waits for its engine does not reach it.
+  logic        input_fresh;
+  logic [15:0] input_offsets;
+  logic [15:0] input_lookup;
+  logic [15:0] second_offsets;
+  logic [15:0] head_offsets;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_fresh <= 1'b0;
+    end else begin
+      input_fresh <= s_axis_tready & s_axis_tvalid;
+    end
+  end
+
+  assign input_lookup = input_fresh ? offsets[{input_beat[TID_LSB+3:TID_LSB+1], 4'b0000} +: 16] : input_offsets;
+
   // Ready for the next cycle only if the queue could still take one more
   // beat after the one that may arrive in this cycle.
   always_ff @(posedge clk or negedge port_rst_n) begin
@@ -98,11 +117,14 @@ module mtd_ingest (
   end
 
   always_ff @(posedge clk) begin
+    input_offsets <= input_lookup;
     if (!head_stays) begin
       head_beat <= second_valid ? second_beat : input_beat;
+      head_offsets <= second_valid ? second_offsets : input_lookup;
     end
     if (!second_stays) begin
       second_beat <= input_beat;
+      second_offsets <= input_lookup;
     end
   end
 
@@ -115,7 +137,7 @@ module mtd_ingest (
   assign in_last = head_beat[LAST_BIT];
 
   // offsets of the pair's even and odd track
-  assign in_offset_a = offsets[{head_beat[TID_LSB+3:TID_LSB+1], 1'b0, 3'b000} +: 8];
-  assign in_offset_b = offsets[{head_beat[TID_LSB+3:TID_LSB+1], 1'b1, 3'b000} +: 8];
+  assign in_offset_a = head_offsets[7:0];
+  assign in_offset_b = head_offsets[15:8];
 
 endmodule

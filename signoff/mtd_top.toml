@@ -98,3 +98,9 @@ reason = "above bit 15 only the ID register has bits, and these are 0 in its val
 [[timing.macro_pin]]
 name = ["*/A_DOUT*"]
 reason = "the kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 in pF units, meant as 64 fF, which no cell input meets"
+
+# The offset-capture case, beside the twelve runs of the main bench
+[[extra_bench]]
+top = "mtd_tb"
+files = ["tb/mtd_tb.sv"]
+plusargs = ["+test=offset_capture +seed=1"]

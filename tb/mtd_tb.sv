@@ -1551,7 +1551,7 @@ module mtd_tb;
     check_counters("after the errors case");
   endtask
 
-  // Not among the signed-off runs: it fails on the current RTL (tb/pending)
+  // Run as the extra bench of the sign-off configuration
   task automatic test_offset_capture();
     int set;
     load_case("capture.txt", set);
