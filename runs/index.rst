@@ -202,3 +202,15 @@ macros. Runs with a record have their own page.
        macros pass; rtl fails on 220 ACS registers; grid fails on 32,100
        supply pins of late cells, which the final stage connects; sdc,
        constrained and exceptions need a routed database
+   * - ``function-3``
+     - 94f2c1a
+     - ``signoff --only design,bench,coverage,mutants`` with the extra
+       ``offset_capture`` run
+     -
+     -
+     -
+     -
+     -
+     -
+     - 16 of 16 bench items, offset capture passing; coverage 100%, 100%;
+       mutants 28 of 30, control 18 of 20
