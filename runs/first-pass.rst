@@ -136,3 +136,92 @@ The worst path ends at ``A_DIN[23]`` of a survivor bank of engine 0, whose
 net has been routed round the stack: its last buffer drives 0.61 pF at a
 slew of 1.48 ns, and the pin sees 5.0 ns. Those detours are what the
 skipped repair would have rebuffered.
+
+Detailed routing (``drt-1``)
+----------------------------
+
+Detailed routing started from ``grt-5`` at 30 passes at most. Markers after
+each pass, from the router's log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - Markers
+     - 40,403
+     - 16,490
+     - 14,454
+     - 1,105
+     - 840
+     - 825
+     - 770
+     - 727
+     - 719
+     - 684
+     - 660
+     - 655
+
+The first pass took 14 minutes, the later ones 1 to 8 minutes each while
+other runs shared the machine. From the fourth pass on the count falls by
+only a few percent a pass, which is what the global overflow over the SRAM
+channels predicts. The run had not ended when this record was written, so
+there is no routed database, GDS or DRC count from it yet, and the whole
+sign-off has not been run on a routed layout.
+
+Sign-off on the global-route database (``logic-grt``)
+------------------------------------------------------
+
+The checks that need no routing were run on the database of ``grt-5``
+(``signoff --only`` with a copy of the configuration that points
+``files.odb`` at it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, bench, coverage, mutants
+     - pass; 100% of lines and branches, 28 of 30 and 17 of 20 mutants
+   * - gatesim, size, equiv, structure, crossings
+     - pass; structure after the register port's unused bits were listed
+   * - placement, macros
+     - pass; 89,536 placed cells, 1.44 mm2 of cells, 57.4% utilization
+   * - grid
+     - fails on 32,100 supply pins of cells added after the grid (tree,
+       repair and hold buffers); the final stage runs ``global_connect``
+   * - rtl
+     - fails: 220 ACS registers' next states differ. Synthesis names the
+       bits of the unpacked arrays ``metric``, ``dec``, ``group_metric`` and
+       ``group_member`` otherwise than the RTL, and 18 registers on each
+       side have no partner. ``equiv`` against the synthesized netlist and
+       ``gatesim`` pass, so we read this as a pairing fault of our names,
+       not as proved.
+   * - sdc, constrained, exceptions
+     - could not run: they extract parasitics, and the database has no
+       routed net
+
+What comes next
+---------------
+
+1. Floorplan: the survivor banks' shared address and data nets must reach
+   each bank from the centre band, not from bank to bank across the stack,
+   and engine 1's logic must stay off the mouth of its survivor channels.
+   Global routing must then end without overflow.
+2. Repair after global routing, which this pass skipped, and a scripted ECO
+   on the routed database for the last setup and hold misses.
+3. Register names of the ACS arrays kept through synthesis, so that ``rtl``
+   can pair them.
+4. The whole ``signoff run`` on the routed layout, and the project's own
+   checks on the final netlist and GDS.
