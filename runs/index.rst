@@ -214,3 +214,13 @@ macros. Runs with a record have their own page.
      -
      - 16 of 16 bench items, offset capture passing; coverage 100%, 100%;
        mutants 28 of 30, control 18 of 20
+   * - ``drt-1``
+     - 747d893
+     - detailed routing from ``grt-5``, not finished in the session
+     -
+     -
+     -
+     - 1,888 tracks (from ``grt-5``)
+     - 655 router markers after 11 passes
+     -
+     - :doc:`first-pass`
