@@ -398,8 +398,8 @@ clock pins against the registers with chains of delay buffers, so after the
 tree each SRAM pin is moved up its chain to the net that clocks it about
 0.5 ns before the register mean (``flow/scripts/sram_clock_tap.tcl``). In run
 ``cts-tap`` the SRAM clocks lead the mean by 0.46 to 0.58 ns at the slow
-corner, the worst SRAM read has 0.6 ns of slack and no SRAM input misses hold
-after repair, with placement parasitics.
+corner, the worst SRAM read has 0.46 ns of slack and the worst SRAM input
+0.05 ns of hold slack after repair, with placement parasitics.
 
 ACS. The recursion holds one PM_WIDTH-bit add, six parallel modulo
 comparisons and a four-way select. In a trial placement of the unit alone at
