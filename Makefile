@@ -84,7 +84,7 @@ ci: test flow-ci early
 
 # Layout picture of the routed design for the README (a generated file)
 PICTURE_DB ?= $(RESULTS)/6_final.odb
-PICTURE_PNG ?= doc/images/routed.png
+PICTURE_PNG ?= doc/images/layout.png
 
 picture:
 	mkdir -p $(WORK_HOME)/picture
