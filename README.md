@@ -47,6 +47,17 @@ cases of commit e7f4712, and the function runs of the RTL at 94f2c1a.
 | Sign-off checks that need no routing | pass | all pass but `rtl` (ACS register names) and `grid` (supply pins of late cells, connected by the final stage) | `logic-grt` |
 | Hold, IR drop, power, timing on extracted parasitics | per the specification | not run: no routed database yet | |
 
+Worst paths at the slow corner, from `runs/first-pass.rst`:
+
+```
+cts-tap, after the tree and its repair (placement parasitics)
+  u_ingest.head_beat[51] -> u_engine1.u_samples.write_word[11]/D   slack -0.312
+  (offset select, offset difference, first ring word; launch 0.5 ns after capture)
+grt-5, at global route without repair
+  u_engine0.u_traceback.dfifo_read_ptr[0] -> g_bank[2].u_bank.u_macro/A_DIN[23]   slack -5.90
+  place41339/X (sg13g2_buf_2) drives 0.61 pF at 1.48 ns slew on a net routed round the stack
+```
+
 Closed: the specification, interface and review table (`doc/`), the
 reference model and its cases, the full RTL, the testbench with full
 coverage, the constraints of both modes, the clock tree with its early SRAM
