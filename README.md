@@ -75,7 +75,14 @@ Open:
   from the RTL, so they are paired wrongly. `equiv` (final against
   synthesized netlist) and `gatesim` pass.
 - The last setup misses after the tree are on the pair opening in the sample
-  buffers; no ECO stage on the routed database has been run yet.
+  buffers; no ECO stage on the routed database has been written or run yet.
+- `make signoff` has not been run end to end from a clean checkout, and the
+  project's own checks have run only on earlier netlists (scan shift on the
+  clock-tree netlist, the reset check on the synthesized and clock-tree
+  netlists, the clock report on the clock-tree database), not on a final
+  layout. The TopMetal2 check has run only on the kit's SRAM layouts and its
+  test layouts, since no GDS exists yet.
+- The hand-off views (`make views`) have not been built.
 - The cell count is 1.9 times the plan's 33,000, within the ceiling.
 - Engine 1's ACS is not held at mid-height; the floorplan's ACS region is not
   built (see `runs/place.rst`).
