@@ -22,8 +22,8 @@ RTL freeze: the RTL in `rtl/` was frozen at commit 4441258 (PM_WIDTH 9).
 From there on an RTL change needs a reason from a report, a review or a
 failing test. One change has been made since, in 94f2c1a: the ingest reads a
 pair's offsets in the cycle after `s_axis` accepts its first beat, because
-the bench run `offset_capture` failed. The routed database of the first pass
-is of the frozen RTL at 4441258, so it does not contain that change yet.
+the bench run `offset_capture` failed. The databases of the first pass are
+of the frozen RTL at 4441258, so they do not contain that change yet.
 
 The design is not signed off. The figures below come from the first full
 pass (`runs/first-pass.rst`): RTL and placement of commit 4441258, clock
@@ -62,14 +62,16 @@ Closed: the specification, interface and review table (`doc/`), the
 reference model and its cases, the full RTL, the testbench with full
 coverage, the constraints of both modes, the clock tree with its early SRAM
 taps, and the project's own checks (scan shift, four-state reset, clock
-arrival, floorplan, TopMetal2), each seen to fail on a spoiled input.
+arrival, floorplan, TopMetal2), each seen to fail on a bad input (the clock
+report on the first tree of run `cts-pm9`, whose SRAM clocks arrived late).
 
 Open:
 
 - Global routing leaves overflow over the survivor and reversal channels of
   both stacks, mostly on nets that join the same pin of two survivor banks in
   different channels. Detailed routing was started with it, against our own
-  rule, so that this pass reaches a GDS.
+  rule, to reach a GDS in this pass, and had not finished when the runs of
+  the session ended.
 - The sign-off's `rtl` check fails on 220 ACS registers: synthesis names the
   bits of the unpacked arrays (`metric`, `dec`, `group_metric`) differently
   from the RTL, so they are paired wrongly. `equiv` (final against
