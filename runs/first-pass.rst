@@ -212,6 +212,41 @@ The checks that need no routing were run on the database of ``grt-5``
      - could not run: they extract parasitics, and the database has no
        routed net
 
+Project's own checks
+--------------------
+
+None of them has run on a final layout yet. What they gave on the earlier
+databases, and on their bad inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - On the design
+     - On a bad input
+   * - scan shift (``make scan-shift``)
+     - passes on the netlist of the ``cts-pm9`` tree: chains of 1,345,
+       1,346, 1,345, 1,346, 1,345, 1,346, 1,346 and 43 flops, 9,462 in all
+     - fails on chain 3 with one flop's ``SCD`` tied to 0
+   * - four-state reset (``make reset-x``)
+     - passes on the synthesized netlist and the ``cts-pm9`` netlist;
+       ``m_axis_tlast`` stays unknown while ``m_axis_tvalid`` is 0, which
+       AXI4-Stream allows, and the check requires it known only with
+       ``tvalid``; the RTL does not compile in Icarus (unpacked array
+       parameters)
+     - fails with the reset of ``s_axis_tready`` or of ``reg_ack`` tied off
+   * - clock report (``make clock-report``)
+     - passes on ``cts-tap`` at the slow and fast corners (placement
+       parasitics)
+     - fails on the ``cts-pm9`` tree: SRAM clocks -0.24 to -0.01 ns behind
+       the register mean
+   * - TopMetal2 (``make check-topmetal2``)
+     - no GDS yet; the kit's three SRAM layouts have no shape on it
+     - fails on a test layout with one TopMetal2 strap
+   * - floorplan (``make check-floorplan``)
+     - passes on ``place-pm9``
+     - fails on the spoiled database of ``make test-check-floorplan``
+
 What comes next
 ---------------
 
