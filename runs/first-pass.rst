@@ -237,7 +237,11 @@ databases, and on their bad inputs:
      - fails with the reset of ``s_axis_tready`` or of ``reg_ack`` tied off
    * - clock report (``make clock-report``)
      - passes on ``cts-tap`` at the slow and fast corners (placement
-       parasitics)
+       parasitics). On the ``grt-5`` database it fails at the slow corner:
+       SRAM lead 0.13 to 0.60 ns and register skew 0.82 ns, against 0.46 to
+       0.58 and 0.56. The tree is the same, but its nets had lost their
+       wide-spacing rule (``grt-4``), so their wires are estimated narrower.
+       The typical and fast corners and the shift mode pass.
      - fails on the ``cts-pm9`` tree: SRAM clocks -0.24 to -0.01 ns behind
        the register mean
    * - TopMetal2 (``make check-topmetal2``)
