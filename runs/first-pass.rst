@@ -239,8 +239,9 @@ databases, and on their bad inputs:
      - passes on ``cts-tap`` at the slow and fast corners (placement
        parasitics). On the ``grt-5`` database it fails at the slow corner:
        SRAM lead 0.13 to 0.60 ns and register skew 0.82 ns, against 0.46 to
-       0.58 and 0.56. The tree is the same, but its nets had lost their
-       wide-spacing rule (``grt-4``), so their wires are estimated narrower.
+       0.58 and 0.56. The tree is the same. The likely cause, not yet
+       confirmed, is that its nets lost their wide-spacing rule in
+       ``grt-4`` and are now estimated as narrower wires.
        The typical and fast corners and the shift mode pass.
      - fails on the ``cts-pm9`` tree: SRAM clocks -0.24 to -0.01 ns behind
        the register mean

@@ -84,6 +84,8 @@ Open:
   netlists, the clock report on the clock-tree database), not on a final
   layout. The TopMetal2 check has run only on the kit's SRAM layouts and its
   test layouts, since no GDS exists yet.
+- The clock report fails on the global-route database: register skew
+  0.82 ns and SRAM lead 0.13 to 0.60 ns at the slow corner (`signoff/pending`).
 - The hand-off views (`make views`) have not been built.
 - The cell count is 1.9 times the plan's 33,000, within the ceiling.
 - Engine 1's ACS is not held at mid-height; the floorplan's ACS region is not
