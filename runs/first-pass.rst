@@ -216,7 +216,7 @@ Project's own checks
 --------------------
 
 None of them has run on a final layout yet. What they gave on the earlier
-databases, and on their bad inputs:
+databases, the newest being that of ``grt-5``, and on their bad inputs:
 
 .. list-table::
    :header-rows: 1
@@ -225,11 +225,13 @@ databases, and on their bad inputs:
      - On the design
      - On a bad input
    * - scan shift (``make scan-shift``)
-     - passes on the netlist of the ``cts-pm9`` tree: chains of 1,345,
-       1,346, 1,345, 1,346, 1,345, 1,346, 1,346 and 43 flops, 9,462 in all
+     - passes on the netlists of the ``cts-pm9`` tree and of ``grt-5``:
+       chains of 1,345, 1,346, 1,345, 1,346, 1,345, 1,346, 1,346 and 43
+       flops, 9,462 in all (4 minutes in Icarus)
      - fails on chain 3 with one flop's ``SCD`` tied to 0
    * - four-state reset (``make reset-x``)
-     - passes on the synthesized netlist and the ``cts-pm9`` netlist;
+     - passes on the synthesized netlist and the ``cts-pm9`` and ``grt-5``
+       netlists;
        ``m_axis_tlast`` stays unknown while ``m_axis_tvalid`` is 0, which
        AXI4-Stream allows, and the check requires it known only with
        ``tvalid``; the RTL does not compile in Icarus (unpacked array

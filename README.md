@@ -79,10 +79,9 @@ Open:
 - The last setup misses after the tree are on the pair opening in the sample
   buffers; no ECO stage on the routed database has been written or run yet.
 - `make signoff` has not been run end to end from a clean checkout, and the
-  project's own checks have run only on earlier netlists (scan shift on the
-  clock-tree netlist, the reset check on the synthesized and clock-tree
-  netlists, the clock report on the clock-tree database), not on a final
-  layout. The TopMetal2 check has run only on the kit's SRAM layouts and its
+  project's own checks have run only on earlier databases, the newest being
+  the global-route database of `grt-5` (scan shift and the reset check pass
+  there, the clock report fails as listed below), not on a final layout. The TopMetal2 check has run only on the kit's SRAM layouts and its
   test layouts, since no GDS exists yet.
 - The clock report fails on the global-route database: register skew
   0.82 ns and SRAM lead 0.13 to 0.60 ns at the slow corner (`signoff/pending`).
