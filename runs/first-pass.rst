@@ -159,6 +159,7 @@ each pass, from the router's log:
      - 9
      - 10
      - 11
+     - 12
    * - Markers
      - 40,403
      - 16,490
@@ -172,13 +173,15 @@ each pass, from the router's log:
      - 684
      - 660
      - 655
+     - 620
 
 The first pass took 14 minutes, the later ones 1 to 8 minutes each while
 other runs shared the machine. From the fourth pass on the count falls by
 only a few percent a pass, which is what the global overflow over the SRAM
 channels predicts. The run had not ended when this record was written, so
 there is no routed database, GDS or DRC count from it yet, and the whole
-sign-off has not been run on a routed layout.
+sign-off has not been run on a routed layout. The run was stopped with the
+session after 13 passes.
 
 Sign-off on the global-route database (``logic-grt``)
 ------------------------------------------------------

@@ -221,6 +221,6 @@ macros. Runs with a record have their own page.
      -
      -
      - 1,888 tracks (from ``grt-5``)
-     - 655 router markers after 11 passes
+     - 620 router markers after 13 passes
      -
      - :doc:`first-pass`

@@ -43,7 +43,7 @@ cases of commit e7f4712, and the function runs of the RTL at 94f2c1a.
 | Clock tree | fanout 8, SRAM clocks about 0.5 ns early, stream flops no later than the mean | SRAM lead 0.46 to 0.58 ns, stream flops 0.016 ns before the mean, skew 0.56 ns (slow, placement parasitics) | `cts-tap` |
 | Core clock after the tree | 6.944 ns | WNS -0.31 ns, TNS -4.31 ns; hold +0.05 ns | `cts-tap` |
 | Global routing | no overflow | 1,888 tracks over the SRAM channels | `grt-5` |
-| Detailed routing, DRC, LVS, antennas | no marker | not finished: 655 router markers after 11 of 30 passes | `drt-1` |
+| Detailed routing, DRC, LVS, antennas | no marker | not finished: 620 router markers after 13 of 30 passes | `drt-1` |
 | Sign-off checks that need no routing | pass | all pass but `rtl` (ACS register names) and `grid` (supply pins of late cells, connected by the final stage) | `logic-grt` |
 | Hold, IR drop, power, timing on extracted parasitics | per the specification | not run: no routed database yet | |
 
