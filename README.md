@@ -92,7 +92,8 @@ Open:
 - The design is one flat level, so flat timing across a hierarchy does not
   apply.
 - `make ci` took 26 minutes on a clean clone at commit 7a0083e, against an
-  aim of 20.
+  aim of 20, and 38 minutes at 2211c53 while detailed routing shared the
+  machine; coverage now runs in it too.
 
 ## Tools
 
