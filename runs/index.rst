@@ -224,3 +224,13 @@ macros. Runs with a record have their own page.
      - 620 router markers after 13 passes
      -
      - :doc:`first-pass`
+   * - ``ci-7a0083e``, ``ci-2211c53``
+     - 7a0083e, 2211c53
+     - ``.ci/run`` on a clean clone with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     -
+     - both pass, in 26 and 38 minutes (the second beside detailed routing)
