@@ -81,8 +81,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_adjust.tcl
 # at 2,000 to 3,000 tracks from the 5th to the 30th pass, so 10 are run.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 # Repair after global routing reroutes every pass over the congested
-# channels again (over 15 minutes for 211 buffers), so it is left to the
-# tree stage and the final ECO
+# channels again (over 15 minutes for 211 buffers), so it is skipped. Until
+# the floorplan removes the overflow, no repair follows the tree stage's, and
+# no ECO stage on the routed database exists yet.
 export SKIP_INCREMENTAL_REPAIR = 1
 # Antenna diodes are added after detailed routing only: after global routing
 # their incremental reroute over the congested channels ran past 15 minutes

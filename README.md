@@ -60,8 +60,7 @@ grt-5, at global route without repair
 
 Closed: the specification, interface and review table (`doc/`), the
 reference model and its cases, the full RTL, the testbench with full
-coverage, the constraints of both modes, the clock tree with its early SRAM
-taps, and the project's own checks (scan shift, four-state reset, clock
+coverage, the constraints of both modes, and the project's own checks (scan shift, four-state reset, clock
 arrival, floorplan, TopMetal2), each seen to fail on a bad input (the clock
 report on the first tree of run `cts-pm9`, whose SRAM clocks arrived late).
 
@@ -83,8 +82,15 @@ Open:
   the global-route database of `grt-5` (scan shift and the reset check pass
   there, the clock report fails as listed below), not on a final layout. The TopMetal2 check has run only on the kit's SRAM layouts and its
   test layouts, since no GDS exists yet.
-- The clock report fails on the global-route database: register skew
-  0.82 ns and SRAM lead 0.13 to 0.60 ns at the slow corner (`signoff/pending`).
+- The clock tree met its targets after the tree stage (`cts-tap`), but the
+  clock report fails on the global-route database: register skew 0.82 ns and
+  SRAM lead 0.13 to 0.60 ns at the slow corner (`signoff/pending`).
+- The flow settings that let this pass through global routing are
+  workarounds, each with its reason in `flow/config.mk` and
+  `flow/scripts/route_adjust.tcl`: overflow allowed, no repair after global
+  routing, antenna repair after detailed routing only, and clock nets without
+  the tree's wide-spacing rule. They go once the floorplan removes the
+  overflow.
 - The hand-off views (`make views`) have not been built.
 - The cell count is 1.9 times the plan's 33,000, within the ceiling.
 - Engine 1's ACS is not held at mid-height; the floorplan's ACS region is not
