@@ -84,7 +84,8 @@ module mtd_acs #(
   );
 
   // State units
-  logic [PM_WIDTH-1:0] metric [16];
+  // Packed, so that synthesis names each metric bit as the RTL does
+  logic [15:0][PM_WIDTH-1:0] metric;
 
   for (genvar state = 0; state < 16; state++) begin : g_state
     logic [PM_WIDTH-1:0] candidate [4];
@@ -124,32 +125,29 @@ module mtd_acs #(
   end
 
   // Best state, first stage: winner of each group of four states
-  logic [PM_WIDTH-1:0] group_metric [4];
-  logic [1:0]          group_member [4];
+  logic [3:0][PM_WIDTH-1:0] group_metric;
+  logic [3:0][1:0]          group_member;
   logic                group_valid;
 
   for (genvar group = 0; group < 4; group++) begin : g_group
-    logic [PM_WIDTH-1:0] member [4];
     logic [3:0]          select;
     logic [PM_WIDTH-1:0] winner;
 
-    for (genvar index = 0; index < 4; index++) begin : g_member
-      assign member[index] = metric[4*group+index];
-    end
-
+    // The members are read from metric directly: an alias net would give
+    // synthesis another name to call the metric registers by
     assign select = select_lowest(
-      metric_below(member[1], member[0]),
-      metric_below(member[2], member[0]),
-      metric_below(member[3], member[0]),
-      metric_below(member[2], member[1]),
-      metric_below(member[3], member[1]),
-      metric_below(member[3], member[2])
+      metric_below(metric[4*group+1], metric[4*group]),
+      metric_below(metric[4*group+2], metric[4*group]),
+      metric_below(metric[4*group+3], metric[4*group]),
+      metric_below(metric[4*group+2], metric[4*group+1]),
+      metric_below(metric[4*group+3], metric[4*group+1]),
+      metric_below(metric[4*group+3], metric[4*group+2])
     );
 
     always_comb begin
       winner = '0;
       for (int index = 0; index < 4; index++) begin
-        winner = winner | (member[index] & {PM_WIDTH{select[index]}});
+        winner = winner | (metric[4*group+index] & {PM_WIDTH{select[index]}});
       end
     end
 
