@@ -47,12 +47,12 @@ export NORTH_PIN_LAYER = Metal2
 export WEST_PIN_LAYER = Metal3
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/pins.tcl
-export MACRO_PLACE_HALO = 40 40
-export MACRO_CHANNEL = 60
+export MACRO_PLACE_HALO = 60 60
+export MACRO_CHANNEL = 100
 export MACRO_CORRIDOR = 40
 export STACK_CLEARANCE = 350
 export CENTER_BAND = 900
-export CHANNEL_MAX_DENSITY = 40
+export CHANNEL_MAX_DENSITY = 25
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
 # Placement
@@ -77,20 +77,17 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_adjust.tcl
 # The run goes on to write its database and congestion report when overflow
-# is left, so that it can be judged. The overflow over the SRAM stacks stayed
-# at 2,000 to 3,000 tracks from the 5th to the 30th pass, so 10 are run.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Repair after global routing reroutes every pass over the congested
-# channels again (over 15 minutes for 211 buffers), so it is skipped. Until
-# the floorplan removes the overflow, no repair follows the tree stage's, and
-# no ECO stage on the routed database exists yet.
-export SKIP_INCREMENTAL_REPAIR = 1
-# Antenna diodes are added after detailed routing only: after global routing
-# their incremental reroute over the congested channels ran past 15 minutes
-export SKIP_ANTENNA_REPAIR = 1
+# is left, so that it can be judged
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
 # Detailed routing stops after 30 passes, so that a run that does not
 # converge ends with its markers in a bounded time
 export DETAILED_ROUTE_END_ITERATION = 30
+# ECO on the routed database ahead of fill: one round of setup and hold
+# repair on extracted parasitics, then incremental routing
+export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/eco.tcl
+export ECO_ROUNDS ?= 1
+export ECO_SETUP_MARGIN ?= 0.0
+export ECO_HOLD_MARGIN ?= 0.03
 
 # Finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

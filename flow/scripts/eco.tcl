@@ -1,0 +1,147 @@
+# ECO stage on the routed database, sourced ahead of fill (PRE_FILLCELL_TCL)
+#
+# The fill stage loads 5_2_route.odb, the detailed-routed database, and this
+# script repairs what is left there: timing is read from extracted
+# parasitics, setup and hold misses are repaired by sizing and buffering,
+# the new and changed cells are legalized, the nets of every cell that was
+# added, resized or moved lose their wires, and the design is routed again
+# incrementally. 5_2_route.odb itself is never rewritten, so the stage can
+# be run again (make steps STEPS="do-5_3_fillcell ...").
+#
+# ECO_ROUNDS = 0 turns the stage off. reports/5_eco.rpt gets the slack
+# before and after each round.
+
+set ::eco_scripts [file dirname [file normalize [info script]]]
+
+proc eco_report {file title} {
+    set worst_setup [worst_slack -max]
+    set worst_hold [worst_slack -min]
+    set tns [total_negative_slack -max]
+    set line [format "%-28s setup WNS %8.3f ns  TNS %10.3f ns  hold WNS %8.3f ns" \
+        $title $worst_setup $tns $worst_hold]
+    puts "ECO: $line"
+    puts $file $line
+}
+
+# Parasitics of a database on disk, extracted in a process of its own (see
+# eco_extract.tcl). The resizer estimates the nets that it changes from
+# placement (from global routes it fails on nets that detailed routing has
+# already wired, RSZ-0074); every other net keeps its extracted parasitics.
+proc eco_extract {odb} {
+    set spef $::env(RESULTS_DIR)/5_eco.spef
+    set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+    set ::env(ECO_EXTRACT_DB) $odb
+    set ::env(ECO_EXTRACT_SPEF) $spef
+    exec $openroad -no_init -no_splash -exit $::eco_scripts/eco_extract.tcl \
+        >@ stdout 2>@ stderr
+    estimate_parasitics -placement
+    read_spef $spef
+}
+
+# What an ECO may change on a cell: its master, place, orientation and the
+# net on each pin (pin swaps change only the last)
+proc eco_cell_state {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $pins]
+}
+
+proc eco_snapshot {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [eco_cell_state $inst]
+    }
+    return $cells
+}
+
+proc eco_round {round report} {
+    set block [ord::get_db_block]
+    set before [eco_snapshot]
+
+    global_route -start_incremental
+    # Setup by sizing and pin swaps only: rebuffering builds its trees from
+    # the global routes, which the wired nets no longer match (RSZ-0074).
+    # Hold by inserted buffers.
+    # The fill stage has no SETUP_SLACK_MARGIN or HOLD_SLACK_MARGIN, so the
+    # margins have names of their own.
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap" \
+        -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    detailed_placement
+    check_placement
+
+    # Nets of each added, resized, moved or pin-swapped cell lose their wires
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [eco_cell_state $inst]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            dict set touched [$net getName] $net
+        }
+    }
+    # The router cannot read back its own jogs at the block's pins
+    # (DRT-1010, non-orthogonal wire), so the nets on the pins are routed
+    # again in every round
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+    set removed 0
+    foreach name [dict keys $before] {
+        if {[$block findInst $name] eq "NULL"} { incr removed }
+    }
+    set rewired 0
+    set listing [open $::env(REPORTS_DIR)/5_eco_nets_$round.txt w]
+    puts $listing [join [lsort [dict keys $touched]] "\n"]
+    close $listing
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rewired
+        }
+    }
+    puts $report [format "round %d: %d cells added or changed, %d removed, %d nets rerouted" \
+        $round [expr {[llength [$block getInsts]] - [dict size $before] + $removed}] $removed $rewired]
+
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+
+    set args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc_$round.rpt -verbose 1]
+    if {[env_var_exists_and_non_empty OR_SEED]} { lappend args -or_seed $::env(OR_SEED) }
+    if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+        lappend args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+    }
+    detailed_route {*}$args
+    check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$round.log
+    if {![design_is_routed]} {
+        error "ECO round $round left unrouted nets"
+    }
+}
+
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+if {$rounds > 0} {
+    set report [open $::env(REPORTS_DIR)/5_eco.rpt w]
+    set_propagated_clock [all_clocks]
+    if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+        set_dont_use $::env(DONT_USE_CELLS)
+    }
+    eco_extract $::env(RESULTS_DIR)/5_2_route.odb
+    eco_report $report "routed, before the ECO"
+    for {set round 1} {$round <= $rounds} {incr round} {
+        if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
+            puts $report "round $round: no setup or hold miss left, nothing changed"
+            break
+        }
+        eco_round $round $report
+        set round_db $::env(RESULTS_DIR)/5_eco_$round.odb
+        write_db $round_db
+        eco_extract $round_db
+        eco_report $report "after round $round"
+    }
+    close $report
+}
