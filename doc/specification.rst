@@ -356,22 +356,27 @@ Floorplan
 
 The outline is a rectangle at 1.6:1 with the long edge north, sized from the
 synthesized area at 47% starting utilization (standard cells and macros over
-the core). At PM_WIDTH 9 the cells take 0.957 mm2 and the 16 macros 1.227
-mm2, so the core is 2.184 / 0.47 = 4.647 mm2, or 2726.9 x 1704.8 um, and the
-die adds 10 um on each side (2747.0 x 1727.5 um). The die is fixed at RTL
-freeze from the frozen netlist's area.
+the core). For the netlist of commit 63484b2 (PM_WIDTH 9) the cells take
+0.965 mm2 and the 16 macros 1.227 mm2, so the core is 2.191 / 0.47 = 4.662
+mm2, 4.667 mm2 or 2731.68 x 1708.56 um once snapped to sites and rows, and the die adds 10 um on each side (2751.84 x
+1731.24 um, 4,764,095 um2). The die is fixed from the frozen netlist's area.
 
 Each engine's eight macros form a stack against a side edge, engine 0 on the
 west and engine 1 on the east, mirrored. From north to south a stack holds
 the four sample macros, the three survivor banks and the reversal memory.
-The macros face each other in pairs across 60 um channels, R0 above MX, so
+The macros face each other in pairs across 100 um channels, R0 above MX, so
 both pin edges of a pair face its channel and each channel opens toward the
 centre. The stack height is seven macros of 118.78 um, one of 64.4 um, four
 channels and a 40 um corridor at the back-to-back joint nearest mid-height,
-1175.9 um in all, which leaves 529 um above each stack for the register
-logic, the ingest and the output merge. The channels are capped at 40%
-density by partial blockages, so that only the SRAM interface flops, ties
-and hold buffers sit in them, and the macros carry 40 um halos.
+1335.8 um in all, which leaves 373 um above each stack for the register
+logic, the ingest and the output merge. The channels are capped at 25%
+density by partial blockages, so that mostly the SRAM interface flops, ties
+and hold buffers sit in them, and the macros carry 60 um halos on their
+inner side. Channels of 60 um at 40% with 40 um halos left 1,888 tracks of
+global-routing overflow, mostly on nets from one survivor channel to the
+next, which the router could only take round the stack's inner end (run
+``grt-5``); 100 um channels at 25% left none, with 40 um halos and with
+60 um (runs ``grt-6a`` and ``grt-6``).
 
 The logic fills the centre band between the stacks, engine 0 in its west
 half and engine 1 in its east half. The ingest sits under the input pins in
@@ -409,8 +414,9 @@ run ``place-pm9`` it is not among the failing paths.
 
 Channels. A survivor or reversal channel carries the address, data, mask and
 control pins of two macros, by the plan's count about 207 to 251 nets,
-against about 284
-horizontal tracks on Metal3 and Metal5 across 60 um.
+against about 476 horizontal tracks on Metal3 and Metal5 across 100 um. The
+survivor banks share their write data and mask, so those nets also join two
+channels, and no vertical track crosses a macro below Metal5.
 
 Modes
 -----

@@ -82,12 +82,14 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # Detailed routing stops after 30 passes, so that a run that does not
 # converge ends with its markers in a bounded time
 export DETAILED_ROUTE_END_ITERATION = 30
-# ECO on the routed database ahead of fill: one round of setup and hold
-# repair on extracted parasitics, then incremental routing
+# ECO on the routed database ahead of fill: one round of stream-flop clock
+# taps, setup and hold repair on extracted parasitics, then incremental
+# routing
 export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/eco.tcl
 export ECO_ROUNDS ?= 1
 export ECO_SETUP_MARGIN ?= 0.0
 export ECO_HOLD_MARGIN ?= 0.03
+export ECO_STREAM_LEAD ?= 0.03
 
 # Finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -57,11 +57,86 @@ proc eco_snapshot {} {
     return $cells
 }
 
+# Decided-bit stream flops no later than the register mean
+# The plan clocks the flops of the output stream no later than the mean
+# register arrival. The tree builder does not know them, so any that
+# arrive later than ECO_STREAM_LEAD before the mean is moved up its clock
+# buffer chain, one buffer at a time, while the net above has room under
+# the fanout limit of 8.
+proc eco_clock_arrival {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc eco_clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc eco_stream_tap {report} {
+    set block [ord::get_db_block]
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match sg13g2_slgcp* $master] || [string match RM_IHPSG13_* $master]} continue
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    set mean [expr {$sum / $count}]
+    set target [expr {$mean - $::env(ECO_STREAM_LEAD)}]
+
+    set flops {}
+    foreach cell [get_fanin -to [get_ports {m_axis_tdata[*] m_axis_tid[*] m_axis_tlast m_axis_tvalid}] \
+                      -startpoints_only -only_cells -flat] {
+        lappend flops [get_full_name $cell]
+    }
+    foreach cell [get_fanout -from [get_ports m_axis_tready] -endpoints_only -only_cells -flat] {
+        lappend flops [get_full_name $cell]
+    }
+    set moved 0
+    set late 0
+    foreach name [lsort -unique $flops] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set pin [$inst findITerm CLK]
+        if {$pin eq "NULL"} continue
+        set net [$pin getNet]
+        set arrival [eco_clock_arrival $pin]
+        if {$arrival <= $target} continue
+        incr late
+        set driver [eco_clock_driver $net]
+        if {$driver eq ""} continue
+        set stage [expr {$arrival - [eco_clock_arrival $driver]}]
+        set choice $net
+        while {$arrival > $target} {
+            set buffer [$driver getInst]
+            if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} break
+            set upstream [[$buffer findITerm A] getNet]
+            set upstream_driver [eco_clock_driver $upstream]
+            if {$upstream_driver eq ""} break
+            if {[llength [$upstream getITerms]] >= 9} break
+            set arrival [expr {[eco_clock_arrival $upstream_driver] + $stage}]
+            set choice $upstream
+            set driver $upstream_driver
+        }
+        if {$choice ne $net} {
+            $pin disconnect
+            $pin connect $choice
+            incr moved
+        }
+    }
+    puts $report [format "stream flops: register mean %.3f ns, %d of %d later than %.3f ns, %d moved up their clock chain" \
+        $mean $late [llength [lsort -unique $flops]] $target $moved]
+}
+
 proc eco_round {round report} {
     set block [ord::get_db_block]
     set before [eco_snapshot]
 
     global_route -start_incremental
+    if {$round == 1} { eco_stream_tap $report }
     # Setup by sizing and pin swaps only: rebuffering builds its trees from
     # the global routes, which the wired nets no longer match (RSZ-0074).
     # Hold by inserted buffers.
@@ -75,9 +150,18 @@ proc eco_round {round report} {
 
     # Nets of each added, resized, moved or pin-swapped cell lose their wires
     set touched {}
+    set changed 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [eco_cell_state $inst]} continue
+        if {[dict exists $before $name]} {
+            if {[dict get $before $name] eq [eco_cell_state $inst]} continue
+            incr changed
+            # the nets it was on before, which lost a pin
+            foreach {mterm old} [lindex [dict get $before $name] end] {
+                set net [$block findNet $old]
+                if {$old ne "" && $net ne "NULL" && ![$net isSpecial]} { dict set touched $old $net }
+            }
+        }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net isSpecial]} continue
@@ -106,8 +190,8 @@ proc eco_round {round report} {
             incr rewired
         }
     }
-    puts $report [format "round %d: %d cells added or changed, %d removed, %d nets rerouted" \
-        $round [expr {[llength [$block getInsts]] - [dict size $before] + $removed}] $removed $rewired]
+    puts $report [format "round %d: %d cells added, %d changed, %d removed, %d nets rerouted" \
+        $round [expr {[llength [$block getInsts]] - [dict size $before] + $removed}] $changed $removed $rewired]
 
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
 
@@ -133,7 +217,7 @@ if {$rounds > 0} {
     eco_extract $::env(RESULTS_DIR)/5_2_route.odb
     eco_report $report "routed, before the ECO"
     for {set round 1} {$round <= $rounds} {incr round} {
-        if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
+        if {$round > 1 && [worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
             puts $report "round $round: no setup or hold miss left, nothing changed"
             break
         }

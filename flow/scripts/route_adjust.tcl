@@ -1,9 +1,9 @@
 # Global routing capacity
-# The SRAM pins escape on Metal2 and Metal3 inside the 60 um channels, where
-# no vertical track crosses a macro. With Metal2 reserved at 0.65 the channels
-# of the survivor and reversal banks overflowed vertically by about 6,000
-# tracks, and at 0.35 those of engine 1 still by about 2,200, so the lower
-# layers keep most of their capacity.
+# The SRAM pins escape on Metal2 and Metal3 inside the channels, where no
+# vertical track crosses a macro. With the earlier 60 um channels and Metal2
+# reserved at 0.65 the channels of the survivor and reversal banks overflowed
+# vertically by about 6,000 tracks, and at 0.35 those of engine 1 still by
+# about 2,200, so the lower layers keep most of their capacity.
 set_global_routing_layer_adjustment Metal2 0.2
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
@@ -19,10 +19,11 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # Incremental reroutes with overflow left
-# The stage reroutes incrementally after power recovery without
-# -allow_congestion, which stops it on the overflow that the main route
-# leaves over the SRAM channels (GRT-0116). Each incremental end gets the
-# flag here, until the floorplan removes that overflow.
+# The stage reroutes incrementally after repair and power recovery without
+# -allow_congestion, which stopped it on the overflow that the main route
+# left over the 60 um channels (GRT-0116). Each incremental end gets the
+# flag here, so that a run with overflow still writes its database to be
+# judged; with no overflow, as since the 100 um channels, it changes nothing.
 if {[info commands ::global_route_stock] eq ""} {
     rename ::global_route ::global_route_stock
     proc ::global_route {args} {
