@@ -88,6 +88,10 @@ proc eco_stream_tap {report} {
     set target [expr {$mean - $::env(ECO_STREAM_LEAD)}]
 
     set flops {}
+    if {[llength [get_ports -quiet m_axis_tvalid]] == 0} {
+        puts $report "stream flops: the block has no m_axis port, nothing to move"
+        return
+    }
     foreach cell [get_fanin -to [get_ports {m_axis_tdata[*] m_axis_tid[*] m_axis_tlast m_axis_tvalid}] \
                       -startpoints_only -only_cells -flat] {
         lappend flops [get_full_name $cell]
@@ -135,15 +139,32 @@ proc eco_round {round report} {
     set block [ord::get_db_block]
     set before [eco_snapshot]
 
-    global_route -start_incremental
-    if {$round == 1} { eco_stream_tap $report }
-    # Setup by sizing and pin swaps only: rebuffering builds its trees from
-    # the global routes, which the wired nets no longer match (RSZ-0074).
-    # Hold by inserted buffers.
-    # The fill stage has no SETUP_SLACK_MARGIN or HOLD_SLACK_MARGIN, so the
-    # margins have names of their own.
+    # Buffering and sizing come before the incremental global route: with it
+    # open, the resizer builds its trees from the global routes, which the
+    # wired nets no longer match (RSZ-0074). The incremental route does not
+    # know the nets that they add, so a full global route follows them.
+    if {$round == 1} {
+        eco_stream_tap $report
+        # the moved clock pins leave the estimates behind (EST-0104)
+        estimate_parasitics -placement
+        read_spef $::env(RESULTS_DIR)/5_eco.spef
+    }
+    # Slew and capacitance by buffering and sizing, setup by sizing and pin
+    # swaps. The fill stage has no SETUP_SLACK_MARGIN or HOLD_SLACK_MARGIN,
+    # so the margins have names of their own.
+    repair_design -verbose
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap" \
         -repair_tns 100 -verbose
+    detailed_placement
+    set_routing_layers -signal Metal2-Metal5
+    source $::eco_scripts/route_adjust.tcl
+    global_route -congestion_iterations 30 -allow_congestion \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full_$round.rpt
+
+    # Hold by inserted buffers, which the incremental route follows
+    global_route -start_incremental
+    estimate_parasitics -placement
+    read_spef $::env(RESULTS_DIR)/5_eco.spef
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
     detailed_placement
     check_placement
@@ -179,6 +200,16 @@ proc eco_round {round report} {
     foreach name [dict keys $before] {
         if {[$block findInst $name] eq "NULL"} { incr removed }
     }
+    # Each touched net is marked for the incremental global route by taking
+    # one pin off and putting it back
+    dict for {name net} $touched {
+        set iterms [$net getITerms]
+        if {[llength $iterms]} {
+            set iterm [lindex $iterms 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
     set rewired 0
     set listing [open $::env(REPORTS_DIR)/5_eco_nets_$round.txt w]
     puts $listing [join [lsort [dict keys $touched]] "\n"]
@@ -202,7 +233,8 @@ proc eco_round {round report} {
     }
     detailed_route {*}$args
     check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$round.log
-    if {![design_is_routed]} {
+    if {![design_is_routed -verbose]} {
+        write_db $::env(RESULTS_DIR)/5_eco_failed.odb
         error "ECO round $round left unrouted nets"
     }
 }
