@@ -132,6 +132,8 @@ foreach blockage $partial {
     set box [$blockage getBBox]
     set used 0.0
     foreach inst $cells {
+        # fill and taps of the final database are not what the cap limits
+        if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} continue
         set cell [$inst getBBox]
         set dx [expr {min([$cell xMax], [$box xMax]) - max([$cell xMin], [$box xMin])}]
         set dy [expr {min([$cell yMax], [$box yMax]) - max([$cell yMin], [$box yMin])}]
@@ -215,7 +217,7 @@ foreach inst $cells {
 }
 if {![llength $scan_flops]} { fail "no scan flops" }
 
-# Scan inputs and ports that a net reaches through buffers
+# Scan inputs and ports that a net reaches through buffers and delay cells
 proc scan_loads {net} {
     set found {}
     set nets [list $net]
@@ -229,7 +231,9 @@ proc scan_loads {net} {
             set inst [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SCD"} { lappend found [list flop $inst] }
-            if {$pin eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            # buffers, and the delay cells that hold repair puts in the chains
+            set master [[$inst getMaster] getName]
+            if {$pin eq "A" && ([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
                 lappend nets [[$inst findITerm X] getNet]
             }
         }
