@@ -234,3 +234,85 @@ macros. Runs with a record have their own page.
      -
      -
      - both pass, in 26 and 38 minutes (the second beside detailed routing)
+   * - ``rtl-synth``
+     - 63484b2
+     - ``signoff --only rtl`` on the synthesized netlist
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl passes 7 of 7 items (ACS register names kept)
+   * - ``function-4``
+     - 63484b2
+     - ``signoff --only lock,design,bench,coverage,mutants``
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench 16 of 16; coverage 100%, 100%; mutants 28 of 30, control 18 of
+       20
+   * - ``grt-6a``
+     - 12a958f, with 40 um halos
+     - global routing (stopped after the main route)
+     - -0.088 (after the tree)
+     -
+     -
+     - 0 tracks
+     - not run
+     -
+     - :doc:`routed-pass`; not adopted
+   * - ``grt-6``
+     - 12a958f
+     - global routing with repair and antenna repair
+     - -0.317
+     - -2.94
+     - -0.034
+     - 0 tracks
+     - not run
+     - 1.45 (57.3% utilization)
+     - :doc:`routed-pass`
+   * - ``logic-grt6``
+     - 12a958f
+     - ``signoff --only`` the checks that need no routing, on ``grt-6``
+     -
+     -
+     -
+     - 0 tracks
+     -
+     -
+     - placement, size, structure, crossings, equiv, macros, gatesim and
+       rtl pass; grid fails on 31,792 supply pins of late cells
+   * - ``drt-2``
+     - 12a958f
+     - detailed routing and antenna repair from ``grt-6``
+     - -2.126 (extracted)
+     - -89.85
+     - -0.000
+     - 0 tracks
+     - 0 router markers, 0 antenna violations
+     -
+     - :doc:`routed-pass`
+   * - ``eco-1``
+     - 23c0d7a
+     - ECO, fill, final report and GDS
+     - -0.738 (extracted)
+     - -19.91
+     - +0.000
+     - 0 tracks
+     - 0 router markers
+     - 1.45 (57.3% utilization)
+     - :doc:`routed-pass`
+   * - ``ci-ced073c``
+     - ced073c
+     - ``.ci/run`` on a clean clone with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     -
+     - passes in 43 minutes, niced beside detailed routing

@@ -232,6 +232,15 @@ proc eco_round {round report} {
         lappend args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
     }
     detailed_route {*}$args
+    # Rerouted long nets can break the antenna rule again (four did in run
+    # eco-1): diodes and another detailed route, as the routing stage does
+    set antenna_rounds 0
+    while {[check_antennas] && $antenna_rounds < 5} {
+        repair_antennas
+        detailed_route {*}$args
+        incr antenna_rounds
+    }
+    puts $report "round $round: $antenna_rounds antenna repair rounds"
     check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$round.log
     if {![design_is_routed -verbose]} {
         write_db $::env(RESULTS_DIR)/5_eco_failed.odb
