@@ -316,3 +316,34 @@ macros. Runs with a record have their own page.
      -
      -
      - passes in 43 minutes, niced beside detailed routing
+   * - ``signoff-1``
+     - 4ba4edb (database of ``eco-1``)
+     - whole ``signoff run --record``, not ended: DRC still running
+     - -1.456 (slow, func)
+     -
+     - -0.013 (fast, func)
+     - 0 tracks
+     - DRC not ended; LVS one supply short
+     -
+     - :doc:`routed-pass`; antenna, electrical, clocks, lvs and slack fail
+       (pending rows), 20 checks pass
+   * - ``eco-2``
+     - 4ba4edb
+     - ECO with antenna repair, side run to fill only
+     - -0.738 (extracted)
+     - -18.09
+     - +0.000
+     - 0 tracks
+     - 0 router markers, 0 antenna violations
+     -
+     - :doc:`routed-pass`; not the signed database
+   * - ``ci-4ba4edb``
+     - 4ba4edb
+     - ``.ci/run`` on a clean clone with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     -
+     - passes in 37 minutes, niced beside the sign-off run

@@ -207,3 +207,72 @@ rerouted, the stage got the routing stage's antenna loop (check, diodes,
 detailed route, up to five rounds). Run from the same routed database in a
 separate build folder, it found the four and inserted four diodes. It is
 not the database of ``signoff-1``.
+
+Whole sign-off (``signoff-1``)
+------------------------------
+
+``signoff run signoff/mtd_top.toml --record -j 10`` on the final database of
+``eco-1``, started at commit 23c0d7a with the pending list of 4ba4edb. The
+checks in the order they ended:
+
+.. code-block:: none
+
+   PASS  lock, design, size, structure, equiv (6 of 6), bench (16 of 16), crossings (7 of 7),
+         coverage (3 of 3), placement, grid (7 of 7), parasitics, corners (12 of 12), power,
+         gatesim (24 of 24), exceptions, constrained (19 of 19), sdc (21 of 21), ir, macros,
+         mutants (28 of 30, control 18 of 20)
+   N/A   rebuilt, frozen (nothing listed)
+   FAIL  antenna      4 nets: net45380 at an SRAM A_DIN (ratio 225), _071810_ (215),
+                      scan_in[1] on Metal5 at hold49308/A (718) and one more
+   FAIL  electrical   4 of 19 items: slew (47 pins, worst 4.35 ns), capacitance (87 pins,
+                      worst 332.8 fF; SRAM A_DOUT up to 95 fF against 64), fanout (2 clock
+                      buffers of a gated distance clock drive 16)
+   FAIL  clocks       14 of 16 items: clock slew 237 ps against 150 at typical on 25 pins
+   FAIL  lvs          11 of 12 items: one VDD to VSS short reported at FILLER_37_4590
+   FAIL  rtl          7 of 8 items: only the stale pending row (removed since)
+
+From the run's timing reports (worst slack per corner, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - slow
+     - -1.456
+     - +0.050
+   * - func
+     - typical
+     - +2.181
+     - +0.009
+   * - func
+     - fast
+     - +2.938
+     - -0.013
+   * - shift
+     - slow
+     - +0.102
+     - +0.050
+   * - shift
+     - typical
+     - +2.567
+     - +0.036
+   * - shift
+     - fast
+     - +3.918
+     - -0.005
+
+The func setup misses are the cross-channel nets above; the fast-corner
+hold misses are ``scan_in[4]`` to ``u_engine1.u_branch_metric.distance[1][48]``
+(-0.013) and ``u_engine0.u_traceback.bits_a[0]`` to the reversal SRAM
+(-0.005). The ECO repaired hold with the flow's two corners in one session;
+sign-off times one corner at a time with minimum RC at the fast corner.
+
+The run had not ended when the session's runs had to stop, about 2 hours 15
+minutes in: the kit's DRC deck had finished four of its six extra rule sets
+with no fault, and was still in the other two after 115 minutes each. ``drc`` and the verdicts printed after it (``slack``,
+``routing``, ``levels``, ``goals``, ``faults``, ``record``) are therefore not
+known, and ``runs/signoff.csv`` was not written.

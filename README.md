@@ -28,9 +28,14 @@ failing test. Two changes have been made since:
   registers wrongly under the names that synthesis gave them (run
   `logic-grt`). The logic is unchanged; `rtl` now passes.
 
-The design is not signed off: the whole sign-off run `signoff-1` ends
-SIGNOFF OPEN, every failing check standing in `signoff/pending` with its
-figure. The figures below come from the first full pass
+The design is not signed off. The whole sign-off run `signoff-1` (with
+`--record`) had not ended when the session's runs had to stop: the kit's
+DRC deck was still running its last two rule sets after 100 minutes, so
+`drc`, and the `slack`, `routing`, `levels`, `goals`, `faults` and `record`
+verdicts that the command prints after it, are not known; `runs/signoff.csv`
+was not written. The slack figures below are read from the run's own timing
+reports. Every check that finished and failed stands in `signoff/pending`
+with its figure; of the DRC rule sets that finished, none found a fault. The figures below come from the first full pass
 (`runs/routed-pass.rst`): RTL of commit 63484b2, the flow (floorplan,
 routing and ECO settings) of commit 23c0d7a, and the sign-off run
 `signoff-1` on the final database of run `eco-1`.
@@ -48,7 +53,7 @@ routing and ECO settings) of commit 23c0d7a, and the sign-off run
 | Scan | 8 chains, chain 7 on `reg_clk` | 7 x 1,352 to 1,353 flops and 43; all 9,511 shift through (own check) | `eco-1` |
 | Clock tree | fanout 8, SRAM clocks about 0.5 ns early, stream flops no later than the mean | SRAM lead 0.47 to 0.64 ns, skew 0.50 ns, stream flops up to 0.053 ns after the mean (slow, extracted); two gated-clock buffers drive 16 | `eco-1` |
 | Global routing | no overflow | 0 | `grt-6` |
-| Detailed routing | no marker | 0 router markers; `routing` check: see below | `drt-2`, `eco-1` |
+| Detailed routing | no marker | 0 router markers (the `routing` check had not printed its verdict) | `drt-2`, `eco-1` |
 | Core clock, setup | 6.944 ns at every corner | WNS -1.456 ns at slow (func), met at typical and fast | `signoff-1` |
 | Hold | not negative | -0.013 ns at fast (func), -0.005 ns in shift | `signoff-1` |
 | Shift mode, setup | 40 ns | met, worst +0.10 ns at slow | `signoff-1` |
@@ -79,6 +84,10 @@ Open:
   `signoff/pending`: `slack`, `antenna`, `lvs`, `electrical`, `clocks`
   (clock slew at 25 capture flops), and the project's clock report (stream
   flops later than the mean).
+- `signoff-1` did not end: `drc` and the verdicts printed after it
+  (`slack`, `routing`, `levels`, `goals`, `faults`, `record`) are unknown,
+  and `runs/signoff.csv` does not exist yet. `make signoff` has not been run
+  end to end from a clean checkout.
 - The setup misses come from placement: logic of the traceback's read FIFO
   and of the reversal sits in one SRAM channel with loads in the next, and
   the routed wire goes round the stack's inner end. The ECO stage sizes
@@ -97,8 +106,9 @@ Open:
   built (see `runs/place.rst`).
 - The design is one flat level, so flat timing across a hierarchy does not
   apply.
-- `make ci` passed on a clean clone at ced073c in 43 minutes while detailed
-  routing shared the machine, against an aim of 20.
+- `make ci` passed on a clean clone at ced073c in 43 minutes and at 4ba4edb
+  in 37 minutes, each niced beside flow or sign-off runs, against an aim of
+  20.
 
 ## Tools
 
