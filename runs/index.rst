@@ -347,3 +347,25 @@ macros. Runs with a record have their own page.
      -
      -
      - passes in 37 minutes, niced beside the sign-off run
+   * - ``eco-0a``, ``eco-0b``
+     - 12a958f, ced073c (ECO script in progress)
+     - ECO on the ``drt-2`` database, failed
+     - -2.126 (before the ECO)
+     - -89.85
+     -
+     - 0 tracks
+     -
+     -
+     - :doc:`routed-pass`: stopped on stale estimates after the stream taps
+       (EST-0104), then on unrouted nets of the new buffers
+   * - ``noeco``
+     - ced073c, ``ECO_ROUNDS=0``
+     - fill, final report and GDS without the ECO, a fallback in its own
+       build folder
+     - -2.126 (extracted, before any ECO)
+     -
+     -
+     - 0 tracks
+     - ``signoff --only antenna``: pass; stopped before DRC and LVS
+     -
+     - not adopted; TopMetal2 check passes on its GDS

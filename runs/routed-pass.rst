@@ -7,7 +7,8 @@ record follows the pass that reached a routed layout, from synthesis of
 commit 63484b2 (the ACS arrays packed, so that synthesis keeps their
 register names) with the floorplan, routing and ECO settings of commits
 12a958f and ced073c. All flow runs use 7 threads up to global routing and 12
-from detailed routing on.
+from detailed routing on, but for the side runs ``noeco`` (3) and ``eco-2``
+(4).
 
 Synthesis (``synth-acs``, commit 63484b2)
 -----------------------------------------

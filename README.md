@@ -42,7 +42,7 @@ routing and ECO settings) of commit 23c0d7a, and the sign-off run
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, both engines | at least 4.00 bits a cycle | 4.00 | `signoff-1` |
+| Throughput, both engines | at least 4.00 bits a cycle | 4.00 | `function-4` |
 | Testbench on the RTL | every run passes | 16 of 16 items | `signoff-1` |
 | Gate-level simulation, synthesized and final netlists | passes | 24 of 24 items | `signoff-1` |
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff-1` |
