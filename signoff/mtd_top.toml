@@ -7,6 +7,13 @@ synth = "build/flow/results/ihp-sg13g2/mtd_top/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/mtd_top/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/mtd_top/base/6_final.gds"
 
+# The kit's six extra DRC rule sets run on one core each, and two of them
+# were still running after two hours on this die (run signoff-1). They are
+# left out, as the command does at a release of over 10,000 cells, and the
+# command prints so on every run. The main rule sets run in full.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
