@@ -50,6 +50,8 @@ export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export MACRO_PLACE_HALO = 60 60
 export MACRO_CHANNEL = 100
 export MACRO_CORRIDOR = 40
+# Gap at the back-to-back joints that hold no corridor (flow/scripts/stack.tcl)
+export MACRO_JOINT = 2.0
 export STACK_CLEARANCE = 350
 export CENTER_BAND = 900
 export CHANNEL_MAX_DENSITY = 25

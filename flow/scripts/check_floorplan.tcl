@@ -90,7 +90,10 @@ foreach engine {0 1} {
             if {!$upper && abs($gap - $channel) > $tolerance} {
                 fail [format "channel above %s is %.2f um, planned %s" [$inst getName] $gap $channel]
             }
-            if {$upper && $gap < -$tolerance} { fail "[$inst getName] overlaps the macro above" }
+            if {$upper && $gap < [dict get $settings MACRO_JOINT] - $tolerance} {
+                fail [format "joint above %s is %.2f um, planned at least %s" [$inst getName] $gap \
+                    [dict get $settings MACRO_JOINT]]
+            }
         }
         set previous $inst
         incr index

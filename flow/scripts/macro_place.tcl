@@ -31,7 +31,7 @@ proc partial_blockage {x1 y1 x2 y2 density} {
 # mirrored in MY and R180. Each stack rests on the south edge.
 foreach engine {0 1} {
     set macros [engine_macros $engine]
-    lassign [stack_plan $macros $channel $corridor $core_bottom $middle] placed channels corridor_span
+    lassign [stack_plan $macros $channel $corridor $core_bottom $middle] placed channels corridor_span gaps
     set stack_width 0.0
 
     set index 0
@@ -86,6 +86,18 @@ foreach engine {0 1} {
                 [expr {$core_bottom + $top}] $::env(CHANNEL_MAX_DENSITY)
         }
         incr pair
+    }
+
+    # The joints' gaps hold nothing, out to the halo's edge
+    foreach span $gaps {
+        lassign $span bottom top
+        if {$engine == 0} {
+            hard_blockage $core_left [expr {$core_bottom + $bottom}] [expr {$core_left + $stack_width + $halo}] \
+                [expr {$core_bottom + $top}]
+        } else {
+            hard_blockage [expr {$core_right - $stack_width - $halo}] [expr {$core_bottom + $bottom}] $core_right \
+                [expr {$core_bottom + $top}]
+        }
     }
 
     # The corridor carries wires only

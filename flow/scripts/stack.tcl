@@ -61,10 +61,19 @@ proc master_width {inst} {
     return [microns [[$inst getMaster] getWidth]]
 }
 
-# Stack height with its channels and the corridor
+# Gap at each back-to-back joint that holds no corridor. The kit's SRAM
+# layouts draw Metal2 0.025 um and Metal4 pins 0 um from their north edge, so
+# abutted macros break the Metal2 and Metal4 spacing rules (run signoff-2);
+# 2 um also clears the NWell spacing of 1.8 um and holds no cell row.
+proc joint_gap {} {
+    return $::env(MACRO_JOINT)
+}
+
+# Stack height with its channels, joints and the corridor
 proc stack_height {macros channel corridor} {
-    set height $corridor
-    foreach pair [stack_pairs $macros] {
+    set pairs [stack_pairs $macros]
+    set height [expr {$corridor + ([llength $pairs] - 2) * [joint_gap]}]
+    foreach pair $pairs {
         lassign $pair lower upper
         set height [expr {$height + [master_height $lower] + $channel + [master_height $upper]}]
     }
@@ -72,31 +81,43 @@ proc stack_height {macros channel corridor} {
 }
 
 # Offsets of each macro's south edge above the stack's base, as {inst offset},
-# the channels as {bottom top}, and the corridor as {bottom top}. The corridor
-# opens at the back-to-back joint nearest the middle of the core.
+# the channels as {bottom top}, the corridor as {bottom top}, and the other
+# joints' gaps as {bottom top}. The corridor opens at the back-to-back joint
+# nearest the middle of the core.
 proc stack_plan {macros channel corridor base middle} {
+    set pairs [stack_pairs $macros]
+
+    # Joint heights with a gap at every joint, to choose the corridor's
     set joints {}
     set offset 0.0
-    set pairs [stack_pairs $macros]
     foreach pair [lrange $pairs 0 end-1] {
         lassign $pair lower upper
         set offset [expr {$offset + [master_height $lower] + $channel + [master_height $upper]}]
         lappend joints $offset
+        set offset [expr {$offset + [joint_gap]}]
     }
-    set corridor_joint [lindex $joints 0]
-    foreach joint $joints {
-        if {abs($base + $joint - $middle) < abs($base + $corridor_joint - $middle)} {
-            set corridor_joint $joint
+    set corridor_index 0
+    for {set index 1} {$index < [llength $joints]} {incr index} {
+        if {abs($base + [lindex $joints $index] - $middle) < abs($base + [lindex $joints $corridor_index] - $middle)} {
+            set corridor_index $index
         }
     }
 
     set placed {}
     set channels {}
+    set gaps {}
     set offset 0.0
+    set index 0
     foreach pair $pairs {
-        if {abs($offset - $corridor_joint) < 1e-6} {
-            set corridor_span [list $offset [expr {$offset + $corridor}]]
-            set offset [expr {$offset + $corridor}]
+        if {$index > 0} {
+            # the joint below this pair
+            if {$index - 1 == $corridor_index} {
+                set corridor_span [list $offset [expr {$offset + $corridor}]]
+                set offset [expr {$offset + $corridor}]
+            } else {
+                lappend gaps [list $offset [expr {$offset + [joint_gap]}]]
+                set offset [expr {$offset + [joint_gap]}]
+            }
         }
         lassign $pair lower upper
         lappend placed [list $lower $offset]
@@ -105,6 +126,7 @@ proc stack_plan {macros channel corridor base middle} {
         set offset [expr {$offset + $channel}]
         lappend placed [list $upper $offset]
         set offset [expr {$offset + [master_height $upper]}]
+        incr index
     }
-    return [list $placed $channels $corridor_span]
+    return [list $placed $channels $corridor_span $gaps]
 }
