@@ -73,6 +73,8 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+# Leaf clock nets are split into groups within this half-perimeter (um)
+export CLOCK_SPLIT_REACH = 300
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
@@ -84,13 +86,15 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # Detailed routing stops after 30 passes, so that a run that does not
 # converge ends with its markers in a bounded time
 export DETAILED_ROUTE_END_ITERATION = 30
-# ECO on the routed database ahead of fill: one round of stream-flop clock
-# taps, setup and hold repair on extracted parasitics, then incremental
-# routing
+# ECO on the routed database ahead of fill: stream-flop clock taps, setup
+# and hold repair on extracted parasitics, then incremental routing. A second
+# round repairs from the parasitics of the rerouted nets, and the hold margin
+# is the flow's, since 0.03 ns left -0.013 ns at sign-off's fast corner
+# (run signoff-1)
 export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/eco.tcl
-export ECO_ROUNDS ?= 1
+export ECO_ROUNDS ?= 2
 export ECO_SETUP_MARGIN ?= 0.0
-export ECO_HOLD_MARGIN ?= 0.03
+export ECO_HOLD_MARGIN ?= 0.05
 export ECO_STREAM_LEAD ?= 0.03
 
 # Finishing
