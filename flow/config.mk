@@ -96,6 +96,8 @@ export ECO_ROUNDS ?= 2
 export ECO_SETUP_MARGIN ?= 0.0
 export ECO_HOLD_MARGIN ?= 0.05
 export ECO_STREAM_LEAD ?= 0.03
+export ECO_CAP_MARGIN ?= 30
+export ECO_SLEW_MARGIN ?= 30
 
 # Finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -151,8 +151,12 @@ proc eco_round {round report} {
     }
     # Slew and capacitance by buffering and sizing, setup by sizing and pin
     # swaps. The fill stage has no SETUP_SLACK_MARGIN or HOLD_SLACK_MARGIN,
-    # so the margins have names of their own.
-    repair_design -verbose
+    # so the margins have names of their own. The resizer judges each net
+    # that it repairs from placement, which reads below sign-off's slow
+    # corner (capacitance times 1.12, and the routed detours): with no margin
+    # it left 87 capacitance and 47 slew misses (run signoff-2), so slew and
+    # capacitance are repaired with margins.
+    repair_design -verbose -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap" \
         -repair_tns 100 -verbose
     detailed_placement
