@@ -367,9 +367,12 @@ the four sample macros, the three survivor banks and the reversal memory.
 The macros face each other in pairs across 100 um channels, R0 above MX, so
 both pin edges of a pair face its channel and each channel opens toward the
 centre. The stack height is seven macros of 118.78 um, one of 64.4 um, four
-channels and a 40 um corridor at the back-to-back joint nearest mid-height,
-1335.8 um in all, which leaves 373 um above each stack for the register
-logic, the ingest and the output merge. The channels are capped at 25%
+channels, a 40 um corridor at the back-to-back joint nearest mid-height and
+a 2 um gap at each of the other two joints, 1339.8 um in all, which leaves
+369 um above each stack for the register logic, the ingest and the output
+merge. The gaps keep the kit's SRAM layouts apart: abutted, their Metal2
+lies 0.05 um apart, their NWells touch and a VDD pin meets a VSS pin on
+Metal4 (run ``signoff-2``). The channels are capped at 25%
 density by partial blockages, so that mostly the SRAM interface flops, ties
 and hold buffers sit in them, and the macros carry 60 um halos on their
 inner side. Channels of 60 um at 40% with 40 um halos left 1,888 tracks of

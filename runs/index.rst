@@ -369,3 +369,15 @@ macros. Runs with a record have their own page.
      - ``signoff --only antenna``: pass; stopped before DRC and LVS
      -
      - not adopted; TopMetal2 check passes on its GDS
+   * - ``signoff-2``
+     - 579c268 (database of ``eco-1``)
+     - whole ``signoff run --record``, ended (extra DRC rule sets left out)
+     - -1.456 (slow, func)
+     -
+     - -0.013 (fast, func)
+     - 0 tracks
+     - DRC 2 M2.b and 2 NW.b1 at an SRAM joint; routing and LVS one supply
+       short there
+     - 1.45
+     - :doc:`second-pass`; SIGNOFF FAIL: drc and routing fail, antenna,
+       lvs, slack, clocks and electrical open, 22 checks pass

@@ -14,5 +14,6 @@ if CHECK_DB="$BAD_DB" openroad -exit -no_splash "$here/../scripts/check_floorpla
 fi
 grep -q "pin s_axis_tvalid is not on the north edge" "$2/check.log"
 grep -q "planned MX so that its pins face the channel" "$2/check.log"
+grep -q "joint above .* is 0.00 um, planned at least" "$2/check.log"
 echo "check_floorplan rejects the spoiled database:"
 grep "FAIL" "$2/check.log"

@@ -1,5 +1,6 @@
-# A copy of the placed database with one pin on the south edge and one SRAM
-# turned so that its pins face away from the channel
+# A copy of the placed database with one pin on the south edge, one SRAM
+# turned so that its pins face away from the channel, and one SRAM moved up
+# against the macro above its back-to-back joint
 
 read_db $::env(GOOD_DB)
 source [file join [file dirname [info script]] .. scripts stack.tcl]
@@ -11,6 +12,15 @@ set box [$macro getBBox]
 $macro setPlacementStatus PLACED
 $macro setOrient R0
 $macro setLocation [$box xMin] [$box yMin]
+$macro setPlacementStatus FIRM
+
+set macros [engine_macros 1]
+set above [lindex $macros 3]
+set macro [lindex $macros 4]
+set box [$macro getBBox]
+set gap [expr {[[$above getBBox] yMin] - [$box yMax]}]
+$macro setPlacementStatus PLACED
+$macro setLocation [$box xMin] [expr {[$box yMin] + $gap}]
 $macro setPlacementStatus FIRM
 
 write_db $::env(BAD_DB)

@@ -1,0 +1,96 @@
+Second pass: a whole sign-off run, and the joint fix
+=====================================================
+
+This pass first took the final database of run ``eco-1`` through a whole
+sign-off run that ends, then built the design again with the faults that
+run found mended.
+
+``signoff-2``: the whole sign-off on the ``eco-1`` database
+-----------------------------------------------------------
+
+Command: ``signoff run signoff/mtd_top.toml --record -j 8`` at commit
+579c268, on the final database of ``eco-1`` (flow of commit 23c0d7a). It
+ended in 45 minutes with::
+
+    SIGNOFF FAIL mtd_top (not signed off): 22 passed; failed: routing, drc;
+    open: antenna, lvs, slack, clocks, electrical; not applicable: frozen,
+    rebuilt, levels, faults, record
+
+The kit's six extra DRC rule sets were left out (``[decks] extra_rules =
+false``), which the command prints on every run::
+
+    note: the kit's extra rules were not run: decks.extra_rules is false in a
+    design of over 10,000 cells
+
+In ``signoff-1`` they had run on one core each, and two of them
+(``extra0``, ``extra4``) were still running after more than two hours; the
+other four had ended with no marker. The main rule sets (front end and back
+end) each took about 17 minutes.
+
+What it found, beyond ``signoff-1``:
+
+- ``drc``::
+
+      fail rule/M2.b: 2 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.'
+        at (2145.37, 632.04) in mtd_top, (606.47, 632.04) in mtd_top
+      fail rule/NW.b1: 2 of '5.1.NW.b1 : Min. PWell width between NWell
+        regions (different net) is 1.8 um' at (2144.40, 632.04) in mtd_top,
+        (607.44, 632.04) in mtd_top
+
+- ``routing``::
+
+      fail shorts: 1 shorts: VDD to VSS on Metal4 at 312.250 632.040 um
+
+- ``lvs``: the same single VDD-to-VSS short as in ``signoff-1``, reported
+  at fill cell ``FILLER_37_4590`` (2213.76, 153.09 um).
+
+**Diagnosis.** Every one of these lies on the line y = 632.04 um, which is
+the back-to-back joint between survivor bank 0 and sample macro 1 of ring 1,
+in both engines. The stack script placed the two macros of each joint with
+no space between them. A look at the kit's SRAM layouts shows why that
+cannot be clean. Metal2 is drawn 0.025 um from the north edge, and NWell
+and the Metal4 supply pins reach it. Two abutted macros therefore put Metal2
+0.05 um apart, their NWells touch, and their Metal4 supply pins meet. Since
+the second macro is mirrored, a VDD pin meets a VSS pin (x = 312.25 um in
+engine 0, 2439.59 um in engine 1). The raw DRC database of ``signoff-1``
+had 6,164 markers along both joints at y = 294.48 and 632.04 um; the
+command counts only those at the macros' outer corners, since it treats the
+SRAMs as black boxes. The LVS short is the same supply short. The extractor
+reports it at the first node that it finds on the merged net, which is the
+fill cell (not confirmed until a database without the abutment passes).
+
+**Fix (commit 4eae360).** Each back-to-back joint that holds no corridor now
+has a 2 um gap (``MACRO_JOINT``). The gap has a hard keep-out out to the
+halo's edge. 2 um clears Metal2 and Metal4 spacing and the NWell rule's
+1.8 um, and it is less than a row, so no cell row lies in it. The stack
+grows by 4 um, to 1339.8 um. The core is still set by utilization, so the
+die is unchanged. The floorplan check now holds the gap:
+
+- on the placed database of the first pass it fails with ``joint above
+  u_engine0.u_traceback.g_bank\[0\].u_bank.u_macro is 0.00 um, planned at
+  least 2.0`` at all four joints;
+- its bad-input test moves one SRAM against its joint and greps that
+  message.
+
+The other failing checks are unchanged from ``signoff-1``: slack (setup
+-1.456 ns at slow in func, hold -0.013 and -0.005 ns at fast), antenna
+(4 nets), electrical (47 slew, 87 capacitance and 2 fanout misses at slow)
+and clocks (237 ps against 150 at 25 capture flops). ``runs/signoff.csv``
+holds the run's figures.
+
+Further changes made from these results, for the next build:
+
+- **Clock nets split after the tree** (commit 04ea322,
+  ``flow/scripts/clock_split.tcl`` in the post-tree hook). The two
+  gated-clock buffers that drove 16 sinks, and the leaf nets whose sinks lie
+  up to 850 um apart, get parallel copies of their buffer. There are at
+  most 8 sinks a copy, within a 300 um half-perimeter on leaf nets. On the
+  first pass's tree database this split 25 nets with 32 buffers.
+- **ECO** (commits 04ea322 and 7d315bf):
+  - two rounds, so that the second repairs from the parasitics of the
+    rerouted nets;
+  - the flow's hold margin of 0.05 ns instead of 0.03;
+  - slew and capacitance repaired with 30% margins. The resizer judges the
+    nets that it repairs from placement. For one SRAM read net that was
+    about 58 fF against 64, while sign-off's slow corner read 95 fF (the
+    capture flop sits 340 um from the pin), so no buffer went in.
