@@ -88,8 +88,9 @@ foreach engine {0 1} {
         incr pair
     }
 
-    # The joints' gaps hold nothing, out to the halo's edge
-    foreach span $gaps {
+    # The joints' gaps and the corridor hold no cell, out to the halo's
+    # edge; the corridor carries wires only
+    foreach span [concat $gaps [list $corridor_span]] {
         lassign $span bottom top
         if {$engine == 0} {
             hard_blockage $core_left [expr {$core_bottom + $bottom}] [expr {$core_left + $stack_width + $halo}] \
@@ -98,15 +99,5 @@ foreach engine {0 1} {
             hard_blockage [expr {$core_right - $stack_width - $halo}] [expr {$core_bottom + $bottom}] $core_right \
                 [expr {$core_bottom + $top}]
         }
-    }
-
-    # The corridor carries wires only
-    lassign $corridor_span bottom top
-    if {$engine == 0} {
-        hard_blockage $core_left [expr {$core_bottom + $bottom}] [expr {$core_left + $stack_width + $halo}] \
-            [expr {$core_bottom + $top}]
-    } else {
-        hard_blockage [expr {$core_right - $stack_width - $halo}] [expr {$core_bottom + $bottom}] $core_right \
-            [expr {$core_bottom + $top}]
     }
 }
