@@ -381,3 +381,13 @@ macros. Runs with a record have their own page.
      - 1.45
      - :doc:`second-pass`; SIGNOFF FAIL: drc and routing fail, antenna,
        lvs, slack, clocks and electrical open, 22 checks pass
+   * - ``ci-86bcd21``
+     - 86bcd21
+     - ``.ci/run`` on a clean clone with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     -
+     - passes in 41 minutes, niced beside global and detailed routing
