@@ -28,41 +28,45 @@ failing test. Two changes have been made since:
   registers wrongly under the names that synthesis gave them (run
   `logic-grt`). The logic is unchanged; `rtl` now passes.
 
-The design is not signed off. The whole sign-off run `signoff-1` (with
-`--record`) had not ended when the session's runs had to stop: the kit's
-DRC deck was still running its last two rule sets after 100 minutes, so
-`drc`, and the `slack`, `routing`, `levels`, `goals`, `faults` and `record`
-verdicts that the command prints after it, are not known; `runs/signoff.csv`
-was not written. The slack figures below are read from the run's own timing
-reports. Every check that finished and failed stands in `signoff/pending`
-with its figure; of the DRC rule sets that finished, none found a fault. The figures below come from the first full pass
-(`runs/routed-pass.rst`): RTL of commit 63484b2, the flow (floorplan,
-routing and ECO settings) of commit 23c0d7a, and the sign-off run
-`signoff-1` on the final database of run `eco-1`.
+The design is not signed off. The whole sign-off run `signoff-2` (with
+`--record`, on the final database of run `eco-1`) ended with SIGNOFF FAIL:
+22 checks pass; `drc` and `routing` fail; `antenna`, `lvs`, `slack`,
+`clocks` and `electrical` are open, each with its row in `signoff/pending`.
+The `drc`, `routing` and `lvs` faults all come from one cause. The stack
+script abutted the SRAMs at their back-to-back joints, where the kit's
+layouts bring Metal2 and NWell to 0.025 um of the edge and a VDD pin meets a
+VSS pin on Metal4. The floorplan has left 2 um at each joint since commit
+4eae360 (`runs/second-pass.rst`). The kit's extra DRC rule sets are left
+out, as the command does at a release, because two of them ran over two
+hours on one core each in `signoff-1`. The command prints that on every
+run. The figures below come from the first full pass (`runs/routed-pass.rst`):
+RTL of commit 63484b2, the flow of commit 23c0d7a, and the sign-off run
+`signoff-2` at commit 579c268.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, both engines | at least 4.00 bits a cycle | 4.00 | `function-4` |
-| Testbench on the RTL | every run passes | 16 of 16 items | `signoff-1` |
-| Gate-level simulation, synthesized and final netlists | passes | 24 of 24 items | `signoff-1` |
-| Coverage | 90% of lines and branches | 100% and 100% | `signoff-1` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff-1` |
-| Cells | about 33,000 (ceiling 66,000) | within the ceiling (`size` passes) | `signoff-1` |
+| Testbench on the RTL | every run passes | 16 of 16 items | `signoff-2` |
+| Gate-level simulation, synthesized and final netlists | passes | 24 of 24 items | `signoff-2` |
+| Coverage | 90% of lines and branches | 100% and 100% | `signoff-2` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff-2` |
+| Cells | about 33,000 (ceiling 66,000) | within the ceiling (`size` passes) | `signoff-2` |
 | Outline | 1.6:1, long edge north, 47% at the start | die 2751.84 x 1731.24 um (4,764,095 um2), core 2731.68 x 1708.56 um, 47.0% | `grt-6` |
 | Final utilization | | 57.3% (cells 1.45 mm2, macros 1.23 mm2) | `eco-1` |
 | Scan | 8 chains, chain 7 on `reg_clk` | 7 x 1,352 to 1,353 flops and 43; all 9,511 shift through (own check) | `eco-1` |
-| Clock tree | fanout 8, SRAM clocks about 0.5 ns early, stream flops no later than the mean | SRAM lead 0.47 to 0.64 ns, skew 0.50 ns, stream flops up to 0.053 ns after the mean (slow, extracted); two gated-clock buffers drive 16 | `eco-1` |
+| Clock tree | fanout 8, SRAM clocks about 0.5 ns early, stream flops no later than the mean | SRAM lead 0.47 to 0.64 ns, skew 0.50 ns, stream flops up to 0.053 ns after the mean (slow, extracted); two gated-clock buffers drive 16; clock slew 237 ps against 150 at 25 capture flops (typical) | `eco-1`, `signoff-2` |
 | Global routing | no overflow | 0 | `grt-6` |
-| Detailed routing | no marker | 0 router markers (the `routing` check had not printed its verdict) | `drt-2`, `eco-1` |
-| Core clock, setup | 6.944 ns at every corner | WNS -1.456 ns at slow (func), met at typical and fast | `signoff-1` |
-| Hold | not negative | -0.013 ns at fast (func), -0.005 ns in shift | `signoff-1` |
-| Shift mode, setup | 40 ns | met, worst +0.10 ns at slow | `signoff-1` |
-| Antennas | no violation | 4 nets (ratio up to 718 against 200) | `signoff-1` |
-| LVS | clean | one VDD to VSS short at a fill cell | `signoff-1` |
-| IR drop | 2.5% | passes | `signoff-1` |
-| Electrical | Liberty and SDC limits | 47 slew, 87 capacitance and 2 fanout misses at slow | `signoff-1` |
+| Detailed routing | no marker | 0 router markers; the `routing` check finds one VDD to VSS short on Metal4 where two SRAMs abut | `drt-2`, `eco-1`, `signoff-2` |
+| DRC | no marker (main rule sets; extra rule sets left out) | 2 Metal2 space (M2.b) and 2 NWell space (NW.b1) where two SRAMs abut | `signoff-2` |
+| Core clock, setup | 6.944 ns at every corner | WNS -1.456 ns at slow (func), met at typical and fast | `signoff-2` |
+| Hold | not negative | -0.013 ns at fast (func), -0.005 ns in shift | `signoff-2` |
+| Shift mode, setup | 40 ns | met, worst +0.10 ns at slow | `signoff-2` |
+| Antennas | no violation | 4 nets (ratio up to 718 against 200) | `signoff-2` |
+| LVS | clean | one VDD to VSS short, reported at a fill cell (the abutted SRAMs' supply pins) | `signoff-2` |
+| IR drop | 2.5% | passes | `signoff-2` |
+| Electrical | Liberty and SDC limits | 47 slew, 87 capacitance and 2 fanout misses at slow | `signoff-2` |
 
-Worst paths at the slow corner in `func`, from run `signoff-1`:
+Worst paths at the slow corner in `func`, from run `signoff-2`:
 
 ```
 u_engine0.u_traceback.read_tag2[1] -> u_engine0.u_traceback.g_rfifo[10].entry[10]/D   slack -1.456
@@ -80,21 +84,22 @@ floorplan, TopMetal2), each seen to fail on a bad input.
 
 Open:
 
-- The failing sign-off checks of `signoff-1`, each a row in
-  `signoff/pending`: `slack`, `antenna`, `lvs`, `electrical`, `clocks`
-  (clock slew at 25 capture flops), and the project's clock report (stream
-  flops later than the mean).
-- `signoff-1` did not end: `drc` and the verdicts printed after it
-  (`slack`, `routing`, `levels`, `goals`, `faults`, `record`) are unknown,
-  and `runs/signoff.csv` does not exist yet. `make signoff` has not been run
-  end to end from a clean checkout.
+- The failing sign-off checks of `signoff-2`, each a row in
+  `signoff/pending`: `drc`, `routing`, `lvs`, `antenna`, `slack`,
+  `electrical` and `clocks`, and the project's clock report (stream flops
+  later than the mean).
+- The second pass (`runs/second-pass.rst`) was built to carry these fixes:
+  - the 2 um SRAM joints (for `drc`, `routing` and `lvs`);
+  - clock nets split after the tree (for the fanout and clock-slew misses);
+  - an ECO of two rounds, with the flow's hold margin and margins on slew
+    and capacitance, and with the antenna loop that the stage has had since
+    `eco-1`.
 - The setup misses come from placement: logic of the traceback's read FIFO
   and of the reversal sits in one SRAM channel with loads in the next, and
   the routed wire goes round the stack's inner end. The ECO stage sizes
   them but cannot rebuffer them (RSZ-0074 on wired nets).
-- The ECO stage rerouted nets without antenna repair in run `eco-1`, which
-  left the four antenna misses; antenna repair has been added to the stage
-  since (commit after 23c0d7a) and has not yet made a final database.
+- The kit's extra DRC rule sets are left out of sign-off (see above); in
+  `signoff-1` four of the six ended with no marker and two did not end.
 - The ECO stage crashed once on the flow's `gcd` example in the global
   router's incremental bookkeeping during a pin swap; not seen on `mtd_top`.
 - The flow settings kept from the overflowed runs are inert with no
@@ -106,9 +111,8 @@ Open:
   built (see `runs/place.rst`).
 - The design is one flat level, so flat timing across a hierarchy does not
   apply.
-- `make ci` passed on a clean clone at ced073c in 43 minutes and at 4ba4edb
-  in 37 minutes, each niced beside flow or sign-off runs, against an aim of
-  20.
+- `make ci` passed on a clean clone at 86bcd21 in 41 minutes, niced beside
+  flow runs, against an aim of 20.
 
 ## Tools
 
