@@ -238,13 +238,23 @@ proc eco_round {round report} {
     detailed_route {*}$args
     # Rerouted long nets can break the antenna rule again (four did in run
     # eco-1): diodes and another detailed route, as the routing stage does
+    # A round that clears no net ends the loop: in the routing stage of the
+    # second pass, two nets kept their violations through three rounds of
+    # diodes and rerouting.
     set antenna_rounds 0
-    while {[check_antennas] && $antenna_rounds < 5} {
+    set left [check_antennas]
+    while {$left > 0 && $antenna_rounds < 5} {
         repair_antennas
         detailed_route {*}$args
         incr antenna_rounds
+        set now [check_antennas]
+        if {$now >= $left} {
+            set left $now
+            break
+        }
+        set left $now
     }
-    puts $report "round $round: $antenna_rounds antenna repair rounds"
+    puts $report "round $round: $antenna_rounds antenna repair rounds, $left nets left over the antenna rule"
     check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$round.log
     if {![design_is_routed -verbose]} {
         write_db $::env(RESULTS_DIR)/5_eco_failed.odb
