@@ -94,3 +94,68 @@ Further changes made from these results, for the next build:
     nets that it repairs from placement. For one SRAM read net that was
     about 58 fF against 64, while sign-off's slow corner read 95 fF (the
     capture flop sits 340 um from the pin), so no buffer went in.
+
+The second build, from an empty folder
+--------------------------------------
+
+``make finish`` ran with ``WORK_HOME`` set to a new, empty folder and
+``NUM_CORES=8``. It ran the flow from the SRAM views and synthesis through
+to the GDS:
+
+- the floorplan stage on commit 4eae360;
+- the tree stage on 04ea322;
+- the ECO stage on 581f13d.
+
+None of the later commits changes an earlier stage's inputs. Synthesis gave
+the same netlist as the first pass, byte for byte.
+
+``place-7`` (floorplan and placement)
+    The SRAMs stand with 2 um at the joints (296.48 and 636.04 um above the
+    first pass's 294.48 and 632.04), and the die is unchanged. The
+    floorplan check passes. Global placement took 8 minutes, resizing 3.
+    The worst slack after resizing is -0.130 ns (placement estimates).
+
+``cts-7``
+    The tree builder made its tree, then the post-tree hook ran in this
+    order:
+
+    - the SRAM clock tap moved 16 SRAM clock pins and removed 48 buffers;
+    - the clock split cut 19 nets with 24 buffers;
+    - timing repair inserted 79 buffers and resized 78 cells;
+    - hold repair inserted 11 buffers.
+
+    Afterwards WNS was -0.115 ns and TNS -0.33 ns at the slow corner, on
+    placement estimates. The worst path is the sample write word of
+    engine 1, fed from its fetch word. The stage took 7 minutes.
+
+``grt-7``
+    Global routing left 0 overflow, with 6.50 m of wire. Repair after
+    routing ended at WNS -0.348 ns, with 183 endpoints over; the first
+    pass's ``grt-6`` had -0.293 ns and 19. The stage's report reads WNS
+    -0.36 ns and TNS -15.75 ns, against -0.32 and -2.94 in ``grt-6``. The
+    worst path is the same kind as in ``grt-6``: a sample write word fed
+    from its fetch word. Hold repair inserted 279 buffers, to +0.050 ns.
+    The antenna repair put in 212 jumpers and 58 diodes and left 0. The
+    stage took 34 minutes.
+
+``drt-3``
+    Detailed routing took 2 hours 4 minutes at 8 threads. The router
+    markers fell by pass: 37,080, 16,780, 15,327, 274, 0. Then five antenna
+    rounds followed:
+
+    ========= ================== ============== =====================
+    Round     Nets over the rule Diodes added   Markers at the end
+    ========= ================== ============== =====================
+    1         70                 154            0
+    2         4                  5              0
+    3         3                  3              0
+    4         2                  2              0
+    5         2                  2              0
+    ========= ================== ============== =====================
+
+    The last two rounds did not clear their two nets:
+    ``clknet_4_6_0_u_engine0.u_samples.g_capture[1].capture_clk`` (a clock
+    leaf net of the sample capture) and ``net45459``. Each round cost about
+    8 minutes of rerouting, so the rounds took most of the stage. From this
+    run on, the ECO's own antenna loop ends after a round that clears no
+    net (commit 581f13d).
