@@ -159,3 +159,56 @@ the same netlist as the first pass, byte for byte.
     8 minutes of rerouting, so the rounds took most of the stage. From this
     run on, the ECO's own antenna loop ends after a round that clears no
     net (commit 581f13d).
+
+``eco-3`` (the ECO stage of the second build; not ended)
+    The stage began from the routed ``drt-3`` database with two rounds
+    set. On extracted parasitics at the slow corner:
+
+    ========================= ============ ============ ============
+    ECO view                  Setup WNS    Setup TNS    Hold WNS
+    ========================= ============ ============ ============
+    routed, before the ECO    -1.791 ns    -89.654 ns   -0.079 ns
+    after round 1             -0.664 ns    -9.403 ns    -0.052 ns
+    ========================= ============ ============ ============
+
+    Round 1 went in this order:
+
+    - ``repair_design``, with its 30% margins, found 155 slew, 26 fanout
+      and 269 capacitance misses. It put in 360 buffers on 437 nets.
+    - Setup sizing resized 55 cells and swapped pins on 4.
+    - Hold repair put in 23 buffers.
+    - The incremental detailed route took its markers from 6,739 to 0.
+    - Its antenna loop then cleared 18 nets to 2, then 1. It stopped with 1
+      net left after a round that cleared none.
+
+    Hold reads -0.052 ns after the round because the reroute comes after
+    hold repair.
+
+    Round 2 found 58 slew, 2 fanout and 70 capacitance misses (42 buffers).
+    Hold repair then put in 3 buffers, and its reroute went from 3,298
+    markers to 0. Round 2 was in its antenna loop when the session's runs
+    had to stop. Each round takes about 50 minutes, most of it in
+    rerouting, so ``eco-3`` could not reach a final database in time for a
+    sign-off run.
+
+``noeco-2`` (the second build without the ECO, a side run)
+    To judge the floorplan and clock fixes in time, the routed ``drt-3``
+    database was copied to a folder of its own. Fill, the final report and
+    the GDS ran there with ``ECO_ROUNDS=0`` (``make steps
+    STEPS="do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds"``,
+    20 minutes). The flow's final report reads setup WNS -1.79 ns and TNS
+    -89.65 ns at the slow corner. This database has no ECO, so it is not
+    what ``make signoff`` builds. It was put in ``build/flow`` for the
+    sign-off run ``signoff-3`` and the project's own checks.
+
+Own checks on ``noeco-2`` (``make own-checks``, all pass)
+    - Scan shift: ``PASS: 9511 flops shifted through 8 chains``.
+    - Four-state reset: PASS.
+    - Clock report, at every corner of both modes: PASS. At the slow
+      corner, register skew is 0.552 ns, the SRAM lead on the register mean
+      is 0.455 to 0.589 ns, and the stream flops arrive 0.008 ns before the
+      mean (they were 0.053 ns after it on ``eco-1``). ``reg_clk`` skew is
+      0.048 ns.
+    - Floorplan: utilization 57.3%, and the stacks, keep-outs, pins, grid
+      and chains (1,352 or 1,353 flops, and 43) pass.
+    - TopMetal2: ``PASS no shape on TopMetal2 or TopVia2``.
