@@ -391,3 +391,64 @@ macros. Runs with a record have their own page.
      -
      -
      - passes in 41 minutes, niced beside global and detailed routing
+   * - ``place-7``, ``cts-7``
+     - 4eae360, 04ea322
+     - floorplan with 2 um SRAM joints, placement, tree with the clock split
+     - -0.115 (placement estimates, after the tree)
+     - -0.33
+     -
+     - not routed
+     - not run
+     -
+     - :doc:`second-pass`
+   * - ``grt-7``
+     - 04ea322
+     - global routing and repair
+     - -0.36
+     - -15.75
+     - +0.050
+     - 0 tracks
+     - not run
+     -
+     - :doc:`second-pass`
+   * - ``drt-3``
+     - 04ea322
+     - detailed routing and five antenna rounds
+     - -1.791 (extracted)
+     - -89.65
+     - -0.079
+     - 0 tracks
+     - 0 router markers, 2 antenna nets left
+     -
+     - :doc:`second-pass`
+   * - ``eco-3``
+     - 581f13d
+     - ECO, two rounds (final report and GDS not yet judged)
+     - -0.137 (extracted, the ECO's view)
+     - -1.623
+     - +0.039
+     - 0 tracks
+     - 0 router markers, 2 antenna nets left
+     -
+     - :doc:`second-pass`; not through sign-off
+   * - ``noeco-2``
+     - 04ea322, ``ECO_ROUNDS=0``
+     - fill, final report and GDS of ``drt-3`` without the ECO, a side run
+     - -1.79 (final report)
+     - -89.65
+     -
+     - 0 tracks
+     - see ``signoff-3``
+     - 1.45 (57.3% utilization)
+     - :doc:`second-pass`; own checks all pass
+   * - ``signoff-3``
+     - cbed01c (database of ``noeco-2``)
+     - whole ``signoff run --record``, ended
+     - -2.604 (slow, func)
+     -
+     - -0.062 (slow)
+     - 0 tracks
+     - DRC, LVS and routing pass
+     - 1.45
+     - :doc:`second-pass`; SIGNOFF OPEN: antenna, slack, clocks and
+       electrical open, 25 checks pass

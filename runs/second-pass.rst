@@ -160,36 +160,42 @@ the same netlist as the first pass, byte for byte.
     run on, the ECO's own antenna loop ends after a round that clears no
     net (commit 581f13d).
 
-``eco-3`` (the ECO stage of the second build; not ended)
+``eco-3`` (the ECO stage of the second build)
     The stage began from the routed ``drt-3`` database with two rounds
-    set. On extracted parasitics at the slow corner:
+    set. Its report (``reports/5_eco.rpt``), on extracted parasitics at the
+    slow corner::
 
-    ========================= ============ ============ ============
-    ECO view                  Setup WNS    Setup TNS    Hold WNS
-    ========================= ============ ============ ============
-    routed, before the ECO    -1.791 ns    -89.654 ns   -0.079 ns
-    after round 1             -0.664 ns    -9.403 ns    -0.052 ns
-    ========================= ============ ============ ============
+        routed, before the ECO       setup WNS   -1.791 ns  TNS    -89.654 ns  hold WNS   -0.079 ns
+        stream flops: register mean 3.293 ns, 3 of 39 later than 3.263 ns, 3 moved up their clock chain
+        round 1: 455 cells added, 926 changed, 0 removed, 5704 nets rerouted
+        round 1: 3 antenna repair rounds, 1 nets left over the antenna rule
+        after round 1                setup WNS   -0.664 ns  TNS     -9.403 ns  hold WNS   -0.052 ns
+        round 2: 73 cells added, 134 changed, 0 removed, 3452 nets rerouted
+        round 2: 2 antenna repair rounds, 2 nets left over the antenna rule
+        after round 2                setup WNS   -0.137 ns  TNS     -1.623 ns  hold WNS    0.039 ns
 
-    Round 1 went in this order:
+    In round 1:
 
     - ``repair_design``, with its 30% margins, found 155 slew, 26 fanout
-      and 269 capacitance misses. It put in 360 buffers on 437 nets.
+      and 269 capacitance misses, and put in 360 buffers on 437 nets.
     - Setup sizing resized 55 cells and swapped pins on 4.
     - Hold repair put in 23 buffers.
     - The incremental detailed route took its markers from 6,739 to 0.
-    - Its antenna loop then cleared 18 nets to 2, then 1. It stopped with 1
-      net left after a round that cleared none.
+    - The antenna loop took 18 nets to 2, then 1, and stopped after a round
+      that cleared none.
 
-    Hold reads -0.052 ns after the round because the reroute comes after
-    hold repair.
+    Hold reads -0.052 ns after round 1 because the reroute comes after hold
+    repair.
 
-    Round 2 found 58 slew, 2 fanout and 70 capacitance misses (42 buffers).
-    Hold repair then put in 3 buffers, and its reroute went from 3,298
-    markers to 0. Round 2 was in its antenna loop when the session's runs
-    had to stop. Each round takes about 50 minutes, most of it in
-    rerouting, so ``eco-3`` could not reach a final database in time for a
-    sign-off run.
+    Round 2 found 58 slew, 2 fanout and 70 capacitance misses, and put in
+    42 buffers. Its hold repair put in 3. Its reroute went from 3,298
+    markers to 0.
+
+    The stage took about 100 minutes, most of it in rerouting and antenna
+    rounds. The final report and the GDS of ``eco-3`` were still running
+    when the records of this pass were written, so this database has not
+    been through sign-off. The figures above are the ECO's own. In
+    ``eco-1``, the ECO read -0.738 ns and sign-off then read -1.456 ns.
 
 ``noeco-2`` (the second build without the ECO, a side run)
     To judge the floorplan and clock fixes in time, the routed ``drt-3``
@@ -212,3 +218,38 @@ Own checks on ``noeco-2`` (``make own-checks``, all pass)
     - Floorplan: utilization 57.3%, and the stacks, keep-outs, pins, grid
       and chains (1,352 or 1,353 flops, and 43) pass.
     - TopMetal2: ``PASS no shape on TopMetal2 or TopVia2``.
+
+``signoff-3``: the whole sign-off on the ``noeco-2`` database
+--------------------------------------------------------------
+
+Command: ``signoff run signoff/mtd_top.toml --record -j 8`` at commit
+cbed01c, which removed the pending rows of ``drc``, ``routing`` and
+``lvs``. It ended in 48 minutes, beside the niced ECO run::
+
+    SIGNOFF OPEN mtd_top (not signed off): 25 passed; open: antenna, slack,
+    clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+- ``drc`` (3 of 3), ``lvs`` (12 of 12) and ``routing`` (6 of 6) pass: the
+  2 um joints cleared the Metal2 and NWell spacing faults and the supply
+  short. LVS had reported that short at a fill cell, and it is gone.
+- ``electrical``: the two gated-clock buffers over the fanout limit are gone.
+  What is left:
+  - 70 slew misses at slow, worst 4.23 ns against 2.51;
+  - 105 capacitance misses at slow, with SRAM A_DOUT pins up to 97.3 fF
+    against 64;
+  - at typical, 2 slew misses at SRAM address pins, 0.59 ns against 0.476;
+  - ``port_buffers``: 6 scan ports meet logic with no buffer. This item
+    passed on ``eco-1``, whose ECO buffered them.
+- ``clocks``: clock slew is 308 ps against 150 at 28 capture-flop clock
+  pins of the survivor banks. The split to 300 um did not clear it, so the
+  leaf nets of the capture clocks need more than a split.
+- ``slack``, without the ECO:
+  - setup WNS -2.604 ns at slow in ``func``, on the traceback read FIFO of
+    engine 0 (the cross-channel nets);
+  - hold -0.062, -0.036 and -0.028 ns at slow, typical and fast, at the
+    reversal SRAM's A_DIN[53].
+- ``antenna``: 2 nets, the ones that the routing stage's last rounds did
+  not clear (ratios 242.05 and 250.68 against 200).
+
+The pending rows follow this run. The project's own row for the clock
+report was removed, since the report passes on this database.
