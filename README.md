@@ -89,7 +89,8 @@ hold: u_engine0.u_traceback.bits_b[21] -> u_engine0.u_reversal.u_reversal_ram.u_
 Closed: the specification, interface and review table (`doc/`), the
 reference model and its cases, the full RTL, the testbench with full
 coverage, the constraints of both modes, routing with no global-route
-overflow and no router marker, a GDS with nothing on TopMetal2, and the
+overflow and no router marker, DRC (main rule sets), LVS and the routing
+check clean (`signoff-3`), a GDS with nothing on TopMetal2, and the
 project's own checks (scan shift, four-state reset, clock arrival,
 floorplan, TopMetal2), each seen to fail on a bad input.
 
