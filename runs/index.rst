@@ -423,7 +423,7 @@ macros. Runs with a record have their own page.
      - :doc:`second-pass`
    * - ``eco-3``
      - 581f13d
-     - ECO, two rounds (final report and GDS not yet judged)
+     - ECO, two rounds, fill, final report and GDS
      - -0.137 (extracted, the ECO's view)
      - -1.623
      - +0.039
@@ -452,3 +452,14 @@ macros. Runs with a record have their own page.
      - 1.45
      - :doc:`second-pass`; SIGNOFF OPEN: antenna, slack, clocks and
        electrical open, 25 checks pass
+   * - ``signoff-eco3``
+     - aa5aa94 (database of ``eco-3``)
+     - ``signoff run --only slack,electrical,clocks``, partial
+     - -0.760 (slow, func)
+     - -29.45
+     - +0.026
+     - 0 tracks
+     - not run
+     -
+     - :doc:`second-pass`; hold met; 39 slew, 3 capacitance misses;
+       clock slew 309 ps

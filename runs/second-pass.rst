@@ -192,10 +192,10 @@ the same netlist as the first pass, byte for byte.
     markers to 0.
 
     The stage took about 100 minutes, most of it in rerouting and antenna
-    rounds. The final report and the GDS of ``eco-3`` were still running
-    when the records of this pass were written, so this database has not
-    been through sign-off. The figures above are the ECO's own. In
-    ``eco-1``, the ECO read -0.738 ns and sign-off then read -1.456 ns.
+    rounds. The flow's final report on ``eco-3`` reads setup WNS -0.14 ns
+    and TNS -1.62 ns. Its GDS was written. No whole sign-off run could end
+    on it in the session; see ``signoff-eco3`` below for the part that
+    did.
 
 ``noeco-2`` (the second build without the ECO, a side run)
     To judge the floorplan and clock fixes in time, the routed ``drt-3``
@@ -253,3 +253,30 @@ cbed01c, which removed the pending rows of ``drc``, ``routing`` and
 
 The pending rows follow this run. The project's own row for the clock
 report was removed, since the report passes on this database.
+
+``signoff-eco3``: timing checks on the ``eco-3`` database (partial)
+------------------------------------------------------------------
+
+``signoff run --only slack,electrical,clocks -j 12`` ran on ``eco-3``'s
+final database, with its own output folder. It used an uncommitted copy of
+the configuration whose ``[files]`` point at that build. It took 10 minutes
+and ended SIGNOFF PARTIAL:
+
+- ``slack``: 41 of 42 items pass. Setup WNS at slow in ``func`` is -0.760
+  ns, on the traceback read FIFO of engine 0 (``read_tag2[0]`` to
+  ``g_rfifo[8].entry[15]``); 81 endpoints miss, by 29.45 ns in all. Hold
+  is met at every corner in both modes (worst +0.026 ns). The ECO read
+  -0.137 ns for the same database, so sign-off is 0.62 ns worse than the
+  ECO's own view. It was 0.72 ns worse on ``eco-1``.
+- ``electrical``: 12 of 19 items pass.
+  - At slow, 39 slew misses (worst 4.199 ns against 2.507, at
+    ``_175809_`` and ``_175811_``, the cross-channel net of the first pass
+    again) and 3 capacitance misses (312.2 fF against 300 on that net, and
+    an SRAM A_DOUT at 69.4 fF against 64).
+  - At typical, one SRAM address slew miss (0.542 ns against 0.476).
+  - ``port_buffers``: 5 scan ports meet logic with no buffer.
+  - The ECO's margins took the capacitance misses from 105 to 3.
+- ``clocks``: clock slew 309 ps against 150 on 22 capture-flop clock pins.
+
+This run does not sign ``eco-3`` off: drc, lvs, antenna and the rest were
+not run on it.

@@ -69,8 +69,8 @@ sign-off run `signoff-3`, unless a row names another run.
 | Global routing | no overflow | 0 | `grt-7` |
 | Detailed routing | no marker | 0 router markers; `routing` passes | `drt-3`, `signoff-3` |
 | DRC | no marker (main rule sets; extra rule sets left out) | passes | `signoff-3` |
-| Core clock, setup | 6.944 ns at every corner | WNS -2.604 ns at slow (func) without the ECO; -1.456 ns on `eco-1` with its ECO (`signoff-2`); the ECO's own view of `eco-3` -0.137 ns | `signoff-3` |
-| Hold | not negative | -0.062 ns at slow, -0.036 at typical, -0.028 at fast, at an SRAM input (both modes), without the ECO | `signoff-3` |
+| Core clock, setup | 6.944 ns at every corner | WNS -2.604 ns at slow (func) without the ECO; -0.760 ns with the ECO (`eco-3`, timing checks only) | `signoff-3`, `signoff-eco3` |
+| Hold | not negative | -0.062 ns at slow, -0.036 at typical, -0.028 at fast, at an SRAM input (both modes), without the ECO; met at every corner with the ECO (+0.026 ns) | `signoff-3`, `signoff-eco3` |
 | Shift mode, setup | 40 ns | met | `signoff-3` |
 | Antennas | no violation | 2 nets (ratio up to 251 against 200) | `signoff-3` |
 | LVS | clean | clean, 12 of 12 items | `signoff-3` |
@@ -102,9 +102,11 @@ Open:
   a buffer) and `clocks` (clock slew at the survivor banks' capture flops,
   which the clock split did not clear).
 - The database that `make signoff` builds, with the ECO (`eco-3`), has not
-  been through sign-off: its two rounds took about 100 minutes, most of it
-  in rerouting and antenna rounds, and the session's runs had to stop. The
-  `signoff-3` figures are those of the same routed design without the ECO.
+  been through a whole sign-off run. Its two rounds took about 100 minutes,
+  most of it in rerouting and antenna rounds. Only the timing checks ran on
+  it (`signoff-eco3`): setup -0.760 ns at slow, hold met, 39 slew and 3
+  capacitance misses, and clock slew 309 ps. The other `signoff-3` figures
+  are those of the same routed design without the ECO.
 - Without the ECO, 6 scan ports meet logic with no buffer (`electrical`'s
   `port_buffers`), an item that passed on `eco-1`.
 - The setup misses come from placement: logic of the traceback's read FIFO
