@@ -193,8 +193,8 @@ the same netlist as the first pass, byte for byte.
 
     The stage took about 100 minutes, most of it in rerouting and antenna
     rounds. The flow's final report on ``eco-3`` reads setup WNS -0.14 ns
-    and TNS -1.62 ns. Its GDS was written. No whole sign-off run could end
-    on it in the session; see ``signoff-eco3`` below for the part that
+    and TNS -1.62 ns. Its GDS was written. No whole sign-off run has ended on
+    it yet; see ``signoff-eco3`` below for the part that
     did.
 
 ``noeco-2`` (the second build without the ECO, a side run)

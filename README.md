@@ -37,8 +37,8 @@ the database of `noeco-2`: the second build (flow of commits 4eae360 and
 made so that the layout fixes could be judged in time. `make signoff` builds
 the same design with the ECO, run `eco-3`. Its two rounds took the setup
 slack from -1.791 to -0.137 ns and hold from -0.079 to +0.039 ns (the
-ECO's own extracted view at the slow corner), but its database had not been
-through sign-off when the session's runs had to stop.
+ECO's own extracted view at the slow corner). Only the timing checks have
+run on its database (`signoff-eco3`): setup -0.760 ns, hold met.
 
 The earlier whole run `signoff-2`, on the first pass's `eco-1` database,
 ended with SIGNOFF FAIL. Its `drc`, `routing` and `lvs` faults all came from
