@@ -91,9 +91,11 @@ Further changes made from these results, for the next build:
     rerouted nets;
   - the flow's hold margin of 0.05 ns instead of 0.03;
   - slew and capacitance repaired with 30% margins. The resizer judges the
-    nets that it repairs from placement. For one SRAM read net that was
-    about 58 fF against 64, while sign-off's slow corner read 95 fF (the
-    capture flop sits 340 um from the pin), so no buffer went in.
+    nets that it repairs from placement. One SRAM read net, whose capture
+    flop sits 340 um from the pin, read 95 fF against 64 at sign-off's slow
+    corner, and the ECO of ``eco-1`` put no buffer on it. That the
+    placement estimate reads it under 64 fF is a reckoning from the wire
+    length, not a measured figure.
 
 The second build, from an empty folder
 --------------------------------------
@@ -191,7 +193,8 @@ the same netlist as the first pass, byte for byte.
     42 buffers. Its hold repair put in 3. Its reroute went from 3,298
     markers to 0.
 
-    The stage took about 100 minutes, most of it in rerouting and antenna
+    The stage took 2 hours at 8 threads (its last hour niced beside the
+    side run and sign-off below), most of it in rerouting and antenna
     rounds. The flow's final report on ``eco-3`` reads setup WNS -0.14 ns
     and TNS -1.62 ns. Its GDS was written. No whole sign-off run has ended on
     it yet; see ``signoff-eco3`` below for the part that
@@ -202,7 +205,7 @@ the same netlist as the first pass, byte for byte.
     database was copied to a folder of its own. Fill, the final report and
     the GDS ran there with ``ECO_ROUNDS=0`` (``make steps
     STEPS="do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds"``,
-    20 minutes). The flow's final report reads setup WNS -1.79 ns and TNS
+    12 minutes). The flow's final report reads setup WNS -1.79 ns and TNS
     -89.65 ns at the slow corner. This database has no ECO, so it is not
     what ``make signoff`` builds. It was put in ``build/flow`` for the
     sign-off run ``signoff-3`` and the project's own checks.
@@ -239,7 +242,8 @@ cbed01c, which removed the pending rows of ``drc``, ``routing`` and
     against 64;
   - at typical, 2 slew misses at SRAM address pins, 0.59 ns against 0.476;
   - ``port_buffers``: 6 scan ports meet logic with no buffer. This item
-    passed on ``eco-1``, whose ECO buffered them.
+    passed on ``eco-1`` (``signoff-2``); why it fails now is not yet known,
+    and ``eco-3`` fails it too (5 ports).
 - ``clocks``: clock slew is 308 ps against 150 at 28 capture-flop clock
   pins of the survivor banks. The split to 300 um did not clear it, so the
   leaf nets of the capture clocks need more than a split.
@@ -274,7 +278,8 @@ and ended SIGNOFF PARTIAL:
     again) and 3 capacitance misses (312.2 fF against 300 on that net, and
     an SRAM A_DOUT at 69.4 fF against 64).
   - At typical, one SRAM address slew miss (0.542 ns against 0.476).
-  - ``port_buffers``: 5 scan ports meet logic with no buffer.
+  - ``port_buffers``: 5 scan ports meet logic with no buffer, so the ECO
+    is not what buffered them on ``eco-1``.
   - The ECO's margins took the capacitance misses from 105 to 3.
 - ``clocks``: clock slew 309 ps against 150 on 22 capture-flop clock pins.
 

@@ -239,8 +239,8 @@ proc eco_round {round report} {
     # Rerouted long nets can break the antenna rule again (four did in run
     # eco-1): diodes and another detailed route, as the routing stage does
     # A round that clears no net ends the loop: in the routing stage of the
-    # second pass, two nets kept their violations through three rounds of
-    # diodes and rerouting.
+    # second pass, two nets kept their violations through the last two of
+    # its five rounds of diodes and rerouting (run drt-3).
     set antenna_rounds 0
     set left [check_antennas]
     while {$left > 0 && $antenna_rounds < 5} {
