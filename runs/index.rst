@@ -463,3 +463,13 @@ macros. Runs with a record have their own page.
      -
      - :doc:`second-pass`; hold met; 39 slew, 3 capacitance misses;
        clock slew 309 ps
+   * - ``ci-7656868``
+     - 7656868
+     - ``.ci/run`` on a clean clone with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     -
+     - passes in 37 minutes, with nothing else running

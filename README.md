@@ -136,10 +136,9 @@ Open:
   built (see `runs/place.rst`).
 - The design is one flat level, so flat timing across a hierarchy does not
   apply.
-- `make ci` passed on a clean clone at 86bcd21 in 41 minutes, niced beside
-  flow runs, against an aim of 20. The later commits change the ECO stage,
-  records and documents, and the floorplan script without changing what it
-  makes (its macros and keep-outs were compared with the second build's).
+- `make ci` passed on a clean clone with an empty HOME at 7656868 in 37
+  minutes, against an aim of 20; the later commits change records,
+  documents and a comment.
 
 ## Tools
 
