@@ -66,3 +66,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_decided_bits_per_cycle"
 min = 4.0
+
+# outline at RTL freeze: 47% starting utilization of the frozen netlist with its
+# 16 SRAMs, 1.6:1, long edge north (die 2751.84 x 1731.24 um)
+[[goal]]
+figure = "die_area_um2"
+max = 4764100
