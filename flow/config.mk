@@ -27,6 +27,9 @@ export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
 export SRAM_LIB_DIR ?= $(WORK_HOME)/sram_lib
 export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_LIB_DIR)/$(sram)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_LIB_DIR)/$(sram)_fast_1p32V_m55C.lib)
+# Sign-off times the slow corner at max RC and the fast one at min RC, whose
+# SPEF files carry these capacitance units (run signoff-eco3)
+export RC_CORNER_SCALES = slow 1.12 fast 0.88
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang

@@ -24,18 +24,24 @@ proc eco_report {file title} {
 }
 
 # Parasitics of a database on disk, extracted in a process of its own (see
-# eco_extract.tcl). The resizer estimates the nets that it changes from
-# placement (from global routes it fails on nets that detailed routing has
-# already wired, RSZ-0074); every other net keeps its extracted parasitics.
+# eco_extract.tcl), one file a corner. The resizer estimates the nets that it
+# changes from placement (from global routes it fails on nets that detailed
+# routing has already wired, RSZ-0074); every other net keeps its extracted
+# parasitics.
 proc eco_extract {odb} {
-    set spef $::env(RESULTS_DIR)/5_eco.spef
     set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
     set ::env(ECO_EXTRACT_DB) $odb
-    set ::env(ECO_EXTRACT_SPEF) $spef
+    set ::env(ECO_EXTRACT_SPEF) $::env(RESULTS_DIR)/5_eco.spef
     exec $openroad -no_init -no_splash -exit $::eco_scripts/eco_extract.tcl \
         >@ stdout 2>@ stderr
+    eco_read_spef
+}
+
+proc eco_read_spef {} {
     estimate_parasitics -placement
-    read_spef $spef
+    foreach {corner scale} $::env(RC_CORNER_SCALES) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_$corner.spef
+    }
 }
 
 # What an ECO may change on a cell: its master, place, orientation and the
@@ -146,8 +152,7 @@ proc eco_round {round report} {
     if {$round == 1} {
         eco_stream_tap $report
         # the moved clock pins leave the estimates behind (EST-0104)
-        estimate_parasitics -placement
-        read_spef $::env(RESULTS_DIR)/5_eco.spef
+        eco_read_spef
     }
     # Slew and capacitance by buffering and sizing, setup by sizing and pin
     # swaps. The fill stage has no SETUP_SLACK_MARGIN or HOLD_SLACK_MARGIN,
@@ -167,8 +172,7 @@ proc eco_round {round report} {
 
     # Hold by inserted buffers, which the incremental route follows
     global_route -start_incremental
-    estimate_parasitics -placement
-    read_spef $::env(RESULTS_DIR)/5_eco.spef
+    eco_read_spef
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
     detailed_placement
     check_placement
