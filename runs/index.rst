@@ -473,3 +473,26 @@ macros. Runs with a record have their own page.
      -
      -
      - passes in 37 minutes, with nothing else running
+   * - ``signoff-4``
+     - ee6d951
+     - whole sign-off with ``--record`` on ``eco-3`` (what ``make signoff``
+       builds)
+     - -0.760
+     - -29.45
+     - 0.026
+     - 0 tracks
+     - 0
+     - 1.458
+     - :doc:`closure`; SIGNOFF OPEN: antenna, slack, clocks, electrical;
+       25 pass
+   * - ``corr-1``
+     - dcbdde4
+     - timing of ``eco-3`` from four sets of parasitics
+     - -0.760
+     - -29.45
+     - 0.026
+     -
+     -
+     -
+     - :doc:`closure`; the flow's nominal view read -0.137; capacitance at
+       1.12 and 0.88 reproduces sign-off

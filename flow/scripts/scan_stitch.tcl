@@ -59,6 +59,21 @@ proc first_stage {inst domain} {
     return 0
 }
 
+# Buffer between a scan port and its chain, at the port's pin
+# The ports are unconnected or tied when the placement stage buffers ports,
+# so they get none there (sign-off's port_buffers, run signoff-4).
+proc port_buffer {port input output} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "[string map {\[ _ \] ""} $port]_buffer"]
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    $inst setLocation [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - 10000)}] \
+        [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - 10000)}]
+    $inst setPlacementStatus PLACED
+}
+
 # Index of the flop nearest a port; with a domain, only flops a chain may end on
 proc nearest {flops port domain} {
     set pin [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
@@ -103,7 +118,8 @@ foreach flops $chains {
     incr last
     set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
 
-    # Start behind the port buffer if the flow has put one on scan_in
+    # Start behind the port buffer if the flow has put one on scan_in, or
+    # behind one of our own
     set input [$block findBTerm "scan_in\[$chain\]"]
     set net [$input getNet]
     if {$net eq "NULL"} {
@@ -118,6 +134,12 @@ foreach flops $chains {
             set net [odb::dbNet_create $block "scan_in_$chain"]
             [$buffer findITerm X] connect $net
         }
+    } elseif {[llength $loads] == 0} {
+        set port_net $net
+        set net [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+        port_buffer "scan_in\[$chain\]" $port_net $net
+    } else {
+        error "scan_in\[$chain\] already has [llength $loads] loads"
     }
 
     foreach inst $flops {
@@ -146,7 +168,9 @@ foreach flops $chains {
         $pin connect $net
     } else {
         $port disconnect
-        $port connect $net
+        set port_net [odb::dbNet_create $block "scan_out_$chain"]
+        $port connect $port_net
+        port_buffer "scan_out\[$chain\]" $net $port_net
     }
     if {$old ne "NULL" && ![llength [$old getBTerms]]} {
         set ties {}
