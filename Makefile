@@ -89,7 +89,7 @@ PICTURE_PNG ?= doc/images/layout.png
 picture:
 	mkdir -p $(WORK_HOME)/picture
 	PICTURE_DB=$(PICTURE_DB) PICTURE_DUMP=$(WORK_HOME)/picture/layout.txt openroad -exit -no_splash flow/scripts/layout_dump.tcl
-	python3 flow/scripts/layout_picture.py $(WORK_HOME)/picture/layout.txt $(PICTURE_PNG) 4000
+	python3 flow/scripts/layout_picture.py $(WORK_HOME)/picture/layout.txt $(PICTURE_PNG) 2000
 
 # One stage or a run of stages of the flow without remaking earlier ones, for
 # work on a database that is already built (STEPS=do-cts, say)
@@ -122,6 +122,19 @@ clock-report:
 	  done; \
 	done; \
 	exit $$status
+
+# Standard-cell area by kind of cell at each stage
+AREA_STAGES ?= 1_synth 3_place 4_cts 6_final
+
+.PHONY: area-report
+area-report:
+	mkdir -p $(OWN_OUT)
+	for stage in $(AREA_STAGES); do \
+	  AREA_DB=$(RESULTS)/$$stage.odb AREA_SYNTH_DB=$(RESULTS)/1_synth.odb AREA_OUT=$(OWN_OUT)/area_$$stage.txt \
+	    openroad -exit -no_splash flow/scripts/area_report.tcl > $(OWN_OUT)/area_$$stage.log 2>&1 \
+	    || { tail $(OWN_OUT)/area_$$stage.log; exit 1; }; \
+	  cat $(OWN_OUT)/area_$$stage.txt; \
+	done
 
 check-topmetal2:
 	$(PYTHON_EXE) flow/scripts/check_topmetal2.py $(FINAL_GDS)
