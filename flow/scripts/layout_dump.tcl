@@ -13,15 +13,15 @@ source [file join [file dirname [info script]] stack.tcl]
 set channels [concat [engine_channels 0] [engine_channels 1]]
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    set kind keepout
+    set blockage_kind keepout
     foreach channel $channels {
         lassign $channel x1 y1 x2 y2
         if {[microns [$box yMin]] >= $y1 - 0.01 && [microns [$box yMax]] <= $y2 + 0.01
             && [microns [$box xMin]] < $x2 && [microns [$box xMax]] > $x1} {
-            set kind channel
+            set blockage_kind channel
         }
     }
-    puts $out "blockage $kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    puts $out "blockage $blockage_kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 
 # Cells added by the flow, by master and by the names that its tools give

@@ -61,7 +61,7 @@ def main(dump_path, png_path, dbu_per_pixel):
     legend = [
         [([dark, light], f"{text} (engine 0, 1)") for _, text, dark, light in ENGINE_UNITS],
         [([rgb], text) for _, text, rgb in TOP_UNITS]
-        + [([MACRO], "SRAM macro"), ([CHANNEL], "channel middle (placement blockage)"),
+        + [([MACRO], "SRAM macro"), ([CHANNEL], "channel blockage"),
            ([HALO], "halo, joint gap or corridor (placement blockage)")],
         [([rgb], text) for _, text, rgb in FLOW_CELLS] + [([PIN], "pin")],
     ]
