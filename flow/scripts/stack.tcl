@@ -130,3 +130,51 @@ proc stack_plan {macros channel corridor base middle} {
     }
     return [list $placed $channels $corridor_span $gaps]
 }
+
+# Channels of an engine's placed stack from south to north, each
+# {x1 y1 x2 y2 lower upper} in microns: the space between the facing pin
+# edges of a pair, out to the wider macro's inner edge
+proc engine_channels {engine} {
+    set channels {}
+    foreach pair [stack_pairs [engine_macros $engine]] {
+        lassign $pair lower upper
+        set low [$lower getBBox]
+        set high [$upper getBBox]
+        lappend channels [list \
+            [microns [expr {min([$low xMin], [$high xMin])}]] [microns [$low yMax]] \
+            [microns [expr {max([$low xMax], [$high xMax])}]] [microns [$high yMin]] $lower $upper]
+    }
+    return $channels
+}
+
+# Bottom edges of the channel's rows, nearest to a macro's pin edge first,
+# in microns
+proc channel_rows {channel macro} {
+    lassign $channel x1 y1 x2 y2 lower upper
+    set found {}
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        set bottom [microns [$box yMin]]
+        set top [microns [$box yMax]]
+        if {$bottom < $y1 - 0.001 || $top > $y2 + 0.001} continue
+        if {[microns [$box xMax]] <= $x1 || [microns [$box xMin]] >= $x2} continue
+        lappend found $bottom
+    }
+    set found [lsort -real -unique $found]
+    if {$macro eq $upper} {
+        set found [lreverse $found]
+    }
+    return $found
+}
+
+# The CHANNEL_PIN_ROWS rows along a macro's pin edge, out to the edge, as
+# {y1 y2} in microns
+proc pin_band {channel macro} {
+    lassign $channel x1 y1 x2 y2 lower upper
+    set rows [lrange [channel_rows $channel $macro] 0 [expr {$::env(CHANNEL_PIN_ROWS) - 1}]]
+    set height [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
+    if {$macro eq $lower} {
+        return [list $y1 [expr {[lindex $rows end] + $height}]]
+    }
+    return [list [lindex $rows end] $y2]
+}
