@@ -125,3 +125,66 @@ covers it. Test runs are named by their plusargs in ``design.json``.
        banks hold at most seven pair ends and the queue of eight never fills. Shorter pairs are followed by
        filler steps, and the zero-bubble promise holds from ``L + d`` = 512.
      - bench ``test=short``: pairs of 32, 64, 256 and 512 samples back to back
+   * - T1
+     - A pair whose last step is the first step of a bank has its bits
+       written to the reversal memory 1540 cycles after that step's decision,
+       so its last beat leaves 1541 cycles or more after it, while the
+       latency table gave 1141 to 1533 as if it were the whole range.
+     - medium
+     - The table gives that row as the range over the unit testbench's
+       cases and states the schedule's figure for a pair that ends on a
+       bank's first step.
+     - ``tests/unit/run_traceback.sh``, which prints both latency ranges
+   * - T2
+     - The table gave 3 + 1 = 4 cycles from a step's issue to its
+       decisions, which would leave the six-entry decision FIFO one entry
+       that is never written.
+     - low
+     - The table now has the register between the ACS and the traceback,
+       five cycles in all, from which the bound of six is counted.
+     - bench ``test=stalls`` fills all six entries in both engines, and
+       ``tests/unit/run_traceback.sh`` fails unless a case reaches six; the
+       assertion ``dfifo_bound`` fires on a seventh
+   * - T3
+     - An entry of the pair-end queue lives until the pass over its bank
+       ends, and pairs start at least 512 steps apart, so at most four of
+       its eight entries are ever live.
+     - low
+     - Not changed. The four unused entries cost about 80 flops an engine
+       and no function. The finding corrects the count of seven in S4.
+     - open
+   * - F1
+     - The survivor banks share their write data and mask, whose nets have
+       pins in two channels, so their hold padding cannot stay in one
+       channel, and one net runs round the stack's inner end.
+     - high
+     - Each channel's pins of a shared SRAM input net get a buffer of their
+       own at the channel's mouth (``flow/scripts/channel_cells.tcl``, 144
+       buffers), so every such net has pins in one channel only.
+     - the floorplan check, which fails on any signal net that joins a
+       channel's cell to another channel
+   * - F2
+     - Scan chains are stitched by distance, so a chain can go from the
+       outer end of one channel to the flop beside it in the next, and a
+       scan-enable buffer can serve two channels.
+     - medium
+     - Scan and scan-enable nets fall under the same rule as every signal
+       net, and the floorplan check holds them to it.
+     - the floorplan check on each placed and routed database
+   * - F3
+     - Once the rows along the pin edges are opened for the clock tree,
+       legalization can move crowded cells from the channel mouths into
+       them, and repair can put buffers on the capture flops' outputs there.
+     - medium
+     - The rows stay blocked between the channel cells through global and
+       detailed placement, and cells left in a blockage are taken to the
+       channel mouth first (``flow/scripts/channel_evacuate.tcl``). Buffers
+       on a capture flop's output count as cells of its pin.
+     - the floorplan check on each placed and routed database
+   * - F4
+     - The SRAM clock tap moves each SRAM clock pin up its chain of delay
+       buffers, which can leave the buffers below the tap with no load.
+     - low
+     - No fault: ``flow/scripts/sram_clock_tap.tcl`` removes each buffer
+       that is left without a load, and says how many.
+     - the CTS stage's log

@@ -230,9 +230,27 @@ Survivor banks
 Writing one bank takes 512 cycles. In the same time the traceback reads the
 other two, one word a cycle, so the three banks keep pace with no idle cycle.
 Each step is written as a half word in the cycle it arrives, so the bank holds
-its last word when the pass starts in the next cycle. Reads run ahead
-of the state logic through a short FIFO, so the best-state latency never
-delays the release of a bank.
+its last word when the pass starts in the next cycle.
+
+Decisions wait in a decision FIFO of six entries while the writer is at the
+start of a bank that a pass still holds, which happens when output
+backpressure delays the pass. Its registered empty flag is ``tb_ready``, and
+the decisions of a step arrive five cycles after the cycle in which
+``tb_ready`` let it issue. After the last cycle in which the FIFO was empty,
+only the decisions of the steps issued in that cycle and the five before it
+can arrive, six at most. The test ``stalls`` fills all six entries in both
+engines.
+
+Bank reads reach the state logic through a read FIFO of one entry. A word is
+in the entry three cycles after its read and is decoded in that cycle unless
+the state logic waits for a best state, which it never does. The ACS gives a
+pair's best state two cycles after the pair's last decision, and the state
+logic sees it from the fourth cycle after that decision. It cannot reach the
+step any earlier, because a step at the top of its bank is written no earlier
+than the cycle its decision arrives, and the first word of the pass reaches
+the state logic four cycles after that write. Any lower step is reached
+later. Reads therefore need no flow control. Assertions in ``mtd_traceback``
+check both bounds.
 
 The pair-end queue holds the last step and best final state of eight pairs.
 A pair starts at least 512 steps after the previous pair's start, but a short
@@ -311,15 +329,24 @@ testbenches.
    * - transition metrics
      - decisions of the step
      - 1
+   * - decisions of the step
+     - the traceback's input (``dec_valid``)
+     - 1
    * - decisions of a pair's last step
      - best final state
      - 2
    * - decision
      - its bits in the reversal memory
-     - 789 to 1546, by the step's place in its bank
+     - 789 to 1540, by the step's place in its bank
    * - last step of a pair
      - last output beat of the pair
-     - 1144 to 1539, by the bank phase
+     - 1141 to 1533 over the unit testbench's cases, by the bank phase
+       (see below)
+
+The last row is a measurement, not a bound. A pair whose last step is the
+first step of a bank has that step's bits written to the reversal memory
+1540 cycles after its decision, so its last beat leaves 1541 cycles or more
+after it.
 
 Clocks and resets
 -----------------
@@ -372,14 +399,30 @@ a 2 um gap at each of the other two joints, 1339.8 um in all, which leaves
 369 um above each stack for the register logic, the ingest and the output
 merge. The gaps keep the kit's SRAM layouts apart: abutted, their Metal2
 lies 0.05 um apart, their NWells touch and a VDD pin meets a VSS pin on
-Metal4 (run ``signoff-2``). The channels are capped at 25%
-density by partial blockages, so that mostly the SRAM interface flops, ties
-and hold buffers sit in them, and the macros carry 60 um halos on their
-inner side. Channels of 60 um at 40% with 40 um halos left 1,888 tracks of
+Metal4 (run ``signoff-2``).
+
+The channels hold only the cells of the SRAM pins. Each read port's capture
+flop stands in the two rows along its macro's pin edge, under its pin, and
+the tie cells of the macro's inputs and of those flops in the two rows
+behind them. These cells are placed by script before global placement
+(``flow/scripts/channel_cells.tcl``), while the whole channel is blocked.
+Global placement therefore puts every other cell in the core, and the logic
+behind the capture flops, such as the traceback's read FIFO and the
+reversal's input, sits near the channel mouths. Before the clock tree the
+four rows along each pin edge are opened for the local clock buffers of the
+capture flops, the hold padding of the SRAM inputs and the repair buffers
+of their nets, and the middle of the channel stays blocked. No signal net
+joins a cell in one channel to another channel, because such a net can
+only run round the stack's inner end, up to 1,500 um. In run
+``signoff-3`` the worst setup paths, 70 slew misses and the read pins' load
+were of this kind, with a read FIFO's gates in one survivor channel and
+their loads in the next. The floorplan check holds the rule on every placed
+database.
+
+Channels of 60 um at 40% density with 40 um halos left 1,888 tracks of
 global-routing overflow, mostly on nets from one survivor channel to the
 next, which the router could only take round the stack's inner end (run
-``grt-5``); 100 um channels at 25% left none, with 40 um halos and with
-60 um (runs ``grt-6a`` and ``grt-6``).
+``grt-5``); 100 um channels left none (runs ``grt-6a`` and ``grt-6``).
 
 The logic fills the centre band between the stacks, engine 0 in its west
 half and engine 1 in its east half. The ingest sits under the input pins in
@@ -396,7 +439,7 @@ SRAM read. At the slow corner a read takes 5.26 ns from ``A_CLK`` to
 uncertainty and about 0.1 ns of flop setup leave 1.1 ns for the wire to the
 capture flop, 1.6 ns once the SRAM clocks arrive 0.5 ns ahead of the register
 clocks as planned. Every read port is therefore captured by a flop with no
-logic in front, placed in the channel within about 100 um of its pin.
+logic in front, placed in the channel beside its pin.
 
 SRAM hold. ``A_DIN`` needs up to 1.08 ns of hold at the slow corner. With the
 SRAM clock 0.5 ns early, about 0.6 ns of data delay is needed, of which a

@@ -112,12 +112,12 @@ bits (``step_valid``, ``sample_a``, ``present_a``, ``sample_b``,
    * - ``best_valid``, ``best_state``
      - ACS, traceback, 4 bits
      - the best final state of the pair whose last step came with
-       ``dec_last``, at most eight cycles later and in the same order
+       ``dec_last``, two cycles later and in the same order
    * - ``tb_ready``
      - traceback, control
-     - at least 16 more decisions can be taken; engine control issues only
-       while it is high and has at most 12 steps between issue and
-       ``dec_valid``
+     - the decision FIFO is empty, so 6 more decisions can be taken;
+       engine control issues only while it is high, and a step's decisions
+       reach ``dec_valid`` five cycles after its issue
 
 ``mtd_reversal`` reads the oldest descriptor through ``desc_*`` signals and
 releases it with ``desc_pop`` when the pair's last beat has left.

@@ -33,23 +33,25 @@ module mtd_traceback (
   // Decision FIFO
 
   // The writer takes the incoming decision directly while the FIFO is empty,
-  // so the FIFO only fills while the writer waits for a bank. 16 entries
-  // cover the 12 steps in flight after tb_ready falls, and with 16 entries
-  // tb_ready is the registered empty flag.
-  logic [4:0]  dfifo_write_ptr;
-  logic [4:0]  dfifo_read_ptr;
-  logic [32:0] dfifo_entry [16];
-  logic [15:0] dfifo_clk;
+  // so the FIFO only fills while the writer waits for a bank. tb_ready is the
+  // registered empty flag, and a step's decision arrives five cycles after
+  // its issue, so at most six decisions enter after the FIFO was last empty.
+  logic [2:0]  dfifo_write_ptr;
+  logic [2:0]  dfifo_read_ptr;
+  logic [2:0]  dfifo_count;
+  logic [2:0]  dfifo_count_next;
+  logic [32:0] dfifo_entry [6];
+  logic [5:0]  dfifo_clk;
   logic        dfifo_empty;
   logic        dfifo_push;
   logic        dfifo_pop;
 
   assign dfifo_empty = tb_ready;
 
-  for (genvar i = 0; i < 16; i++) begin : g_dfifo
+  for (genvar i = 0; i < 6; i++) begin : g_dfifo
     mtd_clock_gate u_gate (
       .clk         (clk),
-      .enable      (dfifo_push && dfifo_write_ptr[3:0] == i),
+      .enable      (dfifo_push && dfifo_write_ptr == i),
       .test_enable (scan_en),
       .gated_clk   (dfifo_clk[i])
     );
@@ -72,23 +74,31 @@ module mtd_traceback (
   logic        write_bank_end;
   logic [32:0] write_entry;
 
-  assign write_entry    = dfifo_empty ? {dec_last, dec} : dfifo_entry[dfifo_read_ptr[3:0]];
+  assign write_entry    = dfifo_empty ? {dec_last, dec} : dfifo_entry[dfifo_read_ptr];
   assign write_fire     = (dec_valid || !dfifo_empty) && !(write_pos == 9'd0 && bank_held[write_bank]);
   assign write_bank_end = write_fire && write_pos == 9'd511;
   assign dfifo_push     = dec_valid && !(dfifo_empty && write_fire);
   assign dfifo_pop      = write_fire && !dfifo_empty;
 
+  assign dfifo_count_next = dfifo_count + 3'(dfifo_push) - 3'(dfifo_pop);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dfifo_write_ptr <= '0;
       dfifo_read_ptr  <= '0;
+      dfifo_count     <= '0;
       tb_ready        <= 1'b1;
       write_pos       <= '0;
       write_bank      <= '0;
     end else begin
-      dfifo_write_ptr <= dfifo_write_ptr + 5'(dfifo_push);
-      dfifo_read_ptr  <= dfifo_read_ptr + 5'(dfifo_pop);
-      tb_ready        <= dfifo_write_ptr + 5'(dfifo_push) == dfifo_read_ptr + 5'(dfifo_pop);
+      if (dfifo_push) begin
+        dfifo_write_ptr <= (dfifo_write_ptr == 3'd5) ? 3'd0 : dfifo_write_ptr + 3'd1;
+      end
+      if (dfifo_pop) begin
+        dfifo_read_ptr <= (dfifo_read_ptr == 3'd5) ? 3'd0 : dfifo_read_ptr + 3'd1;
+      end
+      dfifo_count <= dfifo_count_next;
+      tb_ready    <= dfifo_count_next == 3'd0;
       if (write_fire) begin
         write_pos <= write_pos + 9'd1;
       end
@@ -159,8 +169,6 @@ module mtd_traceback (
   logic [7:0] read_word;
   logic [1:0] read_bank;
   logic [1:0] pass_bank;
-  logic [3:0] rfifo_used;
-  logic       rfifo_space;
   logic       pass_start;
   logic       read_fire;
   logic [1:0] read_bank_now;
@@ -171,9 +179,8 @@ module mtd_traceback (
   logic       state_fire;
 
   assign bank_complete  = write_bank_end && primed;
-  assign pass_start     = !read_active && pass_pending != 2'd0 && block_credit != 3'd0 && rfifo_space;
-  assign rfifo_space    = rfifo_used != 4'd12;
-  assign read_fire      = (read_active && rfifo_space) || pass_start;
+  assign pass_start     = !read_active && pass_pending != 2'd0 && block_credit != 3'd0;
+  assign read_fire      = read_active || pass_start;
   assign read_bank_now  = read_active ? read_bank : pass_bank;
   assign read_word_now  = read_active ? read_word : 8'hFF;
   assign read_older_now = read_active && read_older;
@@ -186,7 +193,6 @@ module mtd_traceback (
       block_credit <= 3'd4;
       read_active  <= 1'b0;
       pass_bank    <= 2'd1;
-      rfifo_used   <= '0;
       bank_held    <= '0;
     end else begin
       if (write_bank_end) begin
@@ -194,7 +200,6 @@ module mtd_traceback (
       end
       pass_pending <= pass_pending + 2'(bank_complete) - 2'(pass_start);
       block_credit <= block_credit + 3'(block_release) - 3'(pass_start);
-      rfifo_used   <= rfifo_used + 4'(read_fire) - 4'(state_fire);
       if (read_fire) begin
         read_active <= !read_pass_end;
       end
@@ -282,50 +287,32 @@ module mtd_traceback (
 
   // Read FIFO
 
-  // rfifo_used counts reads in flight as well, so a word always finds a
-  // free entry. A best state that comes eight cycles late at the top step
-  // of a bank fills ten entries, and twelve leave a margin.
-  logic [3:0]  rfifo_write_ptr;
-  logic [3:0]  rfifo_read_ptr;
-  logic [3:0]  rfifo_count;
-  logic [63:0] rfifo_entry [12];
-  logic [11:0] rfifo_clk;
-  logic [63:0] rfifo_head;
+  // The state logic takes each word in the cycle after it lands, because it
+  // waits only for a best state, and a pair's best state is stored before the
+  // pass that holds its last step gets there. One entry therefore holds every
+  // word, and reads are never held back for space.
+  logic        rfifo_clk;
+  logic        rfifo_full;
+  logic [63:0] rfifo_entry;
 
-  for (genvar i = 0; i < 12; i++) begin : g_rfifo
-    mtd_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (read_valid2 && rfifo_write_ptr == i),
-      .test_enable (scan_en),
-      .gated_clk   (rfifo_clk[i])
-    );
+  mtd_clock_gate u_rfifo_gate (
+    .clk         (clk),
+    .enable      (read_valid2),
+    .test_enable (scan_en),
+    .gated_clk   (rfifo_clk)
+  );
 
-    logic [63:0] entry;
-
-    always_ff @(posedge rfifo_clk[i]) begin
-      entry <= bank_capture[read_tag2];
-    end
-
-    assign rfifo_entry[i] = entry;
+  always_ff @(posedge rfifo_clk) begin
+    rfifo_entry <= bank_capture[read_tag2];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rfifo_write_ptr <= '0;
-      rfifo_read_ptr  <= '0;
-      rfifo_count     <= '0;
+      rfifo_full <= 1'b0;
     end else begin
-      if (read_valid2) begin
-        rfifo_write_ptr <= (rfifo_write_ptr == 4'd11) ? 4'd0 : rfifo_write_ptr + 4'd1;
-      end
-      if (state_fire) begin
-        rfifo_read_ptr <= (rfifo_read_ptr == 4'd11) ? 4'd0 : rfifo_read_ptr + 4'd1;
-      end
-      rfifo_count <= rfifo_count + 4'(read_valid2) - 4'(state_fire);
+      rfifo_full <= read_valid2 || (rfifo_full && !state_fire);
     end
   end
-
-  assign rfifo_head = rfifo_entry[rfifo_read_ptr];
 
   // State logic
 
@@ -380,7 +367,7 @@ module mtd_traceback (
   assign hit               = cand_live && cand_step_now[9:1] == word_now;
   assign hit_high          = hit && cand_step_now[0];
   assign hit_low           = hit && !cand_step_now[0];
-  assign state_fire        = rfifo_count != 4'd0 && !(hit && !cand_has_best_now);
+  assign state_fire        = rfifo_full && !(hit && !cand_has_best_now);
   assign in_older          = word_now[8] == older_odd;
   assign pass_last         = word_now == {older_odd, 8'h00};
   assign ptr_next          = (state_fire && hit) ? ptr_now - 4'd1 : ptr_now;
@@ -388,9 +375,9 @@ module mtd_traceback (
 
   // Two trace steps
   assign state_high = hit_high ? cand_best_now : (trace_first ? 4'd0 : trace_state);
-  assign dec_high   = rfifo_head[32 + 2 * state_high +: 2];
+  assign dec_high   = rfifo_entry[32 + 2 * state_high +: 2];
   assign state_low  = hit_low ? cand_best_now : {state_high[2], dec_high[1], state_high[0], dec_high[0]};
-  assign dec_low    = rfifo_head[2 * state_low +: 2];
+  assign dec_low    = rfifo_entry[2 * state_low +: 2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -449,5 +436,11 @@ module mtd_traceback (
   // Reversal word: slot A in bits 31:0, slot B in bits 63:32, the step at
   // word base + i in bit i of each half.
   assign bits_data = {bits_b, bits_a};
+
+  // Occupancy bounds
+  dfifo_bound: assert property (@(posedge clk) disable iff (!rst_n)
+    !(dfifo_push && !dfifo_pop && dfifo_count == 3'd6));
+  rfifo_bound: assert property (@(posedge clk) disable iff (!rst_n)
+    !(read_valid2 && rfifo_full && !state_fire));
 
 endmodule

@@ -17,7 +17,9 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   "$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v" > build.log 2>&1 || { tail -40 build.log; exit 1; }
 
 status=0
-for spec in sustained:1:12 sustained:2:7 sustained:9:12 sustained:10:4 wrap:3:12 random:4:12 random:5:3 random:6:12 random:7:9 random:8:12 random:11:12 random:12:5; do
+logs=
+# The latency is from tb_ready to the decisions, five cycles in the engine
+for spec in sustained:1:5 sustained:2:5 sustained:9:5 sustained:10:4 wrap:3:5 random:4:5 random:5:3 random:6:5 random:7:5 random:8:5 random:11:5 random:12:5; do
   mode=${spec%%:*}
   rest=${spec#*:}
   seed=${rest%%:*}
@@ -27,5 +29,11 @@ for spec in sustained:1:12 sustained:2:7 sustained:9:12 sustained:10:4 wrap:3:12
   ./obj_traceback/traceback_tb +verilator+error+limit+20 +case="$case_dir" > "$case_dir/run.log" 2>&1 || true
   grep -v '^- ' "$case_dir/run.log" | head -20
   grep -q '^PASS' "$case_dir/run.log" || status=1
+  logs="$logs $case_dir/run.log"
 done
+
+# Some case must fill the decision FIFO to its six entries
+peak=$(sed -n 's/^peaks: read FIFO [0-9]*, decision FIFO \([0-9]*\),.*/\1/p' $logs | sort -n | tail -1)
+echo "decision FIFO peak over all cases: $peak"
+[ "$peak" = 6 ] || status=1
 exit $status

@@ -199,7 +199,8 @@ module traceback_tb;
         dec_cycle[steps_in] = cycle + 1;
         steps_in++;
         if (pipe[latency - 1][32]) begin
-          r = (sustained != 0) ? 8 : $urandom_range(8, 1);
+          // best state at most two cycles after the last decision, as from the ACS
+          r = (sustained != 0) ? 2 : $urandom_range(2, 1);
           best_due[ends_in] = cycle + 1 + r;
           if (ends_in > 0 && best_due[ends_in] <= best_due[ends_in - 1]) begin
             best_due[ends_in] = best_due[ends_in - 1] + 1;
@@ -309,12 +310,11 @@ module traceback_tb;
         $error("bank %0d written and read in one cycle", u_traceback.write_bank);
         errors++;
       end
-      if (int'(u_traceback.rfifo_used) > rfifo_peak) rfifo_peak = int'(u_traceback.rfifo_used);
-      if (int'(5'(u_traceback.dfifo_write_ptr - u_traceback.dfifo_read_ptr)) > dfifo_peak)
-        dfifo_peak = int'(5'(u_traceback.dfifo_write_ptr - u_traceback.dfifo_read_ptr));
+      if (int'(u_traceback.rfifo_full) > rfifo_peak) rfifo_peak = int'(u_traceback.rfifo_full);
+      if (int'(u_traceback.dfifo_count) > dfifo_peak) dfifo_peak = int'(u_traceback.dfifo_count);
       if (int'(4'(u_traceback.end_tail - u_traceback.end_head)) > queue_peak)
         queue_peak = int'(4'(u_traceback.end_tail - u_traceback.end_head));
-      if (dfifo_peak > 16 || queue_peak > 8) begin
+      if (dfifo_peak > 6 || rfifo_peak > 1 || queue_peak > 8) begin
         $error("FIFO overflow");
         errors++;
       end
