@@ -27,7 +27,7 @@ failing test. Three changes have been made since:
   without an alias net, because the sign-off's `rtl` check paired 220 ACS
   registers wrongly under the names that synthesis gave them (run
   `logic-grt`). The logic is unchanged; `rtl` now passes.
-- The traceback's decision FIFO has 6 entries and its read FIFO one word,
+- 4303e82: the traceback's decision FIFO has 6 entries and its read FIFO one word,
   down from 16 and 12, because the worst setup path of `signoff-4` ended in
   the read FIFO and neither FIFO can hold more: a step's decisions reach
   the traceback five cycles after the issue that `tb_ready` allowed, and
