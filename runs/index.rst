@@ -496,3 +496,25 @@ macros. Runs with a record have their own page.
      -
      - :doc:`closure`; the flow's nominal view read -0.137; capacitance at
        1.12 and 0.88 reproduces sign-off
+   * - ``function-fifo``
+     - 4303e82 (RTL)
+     - ``signoff run --only lock,design,bench,coverage`` on the RTL with the
+       traceback FIFOs sized to their bounds
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench 16 of 16, coverage 100% of lines (682) and branches (341)
+   * - ``mutants-fifo``
+     - 4303e82 (RTL)
+     - ``signoff run --only mutants`` on the same RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - 29 of 30 caught (bar 26), 18 of 20 in control and one proved
+       equivalent; the survivor is ``end_has_best`` set at ``dec_last``
