@@ -17,7 +17,7 @@ endef
 SHELL = /bin/bash
 
 .PHONY: steps synth floorplan place global-place flow-ci check-floorplan test-check-floorplan clean-flow sram-libs \
-	test test-model test-units check-function early ci picture
+	test test-model test-units check-function early ci flow-ci-early picture
 
 # SRAM views for the timing corners
 # The kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 in pF, a value
@@ -80,7 +80,12 @@ early:
 
 test: test-model test-units check-function
 
-ci: test flow-ci early
+# The function checks and the flow run side by side
+ci:
+	$(MAKE) -j2 test flow-ci-early
+
+flow-ci-early: flow-ci
+	$(MAKE) early
 
 # Layout picture of the routed design for the README (a generated file)
 PICTURE_DB ?= $(RESULTS)/6_final.odb

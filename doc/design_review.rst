@@ -161,15 +161,18 @@ covers it. Test runs are named by their plusargs in ``design.json``.
      - Each channel's pins of a shared SRAM input net get a buffer of their
        own at the channel's mouth (``flow/scripts/channel_cells.tcl``, 144
        buffers), so every such net has pins in one channel only.
-     - the floorplan check, which fails on any signal net that joins a
-       channel's cell to another channel
+     - the floorplan check, which fails on any net that a channel's cell
+       drives into another channel
    * - F2
      - Scan chains are stitched by distance, so a chain can go from the
        outer end of one channel to the flop beside it in the next, and a
        scan-enable buffer can serve two channels.
      - medium
-     - Scan and scan-enable nets fall under the same rule as every signal
-       net, and the floorplan check holds them to it.
+     - The stitching takes each channel's flops of a band as a loop that
+       leaves and re-enters the channel at its mouth, after a core flop,
+       with two core flops at least between loops, so no scan net runs from
+       one channel to another. The scan enable is driven from the core and
+       may feed several channels.
      - the floorplan check on each placed and routed database
    * - F3
      - Once the rows along the pin edges are opened for the clock tree,

@@ -411,9 +411,11 @@ behind the capture flops, such as the traceback's read FIFO and the
 reversal's input, sits near the channel mouths. Before the clock tree the
 four rows along each pin edge are opened for the local clock buffers of the
 capture flops, the hold padding of the SRAM inputs and the repair buffers
-of their nets, and the middle of the channel stays blocked. No signal net
-joins a cell in one channel to another channel, because such a net can
-only run round the stack's inner end, up to 1,500 um. In run
+of their nets, and the middle of the channel stays blocked. No cell in a
+channel drives a signal net that reaches another channel, because such a
+net runs out of one channel and into the next round the stack's inner end,
+up to 1,500 um. A net driven from the core, such as the scan enable, may
+feed several channels. In run
 ``signoff-3`` the worst setup paths, 70 slew misses and the read pins' load
 were of this kind, with a read FIFO's gates in one survivor channel and
 their loads in the next. The floorplan check holds the rule on every placed

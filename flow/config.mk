@@ -40,6 +40,9 @@ export REMOVE_ABC_BUFFERS = 1
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/die_size.tcl
 export CORE_UTILIZATION_TARGET = 47
+# Core of the frozen netlist (commit 63484b2) at 47%, the specification's
+# outline
+export FROZEN_CORE = 2731.68 1708.56
 export CORE_ASPECT = 1.6
 export DIE_MARGIN = 10
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
@@ -57,12 +60,17 @@ export MACRO_CORRIDOR = 40
 export MACRO_JOINT = 2.0
 export STACK_CLEARANCE = 350
 export CENTER_BAND = 900
-export CHANNEL_MAX_DENSITY = 25
+# Rows along each SRAM pin edge for its capture flops, ties, clock buffers
+# and hold padding; the rest of each channel is blocked
+export CHANNEL_PIN_ROWS = 4
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/channel_cells.tcl
 
 # Placement
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+# Repair buffers that land in the blocked channels go to the mouths too
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/channel_evacuate.tcl
 export PLACE_REPAIR_TNS = 30
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
@@ -72,6 +80,7 @@ export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.05
 
 # Clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/channel_open.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -83,6 +92,7 @@ export CLOCK_SPLIT_REACH = 300
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_adjust.tcl
+export ROUTING_LAYER_ADJUSTMENTS ?= Metal2 0.2 Metal3 0.2 Metal4-Metal5 0.1
 # The run goes on to write its database and congestion report when overflow
 # is left, so that it can be judged
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion

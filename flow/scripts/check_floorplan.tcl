@@ -107,20 +107,34 @@ foreach engine {0 1} {
 pass "macro stacks checked"
 
 # Keep-outs
-set hard {}
-set partial {}
-foreach blockage [$block getBlockages] {
-    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
-        lappend partial $blockage
-    } else {
-        lappend hard $blockage
-    }
+if {![info exists ::env(CHANNEL_PIN_ROWS)]} { set ::env(CHANNEL_PIN_ROWS) [dict get $settings CHANNEL_PIN_ROWS] }
+set channels [concat [engine_channels 0] [engine_channels 1]]
+proc in_box {box x1 y1 x2 y2} {
+    return [expr {[microns [$box xMin]] < $x2 - 0.001 && [microns [$box xMax]] > $x1 + 0.001
+                  && [microns [$box yMin]] < $y2 - 0.001 && [microns [$box yMax]] > $y1 + 0.001}]
 }
-if {[llength $partial] != 8} { fail "[llength $partial] channel blockages, planned 8" }
+proc channel_of {box} {
+    set index 0
+    foreach channel $::channels {
+        lassign $channel x1 y1 x2 y2
+        if {[in_box $box $x1 $y1 $x2 $y2]} { return $index }
+        incr index
+    }
+    return -1
+}
+
+set hard {}
 set cells {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
     lappend cells $inst
+}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} {
+        fail "soft or partial blockage at [[$blockage getBBox] xMin] [[$blockage getBBox] yMin], planned none"
+    } elseif {[channel_of [$blockage getBBox]] < 0} {
+        lappend hard $blockage
+    }
 }
 foreach blockage $hard {
     set box [$blockage getBBox]
@@ -131,23 +145,101 @@ foreach blockage $hard {
         }
     }
 }
-foreach blockage $partial {
-    set box [$blockage getBBox]
-    set used 0.0
-    foreach inst $cells {
-        # fill and taps of the final database are not what the cap limits
-        if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} continue
-        set cell [$inst getBBox]
-        set dx [expr {min([$cell xMax], [$box xMax]) - max([$cell xMin], [$box xMin])}]
-        set dy [expr {min([$cell yMax], [$box yMax]) - max([$cell yMin], [$box yMin])}]
-        if {$dx > 0 && $dy > 0} { set used [expr {$used + double($dx) * $dy}] }
-    }
-    set density [expr {100 * $used / (double([$box getDX]) * [$box getDY])}]
-    if {$density > [$blockage getMaxDensity] + 5} {
-        fail [format "channel at y %.0f um is %.0f%% full, capped at %.0f%%" [microns [$box yMin]] $density [$blockage getMaxDensity]]
-    }
+
+# Channels: a hard blockage over the middle, and only the cells of the SRAM
+# pins in the pin bands. A cell there drives or loads a pin of the channel's
+# macros, or is a buffer, inverter, delay, tie or antenna cell on a net of
+# such a cell. No cell in a channel drives a signal net that reaches
+# another channel; a net driven from the core, such as the scan enable or a
+# clock, may feed several.
+proc single_input {inst} {
+    return [regexp {^sg13g2_(buf|inv|dlygate|dlyb|tie|antenna|slgcp)} [[$inst getMaster] getName]]
 }
-pass "keep-outs checked: [llength $hard] hard, [llength $partial] channels"
+proc signal_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
+    }
+    return $nets
+}
+set index 0
+set channel_cells 0
+foreach channel $channels {
+    lassign $channel x1 y1 x2 y2 lower upper
+    if {[llength [channel_rows $channel $lower]] < $::env(CHANNEL_PIN_ROWS) * 2} {
+        fail [format "channel at y %.0f um holds fewer than %d rows" $y1 [expr {$::env(CHANNEL_PIN_ROWS) * 2}]]
+        incr index
+        continue
+    }
+    set middle_bottom [lindex [pin_band $channel $lower] 1]
+    set middle_top [lindex [pin_band $channel $upper] 0]
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[microns [$box xMin]] <= $x1 + 0.01 && [microns [$box xMax]] >= $x2 - 0.01
+            && [microns [$box yMin]] <= $middle_bottom + 0.01 && [microns [$box yMax]] >= $middle_top - 0.01} {
+            set covered 1
+        }
+    }
+    if {!$covered} { fail [format "channel at y %.0f um has no hard blockage over its middle" $y1] }
+
+    set inside {}
+    foreach inst $cells {
+        if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} continue
+        set box [$inst getBBox]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} { dict set inside $inst 1 }
+    }
+    set adjacent {}
+    dict for {inst -} $inside {
+        foreach net [signal_nets $inst] {
+            foreach iterm [$net getITerms] {
+                if {[$iterm getInst] in [list $lower $upper]} { dict set adjacent $inst 1 }
+            }
+        }
+    }
+    set grown 1
+    while {$grown} {
+        set grown 0
+        dict for {inst -} $inside {
+            if {[dict exists $adjacent $inst] || ![single_input $inst]} continue
+            foreach net [signal_nets $inst] {
+                foreach iterm [$net getITerms] {
+                    if {[dict exists $adjacent [$iterm getInst]]} {
+                        dict set adjacent $inst 1
+                        set grown 1
+                    }
+                }
+            }
+        }
+    }
+    dict for {inst -} $inside {
+        incr channel_cells
+        if {![dict exists $adjacent $inst]} {
+            fail [format "%s (%s) is logic in the channel at y %.0f um" [$inst getName] [[$inst getMaster] getName] $y1]
+            continue
+        }
+        foreach output [$inst getITerms] {
+            set net [$output getNet]
+            if {![$output isOutputSignal] || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+            foreach iterm [$net getITerms] {
+                set other [$iterm getInst]
+                set elsewhere [channel_of [$other getBBox]]
+                if {[[$other getMaster] isBlock]} {
+                    set elsewhere [expr {$other in [list $lower $upper] ? $index : -2}]
+                }
+                if {$elsewhere >= 0 && $elsewhere != $index || $elsewhere == -2} {
+                    fail [format "net %s from %s in the channel at y %.0f um reaches %s in another channel" \
+                        [$net getName] [$inst getName] $y1 [$other getName]]
+                }
+            }
+        }
+    }
+    incr index
+}
+pass "keep-outs checked: [llength $hard] hard outside the channels, $channel_cells cells in [llength $channels] channels"
 
 # Pins
 proc read_order {name} {

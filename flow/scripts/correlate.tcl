@@ -48,3 +48,19 @@ foreach path [find_timing_paths -path_delay min -group_path_count 10 -endpoint_p
     puts $out [format "%8.3f  %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
 }
 close $out
+
+# Clock slew at register clock pins
+set worst_slew 0.0
+set worst_pin ""
+set over 0
+foreach pin [all_registers -clock_pins] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > 0.150} { incr over }
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+    }
+}
+set out [open $::env(CORR_OUT) a]
+puts $out [format "clock slew %.3f ns at %s, %d pins over 0.150 ns" $worst_slew $worst_pin $over]
+close $out

@@ -46,6 +46,14 @@ set site_width 0.48
 set row_height 3.78
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+
+# The outline was fixed at RTL freeze from the frozen netlist's area, and
+# later netlists keep it
+if {[info exists ::env(FROZEN_CORE)] && $::env(FROZEN_CORE) ne ""} {
+    puts [format "Core from the synthesized area %.2f x %.2f um, kept at the frozen %s um" \
+        $core_width $core_height $::env(FROZEN_CORE)]
+    lassign $::env(FROZEN_CORE) core_width core_height
+}
 set margin_x [expr {ceil($::env(DIE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(DIE_MARGIN) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]

@@ -17,15 +17,6 @@ proc hard_blockage {x1 y1 x2 y2} {
     odb::dbBlockage_create [ord::get_db_block] [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
 }
 
-# The detailed placer takes any hard blockage as full, so the channel caps are
-# soft: global placement keeps to the density, and legalization may still put
-# the interface flops and repair buffers there.
-proc partial_blockage {x1 y1 x2 y2 density} {
-    set blockage [odb::dbBlockage_create [ord::get_db_block] [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
-    $blockage setMaxDensity $density
-    $blockage setSoft
-}
-
 # Stacks
 # Engine 0 stands on the west edge in R0 and MX, engine 1 on the east edge
 # mirrored in MY and R180. Each stack rests on the south edge.
@@ -71,22 +62,8 @@ foreach engine {0 1} {
         incr index
     }
 
-    # Channels hold only the SRAM interface flops, ties and hold buffers
-    set pair 0
-    foreach span $channels {
-        lassign $span bottom top
-        set lower [lindex $placed [expr {2 * $pair}] 0]
-        set upper [lindex $placed [expr {2 * $pair + 1}] 0]
-        set reach [expr {max([master_width $lower], [master_width $upper])}]
-        if {$engine == 0} {
-            partial_blockage $core_left [expr {$core_bottom + $bottom}] [expr {$core_left + $reach}] \
-                [expr {$core_bottom + $top}] $::env(CHANNEL_MAX_DENSITY)
-        } else {
-            partial_blockage [expr {$core_right - $reach}] [expr {$core_bottom + $bottom}] $core_right \
-                [expr {$core_bottom + $top}] $::env(CHANNEL_MAX_DENSITY)
-        }
-        incr pair
-    }
+    # The channels are blocked by channel_cells.tcl, around the cells it
+    # places there, once the rows next to the macros have been cut
 
     # The joints' gaps and the corridor hold no cell, out to the halo's
     # edge; the corridor carries wires only

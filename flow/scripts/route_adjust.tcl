@@ -4,9 +4,9 @@
 # reserved at 0.65 the channels of the survivor and reversal banks overflowed
 # vertically by about 6,000 tracks, and at 0.35 those of engine 1 still by
 # about 2,200, so the lower layers keep most of their capacity.
-set_global_routing_layer_adjustment Metal2 0.2
-set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4-Metal5 0.1
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Clock nets without the tree's wide-spacing rule
 # With the rule, the router ran round after round of 30 congestion passes,

@@ -20,11 +20,57 @@ foreach inst [$block getInsts] {
     if {[dict get $domain $inst] eq "clk"} { lappend core_flops $inst } else { lappend register_flops $inst }
 }
 
-# North to south in bands, west to east and back in turn
+# SRAM channels as {x1 y1 x2 y2 mouth} in database units
+source $::env(FLOW_SCRIPTS)/stack.tcl
+set ::channel_boxes {}
+foreach engine {0 1} {
+    foreach channel [engine_channels $engine] {
+        lassign $channel x1 y1 x2 y2
+        lappend ::channel_boxes [list [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2] [dbu [expr {$engine == 0 ? $x2 : $x1}]]]
+    }
+}
+
+proc channel_index {inst} {
+    set box [$inst getBBox]
+    set index 0
+    foreach channel $::channel_boxes {
+        lassign $channel x1 y1 x2 y2
+        if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} { return $index }
+        incr index
+    }
+    return -1
+}
+
+# A channel's flops of one band, from its mouth out and back, so that the
+# chain enters and leaves the channel at the mouth
+proc channel_loop {flops mouth} {
+    set keyed {}
+    foreach inst $flops { lappend keyed [list [expr {abs([[$inst getBBox] xMin] - $mouth)}] $inst] }
+    set out {}
+    set back {}
+    set index 0
+    foreach entry [lsort -integer -index 0 $keyed] {
+        if {$index % 2} { lappend back [lindex $entry 1] } else { lappend out [lindex $entry 1] }
+        incr index
+    }
+    return [concat $out [lreverse $back]]
+}
+
+# North to south in bands, west to east and back in turn, over the core
+# flops. Each channel's flops of a band then go in as a loop after the core
+# flop nearest its mouth, with two core flops at least between loops, so
+# that no scan net joins two channels (the channel rule in the
+# specification's Floorplan), even after the chain's end flops are moved.
 proc serpentine {flops band} {
     set keyed {}
+    set loops {}
     foreach inst $flops {
         set box [$inst getBBox]
+        set index [channel_index $inst]
+        if {$index >= 0} {
+            dict lappend loops [list $index [expr {[$box yMin] / $band}]] $inst
+            continue
+        }
         set row [expr {-([$box yMin] / $band)}]
         set x [$box xMin]
         if {$row % 2} { set x [expr {-$x}] }
@@ -34,7 +80,33 @@ proc serpentine {flops band} {
     foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
         lappend ordered [lindex $entry 2]
     }
-    return $ordered
+
+    set after {}
+    dict for {key members} $loops {
+        set mouth [lindex $::channel_boxes [lindex $key 0] 4]
+        set y [[[lindex $members 0] getBBox] yMin]
+        set best -1
+        for {set index 1} {$index < [llength $ordered] - 1} {incr index} {
+            if {[dict exists $after [expr {$index - 1}]] || [dict exists $after $index]
+                || [dict exists $after [expr {$index + 1}]]} continue
+            set box [[lindex $ordered $index] getBBox]
+            set distance [expr {abs([$box xMin] - $mouth) + abs([$box yMin] - $y)}]
+            if {$best < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        if {$best < 0} { error "no place in the chain for a loop of [llength $members] channel flops" }
+        dict set after $best [channel_loop $members $mouth]
+    }
+    set chain {}
+    set index 0
+    foreach inst $ordered {
+        lappend chain $inst
+        if {[dict exists $after $index]} { set chain [concat $chain [dict get $after $index]] }
+        incr index
+    }
+    return $chain
 }
 
 # A chain ends on a flop whose Q drives no port
@@ -81,6 +153,10 @@ proc nearest {flops port domain} {
     set best_distance 0
     set index 0
     foreach inst $flops {
+        if {[channel_index $inst] >= 0} {
+            incr index
+            continue
+        }
         set box [$inst getBBox]
         set distance [expr {abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])}]
         if {($best < 0 || $distance < $best_distance) && ($domain eq "" || [good_end $inst $domain])} {

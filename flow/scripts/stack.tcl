@@ -178,3 +178,50 @@ proc pin_band {channel macro} {
     }
     return [list [lindex $rows end] $y2]
 }
+
+# Hard blockages over every gap between the fixed cells in the rows along
+# the pin edges, made anew each time, since repair may resize those cells
+proc block_channel_gaps {} {
+    set block [ord::get_db_block]
+    set site [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+    set height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+    set made 0
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend fixed [format %.3f [microns [$box yMin]]] [list [microns [$box xMin]] [microns [$box xMax]]]
+    }
+    foreach engine {0 1} {
+        foreach channel [engine_channels $engine] {
+            lassign $channel x1 y1 x2 y2 lower upper
+            foreach macro [list $lower $upper] {
+                foreach y [lrange [channel_rows $channel $macro] 0 [expr {$::env(CHANNEL_PIN_ROWS) - 1}]] {
+                    foreach blockage [$block getBlockages] {
+                        set box [$blockage getBBox]
+                        if {abs([microns [$box yMin]] - $y) < 0.001 && abs([microns [$box yMax]] - $y - $height) < 0.001
+                            && [microns [$box xMin]] >= $x1 - 0.001 && [microns [$box xMax]] <= $x2 + 0.001} {
+                            odb::dbBlockage_destroy $blockage
+                        }
+                    }
+                    set spans {}
+                    set key [format %.3f $y]
+                    foreach span [expr {[dict exists $fixed $key] ? [dict get $fixed $key] : {}}] {
+                        lassign $span left right
+                        if {$right > $x1 && $left < $x2} { lappend spans $span }
+                    }
+                    set from $x1
+                    foreach span [concat [lsort -real -index 0 $spans] [list [list $x2 $x2]]] {
+                        lassign $span left right
+                        if {$left - $from >= $site - 0.001} {
+                            odb::dbBlockage_create $block [dbu $from] [dbu $y] [dbu $left] [dbu [expr {$y + $height}]]
+                            incr made
+                        }
+                        set from [expr {max($from, $right)}]
+                    }
+                }
+            }
+        }
+    }
+    puts "channel cells: $made gaps between them blocked"
+}

@@ -15,5 +15,6 @@ fi
 grep -q "pin s_axis_tvalid is not on the north edge" "$2/check.log"
 grep -q "planned MX so that its pins face the channel" "$2/check.log"
 grep -q "joint above .* is 0.00 um, planned at least" "$2/check.log"
+grep -q "is logic in the channel" "$2/check.log"
 echo "check_floorplan rejects the spoiled database:"
 grep "FAIL" "$2/check.log"
