@@ -104,3 +104,99 @@ estimates now scale the platform's wire capacitance the same way
 (``flow/scripts/load_timing.tcl``). On ``eco-3``'s tree database with
 placement parasitics this moves setup from -0.115 to -0.373 ns, so the
 flow repairs against the figure that sign-off will read.
+
+``place-8a`` to ``place-8d``: the channel rule at placement
+-----------------------------------------------------------
+
+The SRAM channels used to be capped at 25% density by partial blockages,
+and the placer filled them with the traceback's read FIFO and the reversal
+logic, whose loads then sat in the next channel. The rule now is that a
+channel holds only the cells of its macros' pins
+(``doc/specification.rst``, Floorplan). Before global placement,
+``flow/scripts/channel_cells.tcl`` puts each read port's capture flop in
+the two rows under its pin and the tie cells of the macro and of those
+flops in the two rows behind them (896 flops and 3,420 ties), blocks the
+channel's middle and the gaps between those cells, and gives each channel
+its own buffer on the survivor banks' shared write data and mask (144
+buffers). The gaps open before the clock tree (``channel_open.tcl``).
+
+Each attempt was run through placement on the same synthesized netlist
+and judged there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - ``place-8a``
+     - bands opened before detailed placement
+     - the floorplan check found 595 cells of logic in the channels,
+       legalized there from the crowded channel mouths
+   * - ``place-8b``
+     - bands kept blocked until the tree
+     - 321 cells that global placement had left inside the blocked
+       channels found no legal place within the default reach of 240 um
+       (DPL-0036)
+   * - ``place-8c``
+     - those cells moved to the channel mouth after global placement
+     - 192 repair buffers, placed by the resizer on the capture flops' long
+       nets inside the channels, failed the same way
+   * - ``place-8d``
+     - the move repeated ahead of detailed placement, for every cell in a
+       blockage or macro; the channel blockages made after the rows next
+       to the macros are cut
+     - a capture flop that repair had resized overlapped the gap blockage
+       beside it (DPL-0004); the gaps are now blocked anew ahead of
+       detailed placement
+   * - ``place-9``
+     - all of the above, on the netlist with the resized traceback FIFOs
+     - placed and legal; the floorplan check found two scan nets from one
+       channel's flops to another's, which the stitching now avoids, and
+       passed once the check took a net driven from the core (the scan
+       enable) as allowed in several channels
+
+``place-9`` at commit 3ddbf5e, on the RTL of commit 4303e82 (synthesized
+cells 0.824 mm2): the outline is the frozen one (the synthesized area alone
+would have given a core of 2703.84 x 1693.44 um), 4,316 channel cells and
+136 channel buffers, 617 cells taken out of blockages after global
+placement. After placement repair the worst setup slack is -0.092 ns (TNS
+-0.213 ns) with scaled placement parasitics and ideal clocks. On the
+scan-stitched database the floorplan check passes, and its bad-input test
+fails on the gate moved beside a capture flop as it should.
+
+``cts-9`` and ``cts-9b``: the clock tree on ``place-9``
+-------------------------------------------------------
+
+Run ``cts-9`` kept the tree builder's own choice, ``sg13g2_buf_16`` for
+every buffer, and ``cts-9b`` gave it ``sg13g2_buf_4`` for the leaves and
+``sg13g2_buf_4``, ``_8`` and ``_16`` for the rest. Both inserted their
+SRAM clock taps (SRAM pins 0.5 ns ahead of the register mean) and repaired
+to a setup WNS of -0.002 ns with one endpoint, and hold to +0.05 ns, from
+placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clock tree cells
+     - Clock tree area (um2)
+     - Hold cells
+     - Clock pins over 150 ps (typical)
+   * - ``cts-9``
+     - 2,912
+     - 110,836
+     - 524
+     - 19
+   * - ``cts-9b``
+     - 2,925
+     - 85,103
+     - 501
+     - 18
+
+No capture flop in a channel is over the clock slew limit any more, where
+run ``signoff-4`` had 22. The pins over 150 ps are the 12 SRAM clock pins,
+whose clock the channel buffers of ``place-9`` had wrongly split per
+channel (fixed since: the SRAM clocks are left to the tree), and six
+``reg_clk`` flops of the register bridge on a leaf net 664 um wide. The
+leaves now take ``sg13g2_buf_4`` and clusters are held to 200 um.

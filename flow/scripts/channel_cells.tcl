@@ -104,7 +104,8 @@ proc place_in_row {cells y} {
 # two channels. Each channel's pins get a buffer of their own, which the
 # placer puts at that channel's mouth, and hold padding then stays in one
 # channel. The buffers are kept through global placement, which removes
-# buffers, and freed after it (post_global_place.tcl).
+# buffers, and freed after it (post_global_place.tcl). The SRAM clocks are
+# left to the tree.
 set channel_of_macro {}
 set index 0
 foreach engine {0 1} {
@@ -122,7 +123,8 @@ foreach net [$block getNets] {
     set groups {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[dict exists $channel_of_macro $inst] && [$iterm isInputSignal]} {
+        if {[dict exists $channel_of_macro $inst] && [$iterm isInputSignal]
+            && ![string match *CLK [[$iterm getMTerm] getName]]} {
             dict lappend groups [dict get $channel_of_macro $inst] $iterm
         }
     }
