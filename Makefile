@@ -189,3 +189,6 @@ views:
 	for corner in slow fast; do $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; done
 	ls -l $(FINAL_GDS) $(RESULTS)/mtd_top.lef $(RESULTS)/mtd_top_slow.lib $(RESULTS)/mtd_top_fast.lib \
 	  $(RESULTS)/6_final.v $(FINAL_SPEF) $(RESULTS)/6_final.sdc
+
+# The late change, an ECO on the routed base
+include eco/late_change.mk

@@ -34,6 +34,45 @@ order. The register port, clocks, resets and test ports leave on the west
 edge in the order of ``flow/pins/west.order``. The port budgets assume the
 drivers and loads of the specification's limits (``sg13g2_buf_4`` and 20 fF).
 
+Pin maps of the two revisions
+-----------------------------
+
+Two revisions of the block are delivered, because the top level's move of
+the ECC decoder to the east side still awaits the decoder team's approval.
+They differ only in where the decided-bit stream leaves and in the budgets
+of both streams. The base keeps every pin as described above. The late
+revision is an ECO on the routed base (``make late-change``, built in
+``build/late``), which moves ``m_axis_*`` to the middle of the east edge in
+the decoder's order, ``flow/pins/east.order``. The pins sit on Metal3, two
+tracks (0.84 um) apart, within the 40 um corridor between engine 1's sample
+macros (y 973.60 to 1013.60 um), so the stream's wires cross the macro
+stack there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``m_axis_*`` pins
+     - ``s_axis_*`` budget (ns)
+     - ``m_axis_*`` budget (ns)
+     - Constraints
+   * - base
+     - north edge, ``flow/pins/north.order``
+     - 2.8
+     - 2.8
+     - ``constraints/func.sdc``
+   * - late
+     - east edge, y 1009.68 (``m_axis_tvalid``) down to 977.76 um
+       (``m_axis_tready``)
+     - 3.5
+     - 3.8
+     - ``eco/func.sdc``
+
+Each budget applies to both directions of its stream. The shift mode is the
+same in both revisions. The late revision keeps the base's clock tree,
+flops and clock gates as they are, and changes no more than 3% of its
+standard cells, which ``eco/compare_databases.tcl`` checks.
+
 Test
 ----
 

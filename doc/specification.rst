@@ -466,6 +466,15 @@ against about 476 horizontal tracks on Metal3 and Metal5 across 100 um. The
 survivor banks share their write data and mask, so those nets also join two
 channels, and no vertical track crosses a macro below Metal5.
 
+Late change. The top level may move the ECC decoder to the block's east
+side and push the buffer manager farther back. Its wires to the block then
+take 3.5 ns of each ``s_axis`` cycle and 3.8 ns of each ``m_axis`` cycle, in
+both directions, against 2.8 ns in the base, so the changed revision must
+meet its port paths with those external delays. The decided-bit stream then
+leaves on the east edge at engine 1's corridor (``flow/pins/east.order``),
+and its wires run through the corridor from the output register near the
+north edge, about 1,700 to 2,000 um.
+
 Modes
 -----
 

@@ -83,6 +83,16 @@ export HOLD_SLACK_MARGIN = 0.05
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/channel_open.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# The tree builder picked sg13g2_buf_16 for every buffer when left to
+# itself, 3,019 of them and 10% of the cell area in run eco-3. Leaves of
+# eight sinks take sg13g2_buf_4: the tree area fell from 110,836 to 85,103
+# um2 with the same slack and clock slew (runs cts-9 and cts-9b). A leaf of
+# the reg_clk tree spanned 664 um and gave 230 ps of clock slew, so clusters
+# are held to 200 um. CTS_ARGS replaces the settings above, so they are
+# repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter 200 \
+  -sink_clustering_buffer sg13g2_buf_4 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 # Leaf clock nets are split into groups within this half-perimeter (um)
@@ -92,7 +102,12 @@ export CLOCK_SPLIT_REACH = 300
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_adjust.tcl
-export ROUTING_LAYER_ADJUSTMENTS ?= Metal2 0.2 Metal3 0.2 Metal4-Metal5 0.1
+# With the channels cleared of logic, global routing was free of overflow at
+# 0.65, 0.5 and 0.15, with Metal2 and Metal3 using 45% and 47% of the tracks
+# left (run grt-9c). The sign-off command's closing notes give these figures
+# as halving detailed routing on this kit; at 0.2, 0.2 and 0.1 it was free
+# as well (run grt-9b).
+export ROUTING_LAYER_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15
 # The run goes on to write its database and congestion report when overflow
 # is left, so that it can be judged
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion

@@ -200,3 +200,56 @@ whose clock the channel buffers of ``place-9`` had wrongly split per
 channel (fixed since: the SRAM clocks are left to the tree), and six
 ``reg_clk`` flops of the register bridge on a leaf net 664 um wide. The
 leaves now take ``sg13g2_buf_4`` and clusters are held to 200 um.
+
+``late-est`` and ``late-5``: the late change on ``eco-3``
+---------------------------------------------------------
+
+The late change moves the decided-bit stream to the east edge at engine
+1's corridor (y 973.6 to 1013.6 um), in the order of
+``flow/pins/east.order``, with the post-change budgets of 3.5 ns on the
+sample stream and 3.8 ns on the decided-bit stream. Its script and checks
+were written against the routed base that existed, ``eco-3``, and must be
+run again on the new base.
+
+Estimate (``late-est``), on a copy of ``eco-3``'s tree database with the
+pins moved, placement parasitics scaled by corner, and one
+``sg13g2_buf_8`` repeater a port at the corridor's west end. The route from
+the output register near the north edge to the east pins is 1,678 to
+1,966 um, of which about 855 um runs through the corridor, where no cell
+may stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Slow setup (ns)
+     - Slow hold (ns)
+     - Fast setup (ns)
+     - Fast hold (ns)
+   * - ``m_axis`` outputs
+     - 0.919
+     - 1.090
+     - 2.065
+     - 0.472
+   * - ``m_axis_tready``
+     - 0.192
+     - 1.245
+     - 1.703
+     - 0.539
+
+The margin is 0.19 ns on ``m_axis_tready``, whose capture flops are
+clocked about 0.36 ns before the mean, so no flop of the base was moved.
+
+The change as a script (``late-5``, ``make late-change`` with
+``LATE_BASE_DB`` set to ``eco-3``'s final database): 42 cells added, 46
+resized, none moved, of 90,126 standard cells (0.098%); 287 nets touched,
+221 rerouted, no router marker and no antenna violation on the rerouted
+nets. Timed afterwards one corner a session from the scaled extraction,
+the ``m_axis`` outputs have 1.214 ns of setup slack at slow and 0.301 ns of
+hold at fast, and ``m_axis_tready`` 0.406 ns and 0.439 ns. The rest of the
+design keeps the base's own setup miss of -0.760 ns. The comparison script
+finds all 3,783 clock cells and 9,511 registers identical, and its
+bad-input test fails on a flop moved by one site. ``signoff run
+signoff/mtd_top-late.toml`` passed ``lock`` and, on ``late-5``,
+``frozen`` (4 of 4 items). The whole sign-off, equivalence and the
+project's own checks have not been run on the late revision.

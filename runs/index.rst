@@ -518,3 +518,14 @@ macros. Runs with a record have their own page.
      -
      - 29 of 30 caught (bar 26), 18 of 20 in control and one proved
        equivalent; the survivor is ``end_has_best`` set at ``dec_last``
+   * - ``late-5``
+     - 0985a34 and the late change's scripts
+     - late change on ``eco-3``: pins moved, repeaters, incremental route
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - :doc:`closure`; 0.098% of cells changed; stream ports meet 3.5 and
+       3.8 ns budgets; not through sign-off

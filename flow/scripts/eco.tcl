@@ -12,6 +12,7 @@
 # before and after each round.
 
 set ::eco_scripts [file dirname [file normalize [info script]]]
+source $::eco_scripts/reroute.tcl
 
 proc eco_report {file title} {
     set worst_setup [worst_slack -max]
@@ -208,16 +209,7 @@ proc eco_round {round report} {
     foreach name [dict keys $before] {
         if {[$block findInst $name] eq "NULL"} { incr removed }
     }
-    # Each touched net is marked for the incremental global route by taking
-    # one pin off and putting it back
-    dict for {name net} $touched {
-        set iterms [$net getITerms]
-        if {[llength $iterms]} {
-            set iterm [lindex $iterms 0]
-            $iterm disconnect
-            $iterm connect $net
-        }
-    }
+    mark_for_reroute $touched
     set rewired 0
     set listing [open $::env(REPORTS_DIR)/5_eco_nets_$round.txt w]
     puts $listing [join [lsort [dict keys $touched]] "\n"]

@@ -3,22 +3,10 @@
 
 source $::env(FLOW_SCRIPTS)/stack.tcl
 
-proc read_order {name} {
-    set file [open [file join $::env(PIN_ORDER_DIR) $name]]
-    set pins {}
-    foreach line [split [read $file] \n] {
-        set line [string trim $line]
-        if {$line eq "" || [string index $line 0] eq "#"} continue
-        lappend pins $line
-    }
-    close $file
-    return $pins
-}
-
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set north [read_order north.order]
-set west [read_order west.order]
+set north [read_pin_order [file join $::env(PIN_ORDER_DIR) north.order]]
+set west [read_pin_order [file join $::env(PIN_ORDER_DIR) west.order]]
 
 # Every port exactly once
 set listed [concat $north $west]

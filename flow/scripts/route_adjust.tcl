@@ -1,9 +1,8 @@
-# Global routing capacity
+# Global routing capacity (ROUTING_LAYER_ADJUSTMENTS)
 # The SRAM pins escape on Metal2 and Metal3 inside the channels, where no
-# vertical track crosses a macro. With the earlier 60 um channels and Metal2
-# reserved at 0.65 the channels of the survivor and reversal banks overflowed
-# vertically by about 6,000 tracks, and at 0.35 those of engine 1 still by
-# about 2,200, so the lower layers keep most of their capacity.
+# vertical track crosses a macro. With the earlier 60 um channels full of
+# logic and Metal2 reserved at 0.65, the survivor and reversal channels
+# overflowed vertically by about 6,000 tracks.
 foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }

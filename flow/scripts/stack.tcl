@@ -4,6 +4,19 @@ set ::sample_master RM_IHPSG13_1P_256x48_c2_bm_bist
 set ::survivor_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set ::reversal_master RM_IHPSG13_1P_64x64_c2_bm_bist
 
+# Ports of a pin order file, one a line, without comments
+proc read_pin_order {file} {
+    set channel [open $file]
+    set pins {}
+    foreach line [split [read $channel] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lappend pins $line
+    }
+    close $channel
+    return $pins
+}
+
 proc microns {dbu} {
     return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }

@@ -1,0 +1,282 @@
+# Late change on the routed base: the decided-bit stream moves to the middle
+# of the east edge, through engine 1's corridor
+
+set ::project_home [file normalize [file join [file dirname [info script]] ..]]
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+# Views
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $::env(LATE_BASE_DB)
+source $::env(FLOW_HOME)/scripts/util.tcl
+source $::env(FLOW_HOME)/scripts/deleteRoutingObstructions.tcl
+source $::project_home/eco/corridor.tcl
+source $::project_home/flow/scripts/reroute.tcl
+set block [ord::get_db_block]
+
+# Fill goes, so that the new cells and antenna diodes find room, and comes
+# back once the routing is done
+remove_fillers
+
+# Base state of every cell
+proc cell_state {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $pins]
+}
+set base {}
+foreach inst [$block getInsts] {
+    dict set base [$inst getName] [cell_state $inst]
+}
+
+# Pins
+lassign [engine_corridor 1] corridor_bottom corridor_top mouth
+set placed [place_east_pins [read_pin_order $::project_home/flow/pins/east.order] \
+    $corridor_bottom $corridor_top $::env(EAST_PIN_LAYER)]
+
+# Constraints of the change
+source $::project_home/flow/scripts/load_timing.tcl
+set ::clock_tree_built 1
+read_sdc $::project_home/eco/func.sdc
+set_propagated_clock [all_clocks]
+if {[info exists ::env(DONT_USE_CELLS)]} { set_dont_use $::env(DONT_USE_CELLS) }
+estimate_parasitics -placement
+
+set report [open $reports/late_change.rpt w]
+fconfigure $report -buffering line
+proc stream_slack {report title} {
+    puts $report $title
+    foreach {label from to} [list \
+        "m_axis outputs" {} [get_ports {m_axis_tdata[*] m_axis_tid[*] m_axis_tlast m_axis_tvalid}] \
+        "m_axis_tready" [get_ports m_axis_tready] {} \
+        "s_axis inputs" [get_ports {s_axis_tdata[*] s_axis_tid[*] s_axis_tlast s_axis_tvalid}] {} \
+        "s_axis_tready" {} [get_ports s_axis_tready]] {
+        set through [expr {[llength $from] ? [list -from $from] : [list -to $to]}]
+        foreach corner {slow fast} {
+            set setup [get_property [lindex [find_timing_paths -path_delay max -corner $corner {*}$through] 0] slack]
+            set hold [get_property [lindex [find_timing_paths -path_delay min -corner $corner {*}$through] 0] slack]
+            puts $report [format "  %-16s %-5s setup %7.3f ns  hold %7.3f ns" $label $corner $setup $hold]
+        }
+    }
+}
+puts $report [format "corridor y %.2f to %.2f um, west end x %.2f um" $corridor_bottom $corridor_top $mouth]
+puts $report [format "east pins from y %.2f (%s) to y %.2f (%s)" \
+    [lindex $placed 1] [lindex $placed 0] [lindex $placed end] [lindex $placed end-1]]
+stream_slack $report "pins moved, before repair (placement parasitics)"
+
+# Repeaters and port buffers
+set repeaters [corridor_buffers $placed $mouth sg13g2_buf_8 sg13g2_buf_4]
+seat_repeaters $repeaters $corridor_bottom $corridor_top $mouth
+
+# Repair of the stream alone
+# Every cell and net outside the stream's cone is held, so that the repair
+# cannot reach the engines, whose own misses belong to the base.
+set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
+dict for {name cell} [stream_cone] {
+    unset_dont_touch $cell
+    unset_dont_touch [get_nets -of_objects $cell]
+}
+estimate_parasitics -placement
+repair_design -verbose -cap_margin 30 -slew_margin 30
+repair_timing -setup -setup_margin $::env(LATE_SETUP_MARGIN) -skip_buffer_removal -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+seat_repeaters $repeaters $corridor_bottom $corridor_top $mouth
+estimate_parasitics -placement
+stream_slack $report "after repair (placement parasitics)"
+
+# Changed cells
+set changed {}
+set changed_names {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $base $name] && [lindex [dict get $base $name] 0] eq [[$inst getMaster] getName]} continue
+    lappend changed $inst
+    dict set changed_names $name 1
+}
+
+# Legalize the changed cells alone
+# Every other cell is held in place until the fill is back, so that neither
+# this legalization nor the one behind the antenna repair can move it.
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $changed_names [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+}
+detailed_placement
+check_placement
+
+# A repeater outside the corridor's rows would take its wire over the
+# macros, where the SRAM grid's Metal5 straps and Metal4 pins leave no room
+# for the drop into the corridor.
+foreach name $repeaters {
+    set box [[$block findInst $name] getBBox]
+    if {[microns [$box yMin]] < $corridor_bottom || [microns [$box yMax]] > $corridor_top} {
+        error [format "repeater %s landed at y %.2f um, outside the corridor" $name [microns [$box yMin]]]
+    }
+}
+
+# Change count against the base
+set added 0
+set resized 0
+set moved 0
+foreach inst $changed {
+    set name [$inst getName]
+    if {![dict exists $base $name]} {
+        incr added
+    } else {
+        incr resized
+    }
+}
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $base $name]} continue
+    set state [cell_state $inst]
+    set before [dict get $base $name]
+    if {$state eq $before} continue
+    if {[lrange $state 0 0] eq [lrange $before 0 0] && [lrange $state 1 3] ne [lrange $before 1 3]} { incr moved }
+    foreach net_name [lindex $before end] {
+        set net [$block findNet $net_name]
+        if {$net_name ne "" && $net ne "NULL" && ![$net isSpecial]} { dict set touched $net_name $net }
+    }
+}
+set removed 0
+foreach name [dict keys $base] {
+    if {[$block findInst $name] eq "NULL"} { incr removed }
+}
+set standard 0
+dict for {name state} $base {
+    set master [[ord::get_db] findMaster [lindex $state 0]]
+    if {[$master getType] eq "CORE"} { incr standard }
+}
+puts $report [format "cells: %d added, %d resized, %d moved, %d removed of %d standard cells (%.3f%%)" \
+    $added $resized $moved $removed $standard [expr {100.0 * ($added + $resized + $moved + $removed) / $standard}]]
+
+# Nets that lose their wires
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+}
+
+# Routing
+# As in the base's ECO stage: one global route for the guides of the new
+# nets, then the touched nets, marked by taking a pin off and putting it
+# back, lose their wires and are routed again.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::project_home/flow/scripts/route_adjust.tcl
+global_route -congestion_iterations 30 -allow_congestion \
+    -congestion_report_file $reports/late_congestion.rpt
+global_route -start_incremental
+mark_for_reroute $touched
+set rewired 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rewired
+    }
+}
+global_route -end_incremental -congestion_report_file $reports/late_congestion_incremental.rpt
+puts $report "routing: [dict size $touched] nets touched, $rewired lost their wires"
+
+set route_args [list -output_drc $reports/late_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+detailed_route {*}$route_args
+
+# Antenna repair of the rerouted nets alone
+# repair_antennas puts diodes on every net over the rule, the base's own
+# misses and clock nets included, so the rerouted nets are checked one by one
+# and each gate of a failing net gets a diode beside it here.
+proc antenna_failures {touched} {
+    set failing {}
+    dict for {name net} $touched {
+        if {[check_antennas -net $name] > 0} { lappend failing $net }
+    }
+    return $failing
+}
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+set antenna_rounds 0
+set failing [antenna_failures $touched]
+while {[llength $failing] && $antenna_rounds < 3} {
+    foreach net $failing {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set diode [odb::dbInst_create $block $diode_master late_antenna_$diodes]
+            incr diodes
+            [$diode findITerm A] connect $net
+            $diode setLocation {*}[[$iterm getInst] getLocation]
+            $diode setPlacementStatus PLACED
+        }
+    }
+    global_connect
+    detailed_placement
+    global_route -start_incremental
+    foreach net $failing {
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route {*}$route_args
+    incr antenna_rounds
+    set failing [antenna_failures $touched]
+}
+puts $report "routing: $antenna_rounds antenna rounds, $diodes diodes, [llength $failing] rerouted nets over the antenna rule"
+check_antennas -report_file $reports/late_antennas.log
+if {![design_is_routed -verbose]} {
+    write_db $results/late_failed.odb
+    error "the late change left unrouted nets"
+}
+
+# Fill
+foreach inst $held { $inst setPlacementStatus PLACED }
+filler_placement $::env(FILL_CELLS)
+check_placement
+
+# Supply pins of the new cells
+global_connect
+
+# Views
+write_db $results/6_final.odb
+write_verilog $results/6_final.v -remove_cells [find_physical_only_masters]
+write_sdc -no_timestamp $results/6_final.sdc
+deleteRoutingObstructions
+write_def $results/6_final.def
+
+# Timing on extracted parasitics
+# The base's extraction script scales each corner's copy as sign-off reads
+# it. The port budgets keep the reference register that was chosen from the
+# estimates, so these figures can differ from sign-off's by that register's
+# distance from the extracted mean.
+set ::env(ECO_EXTRACT_DB) $results/6_final.odb
+set ::env(ECO_EXTRACT_SPEF) $results/6_final.spef
+exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::project_home/flow/scripts/eco_extract.tcl \
+    >@ stdout 2>@ stderr
+foreach corner {slow fast} {
+    read_spef -corner $corner $results/6_final_$corner.spef
+}
+stream_slack $report "routed (extracted parasitics)"
+puts $report [format "design: setup WNS %.3f ns, hold WNS %.3f ns" [worst_slack -max] [worst_slack -min]]
+close $report
