@@ -36,17 +36,29 @@ failing test. Three changes have been made since:
   decision entries, and synthesized cell area falls from 0.965 to 0.824
   mm2.
 
-The design is not signed off. The latest whole sign-off run, `signoff-3`
-(with `--record`, at commit cbed01c), ended with SIGNOFF OPEN: 25 checks
-pass, among them `drc`, `lvs` and `routing`; `antenna`, `slack`, `clocks`
-and `electrical` are open, each with its row in `signoff/pending`. It ran on
-the database of `noeco-2`: the second build (flow of commits 4eae360 and
-04ea322) routed in `drt-3` and finished without the ECO stage, a side run
-made so that the layout fixes could be judged in time. `make signoff` builds
-the same design with the ECO, run `eco-3`. Its two rounds took the setup
-slack from -1.791 to -0.137 ns and hold from -0.079 to +0.039 ns (the
-ECO's own extracted view at the slow corner). Only the timing checks have
-run on its database (`signoff-eco3`): setup -0.760 ns, hold met.
+The design is not signed off. The latest whole sign-off run, `signoff-4`
+(with `--record`, at commit ee6d951), ran on the database that `make
+signoff` built from the flow of commits 4eae360 to 581f13d and the RTL of
+63484b2 (run `eco-3`). It ended with SIGNOFF OPEN: 25 checks pass, among
+them `drc`, `lvs`, `routing`, `ir` and the outline goal in `lock`;
+`antenna`, `slack`, `clocks` and `electrical` are open, each with its row
+in `signoff/pending` (`runs/closure.rst`).
+
+Since that run the flow has changed in three ways that no routed database
+has been through yet:
+
+- The flow's timing now reads parasitics as sign-off does, with wire
+  capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one.
+  The ECO's own view had read -0.137 ns where sign-off read -0.760 ns on
+  the same database, and the scaled extraction reproduces sign-off's
+  figures exactly (run `corr-1`).
+- The SRAM channels hold only the cells of the SRAM pins, placed by script
+  beside their pins, and the rest of each channel is blocked, so the
+  traceback's read FIFO and the reversal logic no longer sit in one
+  channel with their loads in the next (specification, Floorplan; runs
+  `place-8a` to `place-9`).
+- The scan ports get a buffer of their own when the chains are stitched,
+  and no scan net joins two channels.
 
 The earlier whole run `signoff-2`, on the first pass's `eco-1` database,
 ended with SIGNOFF FAIL. Its `drc`, `routing` and `lvs` faults all came from
@@ -58,35 +70,37 @@ extra DRC rule sets are left out, as the command does at a release, because
 two of them ran over two hours on one core each in `signoff-1`; the command
 prints that on every run.
 
-The figures below come from the second build (`runs/second-pass.rst`):
-RTL of commit 63484b2, the flow of commits 4eae360 to 581f13d, and the
-sign-off run `signoff-3`, unless a row names another run.
+The figures below come from the database of `eco-3` (RTL of commit
+63484b2, the flow of commits 4eae360 to 581f13d) and its whole sign-off run
+`signoff-4` at commit ee6d951, unless a row names another run. The RTL has
+changed since (commit 4303e82), and its function figures are given from
+the runs on it.
 
 | Target | Specification | Measured | State | Run (commit) |
 |---|---|---|---|---|
-| Throughput, both engines | at least 4.00 bits a cycle | 4.00 | met | `function-4` (63484b2) |
-| Testbench on the RTL | every run passes | 16 of 16 items | met | `signoff-3` (cbed01c) |
-| Gate-level simulation, synthesized and final netlists | passes | 24 of 24 items | met | `signoff-3` (cbed01c) |
-| Coverage | 90% of lines and branches | 100% and 100% | met | `signoff-3` (cbed01c) |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | met | `signoff-3` (cbed01c) |
-| Cells | about 33,000 (ceiling 66,000) | within the ceiling (`size` passes) | met | `signoff-3` (cbed01c) |
-| Outline | 1.6:1, long edge north, 47% at the start | die 2751.84 x 1731.24 um (4,764,095 um2), core 2731.68 x 1708.56 um, 47.0% | met | `place-7` (4eae360) |
-| Final utilization | | 57.3% (cells 1.45 mm2, macros 1.23 mm2) | reported | `noeco-2` (04ea322) |
+| Throughput, both engines | at least 4.00 bits a cycle | 4.00 | met | `signoff-4` (ee6d951) |
+| Testbench on the RTL | every run passes | 16 of 16 items; the same on the resized FIFOs | met | `signoff-4` (ee6d951), `function-fifo` (4303e82) |
+| Gate-level simulation, synthesized and final netlists | passes | 24 of 24 items | met | `signoff-4` (ee6d951) |
+| Coverage | 90% of lines and branches | 100% and 100%; the same on the resized FIFOs | met | `signoff-4` (ee6d951), `function-fifo` (4303e82) |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; 29 of 30 and 18 of 20 on the resized FIFOs | met | `signoff-4` (ee6d951), `mutants-fifo` (4303e82) |
+| Cells | about 33,000 (ceiling 66,000) | within the ceiling (`size` passes) | met | `signoff-4` (ee6d951) |
+| Outline | 1.6:1, long edge north, 47% at the start | die 2751.84 x 1731.24 um (4,764,095 um2, goal at most 4,764,100), core 2731.68 x 1708.56 um; kept for later netlists | met | `signoff-4` (ee6d951) |
+| Final utilization | | 57.5% (cells 1.458 mm2, macros 1.227 mm2) | reported | `signoff-4` (ee6d951) |
 | Scan | 8 chains, chain 7 on `reg_clk` | 7 x 1,352 to 1,353 flops and 43; all 9,511 shift through (own check) | met | `noeco-2` (04ea322) |
-| Clock tree | fanout 8, SRAM clocks about 0.5 ns early, stream flops no later than the mean | no fanout miss; SRAM lead 0.455 to 0.589 ns, skew 0.552 ns, stream flops 0.008 ns before the mean (slow, extracted, own check); clock slew 308 ps against 150 at 28 capture flops (typical) | open (clock slew) | `noeco-2` (04ea322), `signoff-3` (cbed01c) |
+| Clock tree | fanout 8, SRAM clocks about 0.5 ns early, stream flops no later than the mean | no fanout miss; SRAM lead 0.455 to 0.589 ns, skew 0.552 ns, stream flops 0.008 ns before the mean (slow, extracted, own check on `noeco-2`); clock slew 309 ps against 150 at 22 capture flops (typical) | open (clock slew) | `noeco-2` (04ea322), `signoff-4` (ee6d951) |
 | Global routing | no overflow | 0 | met | `grt-7` (04ea322) |
-| Detailed routing | no marker | 0 router markers; `routing` passes | met | `drt-3` (04ea322), `signoff-3` (cbed01c) |
-| DRC | no marker (main rule sets; extra rule sets left out) | passes | met (extra rule sets not run) | `signoff-3` (cbed01c) |
-| Core clock, setup | 6.944 ns at every corner | WNS -2.604 ns at slow (func) without the ECO; -0.760 ns with the ECO (`eco-3`, timing checks only) | open | `signoff-3` (cbed01c), `signoff-eco3` (aa5aa94) |
-| Hold | not negative | -0.062 ns at slow, -0.036 at typical, -0.028 at fast, at an SRAM input (both modes), without the ECO; met at every corner with the ECO (+0.026 ns) | open without the ECO | `signoff-3` (cbed01c), `signoff-eco3` (aa5aa94) |
-| Shift mode, setup | 40 ns | met | met | `signoff-3` (cbed01c) |
-| Antennas | no violation | 2 nets (ratio up to 251 against 200) | open | `signoff-3` (cbed01c) |
-| LVS | clean | clean, 12 of 12 items | met | `signoff-3` (cbed01c) |
-| IR drop | 2.5% | passes | met | `signoff-3` (cbed01c) |
-| Electrical | Liberty and SDC limits | 70 slew and 105 capacitance misses at slow, 2 slew misses at typical; 6 scan ports without a buffer | open | `signoff-3` (cbed01c) |
+| Detailed routing | no marker | 0 router markers; `routing` passes | met | `signoff-4` (ee6d951) |
+| DRC | no marker (main rule sets; extra rule sets left out) | passes | met (extra rule sets not run) | `signoff-4` (ee6d951) |
+| Core clock, setup | 6.944 ns at every corner | WNS -0.760 ns at slow (func), 81 endpoints | open | `signoff-4` (ee6d951) |
+| Hold | not negative | met at every corner, +0.026 ns at fast | met | `signoff-4` (ee6d951) |
+| Shift mode, setup | 40 ns | met | met | `signoff-4` (ee6d951) |
+| Antennas | no violation | 2 nets (ratio up to 264 against 200) | open | `signoff-4` (ee6d951) |
+| LVS | clean | clean, 12 of 12 items | met | `signoff-4` (ee6d951) |
+| IR drop | 2.5% | passes | met | `signoff-4` (ee6d951) |
+| Electrical | Liberty and SDC limits | 39 slew and 3 capacitance misses at slow, 1 slew miss at typical; 5 scan ports without a buffer | open | `signoff-4` (ee6d951) |
 
-Worst setup path at the slow corner in `func` with the ECO, from run
-`signoff-eco3` (excerpt of its `timing/func/slow_1p08V_125C/setup.rpt`):
+Worst setup path of `signoff-4`, at the slow corner in `func` (excerpt of
+its `timing/func/slow_1p08V_125C/setup.rpt`):
 
 ```
 Startpoint: u_engine0.u_traceback.read_tag2[0]$_DFF_P_
@@ -97,40 +111,34 @@ Fanout       Cap      Slew     Delay      Time   Description
                                        -0.7599   slack (VIOLATED)
 ```
 
-A nand3_1 in one survivor channel drives 246 fF round the stack's inner end
-to its load in the next. Without the ECO (`signoff-3`), the worst hold is
-`u_engine0.u_traceback.bits_b[21]` to the reversal SRAM's `A_DIN[53]`,
--0.062 ns at slow.
+A nand3_1 of the read FIFO in one survivor channel drives 246 fF round the
+stack's inner end to its load in the next. The read FIFO is now one word
+(commit 4303e82), and no cell in a channel may drive a net into another
+channel (commit 3ddbf5e).
 
 Closed: the specification, interface and review table (`doc/`), the
 reference model and its cases, the full RTL, the testbench with full
 coverage, the constraints of both modes, routing with no global-route
 overflow and no router marker, DRC (main rule sets), LVS and the routing
-check clean (`signoff-3`), a GDS with nothing on TopMetal2, and the
+check clean (`signoff-4`), a GDS with nothing on TopMetal2, and the
 project's own checks (scan shift, four-state reset, clock arrival,
 floorplan, TopMetal2), each seen to fail on a bad input.
 
 Open:
 
-- The open sign-off checks of `signoff-3`, each a row in `signoff/pending`:
-  `antenna` (2 nets that the last two of the routing stage's five antenna rounds did not clear), `slack`,
-  `electrical` (slew and capacitance, SRAM read pins, 6 scan ports without
-  a buffer) and `clocks` (clock slew at the survivor banks' capture flops,
-  which the clock split did not clear).
-- The database that `make signoff` builds, with the ECO (`eco-3`), has not
-  been through a whole sign-off run. The ECO stage took 2 hours at 8 threads
-  (its last hour niced beside other runs), most of it in rerouting and
-  antenna rounds. Only the timing checks ran on
-  it (`signoff-eco3`): setup -0.760 ns at slow, hold met, 39 slew and 3
-  capacitance misses, and clock slew 309 ps. The other `signoff-3` figures
-  are those of the same routed design without the ECO.
-- 6 scan ports meet logic with no buffer (`electrical`'s `port_buffers`)
-  in `signoff-3`, and 5 with the ECO in `signoff-eco3`. The item passed on
-  `eco-1` in `signoff-2`, and the cause of the change is not yet known.
-- The setup misses come from placement: logic of the traceback's read FIFO
-  and of the reversal sits in one SRAM channel with loads in the next, and
-  the routed wire goes round the stack's inner end. The ECO stage sizes
-  them but cannot rebuffer them (RSZ-0074 on wired nets).
+- The open sign-off checks of `signoff-4`, each a row in `signoff/pending`:
+  `slack` (setup -0.760 ns), `electrical` (39 slew and 3 capacitance
+  misses, an SRAM address pin at typical, 5 scan ports without a buffer),
+  `clocks` (clock slew at 22 capture flops) and `antenna` (2 nets).
+- The changes made since `signoff-4` (resized traceback FIFOs, the channel
+  rule, scan port buffers, parasitics scaled by corner, the clock tree's
+  buffers) have been taken through placement, the clock tree and global
+  routing only (runs `place-9` to `grt-10`, `runs/closure.rst`). No
+  routed database of them exists yet, and `make signoff` has not been run
+  on them.
+- Global routing reads setup 0.6 to 1.2 ns worse than the clock-tree stage
+  on the same placement, and how that compares with the routed and
+  extracted figure of the new flow is not yet known.
 - The kit's extra DRC rule sets are left out of sign-off (see above); in
   `signoff-1` four of the six ended with no marker and two did not end.
 - The ECO stage crashed once on the flow's `gcd` example in the global
@@ -138,15 +146,17 @@ Open:
 - The flow settings kept from the overflowed runs are inert with no
   overflow: `-allow_congestion` on global routing and its incremental ends,
   and clock nets without the tree's wide-spacing rule.
-- The hand-off views (`make views`) have not been built.
-- The cell count is 1.9 times the plan's 33,000, within the ceiling.
+- The pair-end queue keeps eight entries, of which at most four are ever
+  live (review finding T3).
+- The late change, the hand-off views (`make views`) and release 1.0 have
+  not been built.
+- Tie cells are 5.6% of the cell area of `eco-3` (one tie for each of 8,708 flop
+  reset pins), and the cell count is 1.9 times the plan's 33,000, within
+  the ceiling.
 - Engine 1's ACS is not held at mid-height; the floorplan's ACS region is not
   built (see `runs/place.rst`).
 - The design is one flat level, so flat timing across a hierarchy does not
   apply.
-- `make ci` passed on a clean clone with an empty HOME at 7656868 in 37
-  minutes, against an aim of 20; the later commits change records,
-  documents and a comment.
 
 ## Tools
 
@@ -160,13 +170,15 @@ Yosys with `read_slang`, Verilator, KLayout, and Python 3 with pytest.
 | Command | What it does |
 |---|---|
 | `make test` | model tests, unit testbenches, and `signoff run --only lock,design,bench,coverage,mutants` |
-| `make ci` | `make test`, the flow through global placement with the floorplan check and its bad-input test, and `signoff run --early` on the placed database |
+| `make ci` | `make test` and, side by side with it, the flow through global placement with the floorplan check and its bad-input test, then `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place`, `make finish` | the flow's stages, into `build/flow`; `finish` runs it to the GDS |
 | `make steps STEPS=do-5_1_grt` | one stage of the flow on the database already built, without remaking earlier stages |
 | `make signoff` | the flow to GDS, the whole `signoff run`, then `make own-checks` |
 | `make own-checks` | the project's checks of the final layout: scan shift through every chain, the four-state reset simulation, clock arrival at every corner, the floorplan check and the TopMetal2 check |
 | `make test-scan-shift`, `make test-reset-x`, `make test-check-topmetal2`, `make test-check-floorplan` | each of those checks on a spoiled input, where it must fail |
 | `make picture` | the layout picture above |
+| `make area-report` | standard-cell area by kind of cell (scan flops, ties, clock tree, repair, hold, diodes and the rest) at each stage |
+| `openroad flow/scripts/correlate.tcl` | the worst setup and hold slack and the clock slew of a database at one corner from given parasitics (`CORR_DB`, `CORR_CORNER`, `CORR_SPEF`, `CORR_OUT`), as used in run `corr-1` |
 
 `build/` is a link to a folder outside the checkout and is never committed.
 
