@@ -6,7 +6,9 @@ NUM_CORES ?= 8
 RUN_LOGS = $(WORK_HOME)/runs
 STAMP := $(shell date +%Y%m%d-%H%M%S)
 
-ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
+# The flow's own makefile is run one stage at a time: under make ci's -j2
+# its floorplan targets raced (no rule for 2_1_floorplan.sdc)
+ORFS = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/mtd_top/base
 
 define logged
