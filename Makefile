@@ -6,7 +6,7 @@ NUM_CORES ?= 8
 RUN_LOGS = $(WORK_HOME)/runs
 STAMP := $(shell date +%Y%m%d-%H%M%S)
 
-# The flow's own makefile is run one stage at a time: under make ci's -j2
+# The flow's own makefile is run one stage at a time: under a parallel make
 # its floorplan targets raced (no rule for 2_1_floorplan.sdc)
 ORFS = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/mtd_top/base
@@ -19,7 +19,7 @@ endef
 SHELL = /bin/bash
 
 .PHONY: steps synth floorplan place global-place flow-ci check-floorplan test-check-floorplan clean-flow sram-libs \
-	test test-model test-units check-function early ci flow-ci-early picture
+	test test-model test-units check-function early ci picture
 
 # SRAM views for the timing corners
 # The kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 in pF, a value
@@ -84,10 +84,10 @@ test: test-model test-units check-function
 
 # The function checks and the flow run side by side
 ci:
-	$(MAKE) -j2 test flow-ci-early
-
-flow-ci-early: flow-ci
-	$(MAKE) early
+	$(MAKE) test & test_job=$$!; \
+	$(MAKE) flow-ci early; flow_status=$$?; \
+	wait $$test_job; test_status=$$?; \
+	exit $$((flow_status || test_status))
 
 # Layout picture of the routed design for the README (a generated file)
 PICTURE_DB ?= $(RESULTS)/6_final.odb
