@@ -253,3 +253,83 @@ bad-input test fails on a flop moved by one site. ``signoff run
 signoff/mtd_top-late.toml`` passed ``lock`` and, on ``late-5``,
 ``frozen`` (4 of 4 items). The whole sign-off, equivalence and the
 project's own checks have not been run on the late revision.
+
+``grt-9b``, ``grt-9c`` and ``place-10`` to ``grt-10``: global routing with the channel rule
+-------------------------------------------------------------------------------------------
+
+Global routing of ``cts-9b`` ran twice, with the layer adjustments of the
+earlier passes (``grt-9b``: 0.2 on Metal2 and Metal3, 0.1 above) and with
+those that the sign-off command's closing notes give for this kit
+(``grt-9c``: 0.65, 0.5 and 0.15). Both left no overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Capacity (tracks)
+     - Usage
+     - Metal2, Metal3 usage
+     - Wire length (um)
+     - Setup WNS before and after repair (ns)
+   * - ``grt-9b``
+     - 3,367,020
+     - 19.2%
+     -
+     - 5,994,655
+     - -1.253, not finished
+   * - ``grt-9c``
+     - 2,495,728
+     - 26.0%
+     - 45.3%, 47.2%
+     - 6,068,959
+     - -1.163, -0.150 (10 endpoints, hold +0.019)
+
+The flow now uses the second set. ``place-10``, ``cts-10`` and ``grt-10``
+are the whole flow to global routing on the netlist of commit 4303e82 with
+the channel fixes of commit 0985a34, the leaf buffers of ``sg13g2_buf_4``
+and 200 um clusters (6 threads, beside other runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Setup WNS (ns)
+     - Note
+   * - floorplan
+     - 2 min 40 s
+     -
+     - 4,316 channel cells, 136 channel buffers
+   * - global placement
+     - 8 min 21 s
+     -
+     -
+   * - resizing and detailed placement
+     - 7 min 2 s
+     - -0.058
+     - ideal clocks, placement parasitics; the floorplan check passes
+   * - clock tree
+     - 5 min 47 s
+     - -0.063, 2 endpoints
+     - hold +0.050; 2,210 tree cells, 75,521 um2, against 144,947 in
+       ``eco-3``
+   * - global route
+     - 22 min 32 s
+     - -0.859 before repair, -0.415 after (23 endpoints, TNS -5.0)
+     - no overflow, 6,067,065 um; hold +0.050
+
+On the tree database, timed one corner a session with the sign-off
+constraints and placement parasitics, setup has +0.101 ns of slack at slow
+and hold -0.002 ns, before the global route. At typical only six
+``reg_clk`` flops of the register bridge are over the clock slew limit
+(233 ps): a leaf buffer stood 640 um from the six flops it alone drives.
+The clock split after the tree now moves such a buffer to its sinks. On
+``cts-10``'s database it moved 80 leaf buffers, after which no clock pin was
+over 150 ps at typical and hold read -0.028 ns before the stage's hold
+repair; that change has not yet been through a flow run.
+
+Global routing reads setup about 0.8 ns worse than the tree stage on the
+same placement. Run ``corr-1`` showed that the routed and extracted figure
+is what sign-off reads, so the next run must take ``grt-10``'s placement
+through detailed routing and extraction to learn how far the global-route
+view is from it.

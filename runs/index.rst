@@ -529,3 +529,24 @@ macros. Runs with a record have their own page.
      -
      - :doc:`closure`; 0.098% of cells changed; stream ports meet 3.5 and
        3.8 ns budgets; not through sign-off
+   * - ``grt-9c``
+     - 0985a34
+     - global route of ``cts-9b``, adjustments 0.65, 0.5, 0.15
+     - -0.150
+     - 
+     - 0.019
+     - 0 tracks
+     -
+     -
+     - :doc:`closure`; ``grt-9b`` at 0.2, 0.2, 0.1 also free of overflow
+   * - ``place-10`` to ``grt-10``
+     - f34fe2c
+     - global route, resized FIFOs, channel rule, tree of ``sg13g2_buf_4``
+       leaves
+     - -0.415
+     - -5.0
+     - 0.050
+     - 0 tracks
+     -
+     - 1.173 (after the tree)
+     - :doc:`closure`; 48 minutes to global route at 6 threads

@@ -46,6 +46,7 @@ proc ::clock_split_groups {sinks reach} {
 set block [ord::get_db_block]
 set added 0
 set split_nets 0
+set ::clock_split_moved 0
 for {set round 1} {$round <= 4} {incr round} {
     set changed 0
     foreach net [$block getNets] {
@@ -74,6 +75,25 @@ for {set round 1} {$round <= 4} {incr round} {
         }
         set reach [expr {$leaf ? $::clock_split_reach * [$block getDbUnitsPerMicron] : 1e12}]
         set groups [::clock_split_groups $sinks $reach]
+
+        # A leaf buffer left far from its one group of sinks moves to them:
+        # the tree left a reg_clk buffer 640 um from the six flops it alone
+        # drives, with 230 ps of clock slew at them (run cts-10)
+        if {[llength $groups] == 1 && $leaf && [llength $sinks]} {
+            lassign [::clock_split_center $driver] bx by
+            set sx 0
+            set sy 0
+            foreach sink $sinks {
+                set sx [expr {$sx + [lindex $sink 1]}]
+                set sy [expr {$sy + [lindex $sink 2]}]
+            }
+            set cx [expr {$sx / [llength $sinks]}]
+            set cy [expr {$sy / [llength $sinks]}]
+            if {abs($cx - $bx) + abs($cy - $by) > $reach / 2} {
+                $buffer setLocation [expr {round($cx)}] [expr {round($cy)}]
+                incr ::clock_split_moved
+            }
+        }
         if {[llength $groups] < 2} continue
 
         # The group nearest the buffer keeps it
@@ -126,4 +146,4 @@ for {set round 1} {$round <= 4} {incr round} {
     if {!$changed} break
 }
 global_connect
-puts "Clock split: $split_nets nets split, $added buffers added (reach $::clock_split_reach um)"
+puts "Clock split: $split_nets nets split, $added buffers added, $::clock_split_moved leaf buffers moved to their sinks (reach $::clock_split_reach um)"
