@@ -183,7 +183,9 @@ covers it. Test runs are named by their plusargs in ``design.json``.
        detailed placement, and cells left in a blockage are taken to the
        channel mouth first (``flow/scripts/channel_evacuate.tcl``). Buffers
        on a capture flop's output count as cells of its pin.
-     - the floorplan check on each placed and routed database
+     - the floorplan check on each placed and routed database; it passes on
+       ``place-10`` and finds three such cells after the tree and global
+       route in ``grt-10``, which is open
    * - F4
      - The SRAM clock tap moves each SRAM clock pin up its chain of delay
        buffers, which can leave the buffers below the tap with no load.

@@ -333,3 +333,55 @@ same placement. Run ``corr-1`` showed that the routed and extracted figure
 is what sign-off reads, so the next run must take ``grt-10``'s placement
 through detailed routing and extraction to learn how far the global-route
 view is from it.
+
+``area-eco3``: where the area went
+----------------------------------
+
+``make area-report`` on the databases of ``eco-3`` (RTL of 63484b2). The
+synthesized cells take 963,196 um2 once the synthesis buffers that the
+floorplan removes are left out; the routed design takes 1,458,043 um2
+(+51%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells (final)
+     - Area (um2, final)
+     - Growth from synthesis (um2)
+   * - clock tree
+     - 3,666
+     - 144,947
+     - +144,947
+   * - scan flops (for plain flops)
+     - 9,511
+     - 604,066
+     - +138,134
+   * - design-rule buffers
+     - 11,265
+     - 106,805
+     - +106,805
+   * - tie cells
+     - 11,245
+     - 81,612
+     - +81,597
+   * - hold cells
+     - 833
+     - 13,632
+     - +13,632
+   * - setup buffers and resizing
+     - 920
+     - 9,749
+     - +7,227
+   * - antenna diodes and port buffers
+     - 411
+     - 2,506
+     - +2,506
+
+The clock tree was the largest growth: the tree builder used
+``sg13g2_buf_16`` for all 3,019 of its buffers, with about five sinks a
+leaf. With ``sg13g2_buf_4`` leaves the tree of ``cts-10`` takes 75,521
+um2. Every flop of the library has a reset pin, so the 8,708 flops without
+a reset get one tie cell each; scan adds 14.5 um2 a flop. Of the
+design-rule buffers, 55% repair fanout (``scan_en`` alone takes 1,661 for
+9,619 pins). The final database holds 833 hold cells (13,632 um2).
