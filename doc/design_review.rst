@@ -184,8 +184,11 @@ covers it. Test runs are named by their plusargs in ``design.json``.
        channel mouth first (``flow/scripts/channel_evacuate.tcl``). Buffers
        on a capture flop's output count as cells of its pin.
      - the floorplan check on each placed and routed database; it passes on
-       ``place-10`` and finds three such cells after the tree and global
-       route in ``grt-10``, which is open
+       ``place-10`` and found three such cells after the tree and global
+       route of ``grt-10``. The tree stage now ends by taking such cells
+       out and blocking the rows again (``flow/scripts/channel_close.tcl``);
+       on ``grt-10``'s database that moved the three and the check passes,
+       which a flow run has still to show
    * - F4
      - The SRAM clock tap moves each SRAM clock pin up its chain of delay
        buffers, which can leave the buffers below the tap with no load.

@@ -385,3 +385,12 @@ um2. Every flop of the library has a reset pin, so the 8,708 flops without
 a reset get one tie cell each; scan adds 14.5 um2 a flop. Of the
 design-rule buffers, 55% repair fanout (``scan_en`` alone takes 1,661 for
 9,619 pins). The final database holds 833 hold cells (13,632 um2).
+
+After the tree and global route of ``grt-10`` the floorplan check found a
+tie, a gate and a buffer of another clock in the opened channel rows. The
+tree stage now ends with ``flow/scripts/channel_close.tcl``, which takes
+such cells out past the mouth and blocks the gaps between the channel cells
+again. Blocked right up to the cells, the gaps left legalization no room to
+place a capture flop that an antenna diode abutted (DPL-0036), so one site
+is left free beside each cell. Applied to ``grt-10``'s database, it moved
+the three cells, legalization passed and the floorplan check passed.

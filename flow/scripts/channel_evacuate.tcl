@@ -8,8 +8,6 @@
 
 source $::env(FLOW_SCRIPTS)/stack.tcl
 
-block_channel_gaps
-
 # Hard blockages, macros and whole channels, which hold no movable cell at
 # this point
 set block [ord::get_db_block]
@@ -63,3 +61,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "channel cells: $moved cells taken out of blockages and macros toward the core's middle"
+
+# The gaps between the channel cells, blocked anew once the rows hold no
+# other cell
+block_channel_gaps

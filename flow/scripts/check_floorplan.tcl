@@ -152,17 +152,6 @@ foreach blockage $hard {
 # such a cell. No cell in a channel drives a signal net that reaches
 # another channel; a net driven from the core, such as the scan enable or a
 # clock, may feed several.
-proc single_input {inst} {
-    return [regexp {^sg13g2_(buf|inv|dlygate|dlyb|tie|antenna|slgcp)} [[$inst getMaster] getName]]
-}
-proc signal_nets {inst} {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
-    }
-    return $nets
-}
 set index 0
 set channel_cells 0
 foreach channel $channels {
@@ -184,40 +173,10 @@ foreach channel $channels {
     }
     if {!$covered} { fail [format "channel at y %.0f um has no hard blockage over its middle" $y1] }
 
-    set inside {}
-    foreach inst $cells {
-        if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} continue
-        set box [$inst getBBox]
-        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} { dict set inside $inst 1 }
-    }
-    set adjacent {}
-    dict for {inst -} $inside {
-        foreach net [signal_nets $inst] {
-            foreach iterm [$net getITerms] {
-                if {[$iterm getInst] in [list $lower $upper]} { dict set adjacent $inst 1 }
-            }
-        }
-    }
-    set grown 1
-    while {$grown} {
-        set grown 0
-        dict for {inst -} $inside {
-            if {[dict exists $adjacent $inst] || ![single_input $inst]} continue
-            foreach net [signal_nets $inst] {
-                foreach iterm [$net getITerms] {
-                    if {[dict exists $adjacent [$iterm getInst]]} {
-                        dict set adjacent $inst 1
-                        set grown 1
-                    }
-                }
-            }
-        }
-    }
-    dict for {inst -} $inside {
+    lassign [channel_contents $channel] inside strays
+    foreach inst $inside {
         incr channel_cells
-        if {![dict exists $adjacent $inst]} {
+        if {$inst in $strays} {
             fail [format "%s (%s) is logic in the channel at y %.0f um" [$inst getName] [[$inst getMaster] getName] $y1]
             continue
         }

@@ -11,3 +11,6 @@ source $::env(TIMING_CONSTRAINTS)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+# Channels closed again
+source $::env(FLOW_SCRIPTS)/channel_close.tcl

@@ -192,8 +192,11 @@ proc pin_band {channel macro} {
     return [list [lindex $rows end] $y2]
 }
 
-# Hard blockages over every gap between the fixed cells in the rows along
-# the pin edges, made anew each time, since repair may resize those cells
+# Hard blockages over the gaps between the cells in the rows along the pin
+# edges, made anew each time, since repair may resize or add cells there.
+# One site is left free beside each cell: with the gaps blocked up to the
+# cells, legalization could not place a capture flop that an antenna diode
+# abutted (run grt-10).
 proc block_channel_gaps {} {
     set block [ord::get_db_block]
     set site [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
@@ -201,7 +204,7 @@ proc block_channel_gaps {} {
     set made 0
     set fixed {}
     foreach inst [$block getInsts] {
-        if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
         dict lappend fixed [format %.3f [microns [$box yMin]]] [list [microns [$box xMin]] [microns [$box xMax]]]
     }
@@ -226,8 +229,10 @@ proc block_channel_gaps {} {
                     set from $x1
                     foreach span [concat [lsort -real -index 0 $spans] [list [list $x2 $x2]]] {
                         lassign $span left right
-                        if {$left - $from >= $site - 0.001} {
-                            odb::dbBlockage_create $block [dbu $from] [dbu $y] [dbu $left] [dbu [expr {$y + $height}]]
+                        set start [expr {$from + $site}]
+                        set end [expr {$left - $site}]
+                        if {$end - $start >= $site - 0.001} {
+                            odb::dbBlockage_create $block [dbu $start] [dbu $y] [dbu $end] [dbu [expr {$y + $height}]]
                             incr made
                         }
                         set from [expr {max($from, $right)}]
@@ -237,4 +242,60 @@ proc block_channel_gaps {} {
         }
     }
     puts "channel cells: $made gaps between them blocked"
+}
+
+# Cells inside a channel, as {inside strays}: the strays are the cells that
+# do not belong to its macros' pins. A pin's cell drives or loads a pin of
+# the channel's macros, or is a buffer, inverter, delay, tie, antenna or
+# clock-gate cell on a net of such a cell.
+proc channel_contents {channel} {
+    lassign $channel x1 y1 x2 y2 lower upper
+    set inside {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+        if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} continue
+        set box [$inst getBBox]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} { dict set inside $inst 1 }
+    }
+    set adjacent {}
+    dict for {inst -} $inside {
+        foreach net [signal_nets $inst] {
+            foreach iterm [$net getITerms] {
+                if {[$iterm getInst] in [list $lower $upper]} { dict set adjacent $inst 1 }
+            }
+        }
+    }
+    set grown 1
+    while {$grown} {
+        set grown 0
+        dict for {inst -} $inside {
+            if {[dict exists $adjacent $inst] || ![single_input $inst]} continue
+            foreach net [signal_nets $inst] {
+                foreach iterm [$net getITerms] {
+                    if {[dict exists $adjacent [$iterm getInst]]} {
+                        dict set adjacent $inst 1
+                        set grown 1
+                    }
+                }
+            }
+        }
+    }
+    set strays {}
+    dict for {inst -} $inside {
+        if {![dict exists $adjacent $inst]} { lappend strays $inst }
+    }
+    return [list [dict keys $inside] $strays]
+}
+proc single_input {inst} {
+    return [regexp {^sg13g2_(buf|inv|dlygate|dlyb|tie|antenna|slgcp)} [[$inst getMaster] getName]]
+}
+proc signal_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
+    }
+    return $nets
 }

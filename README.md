@@ -144,9 +144,11 @@ Open:
   placement (-0.063 ns). How that compares with the routed and extracted
   figure is not yet known.
 - After the clock tree and the global route's repair, the floorplan check
-  finds three cells that legalization moved into the opened channel rows
-  of `grt-10` (a tie, a gate and a buffer of another clock; review finding
-  F3). Nothing yet takes them out again after the tree.
+  found three cells that legalization had moved into the opened channel
+  rows of `grt-10` (a tie, a gate and a buffer of another clock; review
+  finding F3). The tree stage now takes such cells out and blocks the rows
+  again; this was tried on `grt-10`'s database, where the check then
+  passes, but not yet in a flow run.
 - The kit's extra DRC rule sets are left out of sign-off (see above); in
   `signoff-1` four of the six ended with no marker and two did not end.
 - The ECO stage crashed once on the flow's `gcd` example in the global
