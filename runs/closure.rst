@@ -394,3 +394,49 @@ again. Blocked right up to the cells, the gaps left legalization no room to
 place a capture flop that an antenna diode abutted (DPL-0036), so one site
 is left free beside each cell. Applied to ``grt-10``'s database, it moved
 the three cells, legalization passed and the floorplan check passed.
+
+``drt-10``: detailed routing of ``grt-10``
+------------------------------------------
+
+The global route of ``grt-10`` was taken through the flow's detailed
+routing (``make steps STEPS=do-5_2_route``, 10 threads, beside a CI run).
+It took 41 minutes 42 seconds, against 2 hours 4 minutes in ``drt-3``: the
+router reached 0 violations in 13 passes (18,326 after the first), the
+antenna check then found 2 nets, and one round of diodes and rerouting
+cleared them (``ANT-0002 Found 0 net violations``), where ``drt-3`` had
+run five rounds and kept two nets.
+
+The routed database, extracted as the ECO stage now does it and timed one
+corner a session with the sign-off constraints (``correlate.tcl``), before
+any ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Worst endpoints
+   * - slow
+     - -0.239
+     - -0.487
+     - -0.096
+     - setup: ``u_engine0.u_traceback.rfifo_entry[12]`` and ``[13]``, a
+       sample stage clock gate; hold: a sample SRAM's ``A_DIN[4]``
+   * - typical
+     - +2.516
+     - 0
+     - -0.032
+     - clock slew 165 ps at a sample SRAM's clock pin, 8 pins over 150 ps
+   * - fast
+     - +3.036
+     - 0
+     - -0.018
+     -
+
+Three endpoints miss setup, against 81 in ``signoff-4`` (TNS -29.45 ns),
+and global routing read -0.415 ns after its repair, 0.18 ns pessimistic.
+The misses are for the ECO stage to mend, which now reads the same
+parasitics as sign-off. The ECO, fill, the final report and the whole
+sign-off have not been run on this database.

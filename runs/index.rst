@@ -550,3 +550,14 @@ macros. Runs with a record have their own page.
      -
      - 1.173 (after the tree)
      - :doc:`closure`; 48 minutes to global route at 6 threads
+   * - ``drt-10``
+     - f34fe2c
+     - detailed routing of ``grt-10``, 41 min 42 s at 10 threads
+     - -0.239
+     - -0.487
+     - -0.096
+     - 0 tracks
+     - 0
+     -
+     - :doc:`closure`; extracted as sign-off does, before the ECO; one
+       antenna round cleared both nets

@@ -135,14 +135,16 @@ Open:
 - The changes made since `signoff-4` (resized traceback FIFOs, the channel
   rule, scan port buffers, parasitics scaled by corner, the clock tree's
   buffers) have been taken through placement, the clock tree and global
-  routing only (runs `place-9` to `grt-10`, `runs/closure.rst`). No
-  routed database of them exists yet, and `make signoff` has not been run
-  on them.
-- Global routing of the new flow (`grt-10`) has no overflow and reads
-  setup -0.415 ns after repair (23 endpoints, TNS -5.0 ns) and hold
-  +0.050 ns, about 0.8 ns worse than the clock-tree stage on the same
-  placement (-0.063 ns). How that compares with the routed and extracted
-  figure is not yet known.
+  routing and one detailed route (runs `place-9` to `drt-10`,
+  `runs/closure.rst`), and `make signoff` has not been run on them.
+- The new flow has been routed once (`grt-10`, `drt-10`): no global-route
+  overflow, detailed routing in 42 minutes with no violation, and one
+  antenna round that cleared both nets. Extracted as sign-off does and
+  before any ECO, setup is -0.239 ns at slow (3 endpoints, TNS -0.487 ns,
+  in the read FIFO's word), hold -0.096 ns at slow and -0.018 ns at fast
+  at sample SRAM inputs, and clock slew 165 ps at 8 SRAM clock pins
+  (typical). The ECO stage, the finish and sign-off have not been run on
+  it, and it predates the channel close step and the leaf-buffer move.
 - After the clock tree and the global route's repair, the floorplan check
   found three cells that legalization had moved into the opened channel
   rows of `grt-10` (a tie, a gate and a buffer of another clock; review
