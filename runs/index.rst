@@ -561,3 +561,14 @@ macros. Runs with a record have their own page.
      -
      - :doc:`closure`; extracted as sign-off does, before the ECO; one
        antenna round cleared both nets
+   * - ``ci-981b3b6``
+     - 981b3b6
+     - ``.ci/run`` on a clean clone with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     -
+     - passes in 24 minutes, beside ``drt-10``; function checks and flow
+       side by side
