@@ -46,8 +46,9 @@ them `drc`, `lvs`, `routing`, `ir` and the outline goal in `lock`;
 `antenna`, `slack`, `clocks` and `electrical` are open, each with its row
 in `signoff/pending` (`runs/closure.rst`).
 
-Since that run the flow has changed in three ways that no routed database
-has been through yet:
+Since that run the flow has changed in the ways below. One database of the
+new flow has been routed (`drt-10`, before its ECO, see Open), and none has
+been through sign-off:
 
 - The flow's timing now reads parasitics as sign-off does, with wire
   capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one.
@@ -58,9 +59,11 @@ has been through yet:
   beside their pins, and the rest of each channel is blocked, so the
   traceback's read FIFO and the reversal logic no longer sit in one
   channel with their loads in the next (specification, Floorplan; runs
-  `place-8a` to `place-9`).
+  `place-8a` to `drt-10`).
 - The scan ports get a buffer of their own when the chains are stitched,
   and no scan net joins two channels.
+- The clock tree's leaves take `sg13g2_buf_4` in clusters of 200 um, and
+  global routing keeps more of Metal2 and Metal3 free (0.65 and 0.5).
 
 The earlier whole run `signoff-2`, on the first pass's `eco-1` database,
 ended with SIGNOFF FAIL. Its `drc`, `routing` and `lvs` faults all came from
