@@ -440,3 +440,11 @@ and global routing read -0.415 ns after its repair, 0.18 ns pessimistic.
 The misses are for the ECO stage to mend, which now reads the same
 parasitics as sign-off. The ECO, fill, the final report and the whole
 sign-off have not been run on this database.
+
+The netlist written from ``drt-10``'s database did not load in Icarus,
+because each channel buffer and its output net had the same name
+(``channel_split_99`` declared twice). The nets are now named
+``channel_split_N_net``. With the instances renamed in a copy of that
+netlist, the scan shift check passed: 7,411 flops shifted through all 8
+chains, so the stitching that keeps each channel's flops in one loop and
+the buffers at the scan ports work in simulation.

@@ -132,7 +132,7 @@ foreach net [$block getNets] {
     dict for {channel pins} $groups {
         set name "channel_split_$split"
         set buffer [odb::dbInst_create $block $buffer_master $name]
-        set local [odb::dbNet_create $block $name]
+        set local [odb::dbNet_create $block "${name}_net"]
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $local
         foreach iterm $pins {
