@@ -91,7 +91,7 @@ the runs on it.
 | Cells | about 33,000 (ceiling 66,000) | within the ceiling (`size` passes) | met | `signoff-4` (ee6d951) |
 | Outline | 1.6:1, long edge north, 47% at the start | die 2751.84 x 1731.24 um (4,764,095 um2, goal at most 4,764,100), core 2731.68 x 1708.56 um; kept for later netlists | met | `signoff-4` (ee6d951) |
 | Final utilization | | 57.5% (cells 1.458 mm2, macros 1.227 mm2) | reported | `signoff-4` (ee6d951) |
-| Scan | 8 chains, chain 7 on `reg_clk` | 7 x 1,352 to 1,353 flops and 43; all 9,511 shift through (own check) | met | `noeco-2` (04ea322) |
+| Scan | 8 chains, chain 7 on `reg_clk` | 7 x 1,352 to 1,353 flops and 43; all 9,511 shift through (own check); on the resized FIFOs 7,411 flops shift through 8 chains | met | `noeco-2` (04ea322), `drt-10` (f34fe2c) |
 | Clock tree | fanout 8, SRAM clocks about 0.5 ns early, stream flops no later than the mean | no fanout miss; SRAM lead 0.455 to 0.589 ns, skew 0.552 ns, stream flops 0.008 ns before the mean (slow, extracted, own check on `noeco-2`); clock slew 309 ps against 150 at 22 capture flops (typical) | open (clock slew) | `noeco-2` (04ea322), `signoff-4` (ee6d951) |
 | Global routing | no overflow | 0 | met | `grt-7` (04ea322) |
 | Detailed routing | no marker | 0 router markers; `routing` passes | met | `signoff-4` (ee6d951) |
