@@ -572,3 +572,13 @@ macros. Runs with a record have their own page.
      -
      - passes in 24 minutes, beside ``drt-10``; function checks and flow
        side by side
+   * - ``ci-32d3b2a``
+     - 32d3b2a
+     - ``.ci/run`` on a clean clone with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     -
+     - passes in 23 minutes

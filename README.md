@@ -172,9 +172,9 @@ Open:
   built (see `runs/place.rst`).
 - The design is one flat level, so flat timing across a hierarchy does not
   apply.
-- `make ci` passed on a clean clone with an empty HOME at 981b3b6 in 24
-  minutes, beside a routing run, against an aim of 20; the later commits
-  change records and documents only.
+- `make ci` passed on a clean clone with an empty HOME at 32d3b2a in 23
+  minutes (and at 981b3b6 in 24, beside a routing run), against an aim of
+  20; the later commits change records and documents only.
 
 ## Tools
 
