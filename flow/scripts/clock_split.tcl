@@ -17,6 +17,17 @@ proc ::clock_split_center {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Mean place of a group of sinks, each {iterm x y}
+proc ::clock_split_group_center {group} {
+    set sx 0
+    set sy 0
+    foreach sink $group {
+        set sx [expr {$sx + [lindex $sink 1]}]
+        set sy [expr {$sy + [lindex $sink 2]}]
+    }
+    return [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+}
+
 # Groups of sinks, each a list of {iterm x y}, halved at the median of the
 # longer side until each meets the fanout and the reach
 proc ::clock_split_groups {sinks reach} {
@@ -81,14 +92,7 @@ for {set round 1} {$round <= 4} {incr round} {
         # drives, with 230 ps of clock slew at them (run cts-10)
         if {[llength $groups] == 1 && $leaf && [llength $sinks]} {
             lassign [::clock_split_center $driver] bx by
-            set sx 0
-            set sy 0
-            foreach sink $sinks {
-                set sx [expr {$sx + [lindex $sink 1]}]
-                set sy [expr {$sy + [lindex $sink 2]}]
-            }
-            set cx [expr {$sx / [llength $sinks]}]
-            set cy [expr {$sy / [llength $sinks]}]
+            lassign [::clock_split_group_center $sinks] cx cy
             if {abs($cx - $bx) + abs($cy - $by) > $reach / 2} {
                 $buffer setLocation [expr {round($cx)}] [expr {round($cy)}]
                 incr ::clock_split_moved
@@ -102,14 +106,7 @@ for {set round 1} {$round <= 4} {incr round} {
         set best_distance ""
         set centres {}
         foreach group $groups {
-            set sx 0
-            set sy 0
-            foreach sink $group {
-                set sx [expr {$sx + [lindex $sink 1]}]
-                set sy [expr {$sy + [lindex $sink 2]}]
-            }
-            set cx [expr {$sx / [llength $group]}]
-            set cy [expr {$sy / [llength $group]}]
+            lassign [::clock_split_group_center $group] cx cy
             lappend centres [list $cx $cy]
             set distance [expr {abs($cx - $bx) + abs($cy - $by)}]
             if {$best_distance eq "" || $distance < $best_distance} {
