@@ -448,3 +448,18 @@ because each channel buffer and its output net had the same name
 netlist, the scan shift check passed: 7,411 flops shifted through all 8
 chains, so the stitching that keeps each channel's flops in one loop and
 the buffers at the scan ports work in simulation.
+
+``ci-c7d3fd6`` and ``ci-782e47c``: CI with the checks and the flow side by side
+-------------------------------------------------------------------------------
+
+The first try ran ``make -j2 test flow-ci-early``. The flow's own makefile
+inherited the job server and failed at once::
+
+    make[2]: *** No rule to make target '.../2_1_floorplan.sdc', needed by
+    '.../2_floorplan.sdc'.  Stop.
+
+With the flow's makefile held to ``-j1`` the second try no longer failed,
+but the unit tests and the function checks took both job slots and the flow
+waited for them, so it was stopped. ``make ci`` now starts the checks and
+the flow as two makes side by side (d8c15ef), and passed in 26, 24 and 23
+minutes at d8c15ef, 981b3b6 and 32d3b2a.

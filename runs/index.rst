@@ -582,3 +582,76 @@ macros. Runs with a record have their own page.
      -
      -
      - passes in 23 minutes
+   * - ``place-8a`` to ``place-8d``
+     - 3ddbf5e (in progress)
+     - placement with the channel rule, four failed tries
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure`; 595 cells in channels, then DPL-0036 (321 and 192
+       cells), then a resized flop over a blockage (DPL-0004)
+   * - ``place-9``
+     - 3ddbf5e
+     - placement with the channel rule, resized FIFOs
+     - -0.092
+     - -0.213
+     -
+     -
+     -
+     -
+     - :doc:`closure`; floorplan check passes after the stitching fix
+   * - ``cts-9``, ``cts-9b``
+     - 0985a34
+     - clock tree of ``place-9``, stock buffers and ``sg13g2_buf_4`` leaves
+     - -0.002
+     -
+     - 0.050
+     -
+     -
+     - 1.218, 1.193
+     - :doc:`closure`; tree 110,836 and 85,103 um2
+   * - ``late-est``
+     - f34fe2c (scripts)
+     - late change estimated on ``eco-3``'s tree database
+     - 0.192 (``m_axis_tready``)
+     -
+     - 0.472
+     -
+     -
+     -
+     - :doc:`closure`; no flop moved
+   * - ``area-eco3``
+     - 4332581
+     - ``make area-report`` on ``eco-3``
+     -
+     -
+     -
+     -
+     -
+     - 1.458
+     - :doc:`closure`; clock tree the largest growth (+145k um2)
+   * - ``ci-c7d3fd6``, ``ci-782e47c``
+     - c7d3fd6, 782e47c
+     - ``.ci/run`` on a clean clone
+     -
+     -
+     -
+     -
+     -
+     -
+     - failed: under ``make -j2`` the flow's floorplan targets raced (no
+       rule for 2_1_floorplan.sdc); the second run was stopped when the
+       flow waited on the checks' job slots; fixed in d8c15ef
+   * - ``ci-d8c15ef``
+     - d8c15ef
+     - ``.ci/run`` on a clean clone with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     -
+     - passes in 26 minutes
