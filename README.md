@@ -152,6 +152,9 @@ Open:
   `slack` (setup -0.760 ns), `electrical` (39 slew and 3 capacitance
   misses, an SRAM address pin at typical, 5 scan ports without a buffer),
   `clocks` (clock slew at 22 capture flops) and `antenna` (2 nets).
+- The project's floorplan check now holds the channel rule, which came
+  after `eco-3` was built, and fails on its final database (1,089
+  failures, a row in `signoff/pending`).
 - The changes made since `signoff-4` (resized traceback FIFOs, the channel
   rule, scan port buffers, parasitics scaled by corner, the clock tree's
   buffers) have been taken through placement, the clock tree and global
