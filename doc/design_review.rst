@@ -150,7 +150,8 @@ covers it. Test runs are named by their plusargs in ``design.json``.
        ends, and pairs start at least 512 steps apart, so at most four of
        its eight entries are ever live.
      - low
-     - Not changed. The four unused entries cost about 80 flops an engine
+     - Not changed. The four unused entries cost about 80 flops an engine by
+       the review's count
        and no function. The finding corrects the count of seven in S4.
      - open
    * - F1
