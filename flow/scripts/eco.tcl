@@ -13,6 +13,7 @@
 
 set ::eco_scripts [file dirname [file normalize [info script]]]
 source $::eco_scripts/reroute.tcl
+source $::eco_scripts/clock_arrival.tcl
 
 proc eco_report {file title} {
     set worst_setup [worst_slack -max]
@@ -70,28 +71,9 @@ proc eco_snapshot {} {
 # arrive later than ECO_STREAM_LEAD before the mean is moved up its clock
 # buffer chain, one buffer at a time, while the net above has room under
 # the fanout limit of 8.
-proc eco_clock_arrival {iterm} {
-    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-}
-
-proc eco_clock_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return ""
-}
-
 proc eco_stream_tap {report} {
     set block [ord::get_db_block]
-    set sum 0.0
-    set count 0
-    foreach pin [all_registers -clock clk -clock_pins] {
-        set master [get_property [get_cells -of_objects $pin] ref_name]
-        if {[string match sg13g2_slgcp* $master] || [string match RM_IHPSG13_* $master]} continue
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-        incr count
-    }
-    set mean [expr {$sum / $count}]
+    set mean [::register_mean_arrival]
     set target [expr {$mean - $::env(ECO_STREAM_LEAD)}]
 
     set flops {}
@@ -114,21 +96,21 @@ proc eco_stream_tap {report} {
         set pin [$inst findITerm CLK]
         if {$pin eq "NULL"} continue
         set net [$pin getNet]
-        set arrival [eco_clock_arrival $pin]
+        set arrival [::clock_arrival_at $pin]
         if {$arrival <= $target} continue
         incr late
-        set driver [eco_clock_driver $net]
+        set driver [::clock_driver $net]
         if {$driver eq ""} continue
-        set stage [expr {$arrival - [eco_clock_arrival $driver]}]
+        set stage [expr {$arrival - [::clock_arrival_at $driver]}]
         set choice $net
         while {$arrival > $target} {
             set buffer [$driver getInst]
             if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} break
             set upstream [[$buffer findITerm A] getNet]
-            set upstream_driver [eco_clock_driver $upstream]
+            set upstream_driver [::clock_driver $upstream]
             if {$upstream_driver eq ""} break
             if {[llength [$upstream getITerms]] >= 9} break
-            set arrival [expr {[eco_clock_arrival $upstream_driver] + $stage}]
+            set arrival [expr {[::clock_arrival_at $upstream_driver] + $stage}]
             set choice $upstream
             set driver $upstream_driver
         }

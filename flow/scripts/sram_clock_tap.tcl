@@ -8,32 +8,14 @@
 set ::sram_clock_lead 0.5
 set block [ord::get_db_block]
 
-proc ::clock_arrival_at {iterm} {
-    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-}
-
-proc ::clock_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return ""
-}
+source [file join [file dirname [info script]] clock_arrival.tcl]
 
 proc ::clock_buffer_input {inst} {
     if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return "" }
     return [$inst findITerm A]
 }
 
-# Mean register arrival, clock gates and SRAMs left out
-set sum 0.0
-set count 0
-foreach pin [all_registers -clock clk -clock_pins] {
-    set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match sg13g2_slgcp* $master] || [string match RM_IHPSG13_* $master]} continue
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
-}
-set register_mean [expr {$sum / $count}]
+set register_mean [::register_mean_arrival]
 set target [expr {$register_mean - $::sram_clock_lead}]
 puts [format "SRAM clock tap: register mean %.3f ns, SRAM target %.3f ns" $register_mean $target]
 
@@ -90,6 +72,39 @@ while {$pruning} {
     set passed $kept
 }
 puts "SRAM clock tap: moved [llength $moved] SRAM clock pins, removed $removed buffers"
+
+# SRAMs that share a clock net get a driver each: a copy of the net's buffer,
+# driven from the same net, so that the stage count and the lead stay. Two
+# SRAM clock pins 160 um apart on one net, reached through a channel, had
+# 165 ps of clock slew at the typical corner against 150 (run drt-10).
+set cloned 0
+set shared {}
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm A_CLK] getNet]
+    dict lappend shared [$net getName] [$inst findITerm A_CLK]
+}
+dict for {name pins} $shared {
+    if {[llength $pins] < 2} continue
+    set net [$block findNet $name]
+    set buffer [[::clock_driver $net] getInst]
+    set input [::clock_buffer_input $buffer]
+    if {$input eq ""} continue
+    foreach pin [lrange $pins 1 end] {
+        incr cloned
+        set copy [odb::dbInst_create $block [$buffer getMaster] "sram_clock_$cloned"]
+        $copy setLocation {*}[$buffer getLocation]
+        $copy setPlacementStatus PLACED
+        set leaf [odb::dbNet_create $block "sram_clock_${cloned}_net"]
+        $leaf setSigType CLOCK
+        [$copy findITerm A] connect [$input getNet]
+        [$copy findITerm X] connect $leaf
+        $pin disconnect
+        $pin connect $leaf
+    }
+}
+global_connect
+puts "SRAM clock tap: $cloned buffers added so that each SRAM clock pin has a net of its own"
 
 estimate_parasitics -placement
 foreach inst [$block getInsts] {
