@@ -183,14 +183,99 @@ scan-shift:
 test-scan-shift:
 	tests/scan/test_scan_shift_bad.sh $(SCAN_NETLIST)
 
-# Hand-off views: GDS, LEF and Liberty (one session a corner, so that each
-# view keeps its own corner's delays), with the final netlist, SPEF and SDC
-# beside them in $(RESULTS)
-.PHONY: views
-views:
-	for corner in slow fast; do $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; done
-	ls -l $(FINAL_GDS) $(RESULTS)/mtd_top.lef $(RESULTS)/mtd_top_slow.lib $(RESULTS)/mtd_top_fast.lib \
-	  $(RESULTS)/6_final.v $(FINAL_SPEF) $(RESULTS)/6_final.sdc
+# Hand-off views
+VIEWS_HOME = $(WORK_HOME)/views
+VIEWS_CORNERS = slow typ fast
+VIEWS_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(RESULTS)/mtd_top_$(corner).lib)
+VIEWS_LEF = $(RESULTS)/mtd_top.lef
+VIEWS_SPEF_slow = $(RESULTS)/6_final_slow.spef
+VIEWS_SPEF_typ = $(FINAL_SPEF)
+VIEWS_SPEF_fast = $(RESULTS)/6_final_fast.spef
+VIEWS_MODES = $(RESULTS)/mtd_top_func.sdc $(RESULTS)/mtd_top_shift.sdc
+
+.PHONY: views views-compare test-views-compare
+
+views: $(VIEWS_LIBS) $(VIEWS_LEF) $(VIEWS_MODES)
+	ls -l $(FINAL_GDS) $(VIEWS_LEF) $(VIEWS_LIBS) $(RESULTS)/6_final.v \
+	  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SPEF_$(corner))) $(VIEWS_MODES)
+
+# The Liberty views take the functional constraints without their driving
+# cells, since write_timing_model counts the clock port's driver into every
+# arc (about 25 ps) and the chip's timing then counts its own driver again.
+VIEWS_SDC = $(VIEWS_HOME)/func_undriven.sdc
+
+$(VIEWS_SDC): constraints/func.sdc
+	mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	! grep -n set_driving_cell $@
+
+# Slow and fast parasitics
+# The ECO stage's extraction writes a copy of the nominal SPEF for each corner
+# of RC_CORNER_SCALES, with the corner's scale in the capacitance unit.
+# Typical is the flow's own 6_final.spef.
+$(VIEWS_SPEF_slow) $(VIEWS_SPEF_fast) &: $(FINAL_DB)
+	mkdir -p $(VIEWS_HOME)
+	$(call logged,ECO_EXTRACT_DB=$(FINAL_DB) ECO_EXTRACT_SPEF=$(VIEWS_HOME)/6_final.spef \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=views_extract,views-extract)
+	mv $(VIEWS_HOME)/6_final_slow.spef $(VIEWS_SPEF_slow)
+	mv $(VIEWS_HOME)/6_final_fast.spef $(VIEWS_SPEF_fast)
+
+# Liberty, one corner a session
+# With several corners loaded, the fast view took the slow corner's
+# clock-to-output, which hides hold misses at the top level. Each session has
+# a results folder of its own, which holds the final database, the SDC above
+# and the corner's SPEF under the names that generate_abstract.tcl looks for.
+# load_timing.tcl sets wire values for both corners of RC_CORNER_SCALES and
+# stops where only one is loaded (STA-0107), so the sessions take the
+# platform's values instead. They time from the SPEF and with the SDC's
+# derates, and the wire values go unused.
+$(RESULTS)/mtd_top_%.lib: $(VIEWS_SDC) $(FINAL_DB) $(VIEWS_SPEF_slow) $(VIEWS_SPEF_fast) | sram-libs
+	mkdir -p $(VIEWS_HOME)/$*
+	rm -f $(VIEWS_HOME)/$*/mtd_top_$*.lib $(VIEWS_HOME)/$*/mtd_top.lef
+	ln -sf $(FINAL_DB) $(VIEWS_HOME)/$*/6_final.odb
+	ln -sf $(VIEWS_SDC) $(VIEWS_HOME)/$*/6_final.sdc
+	ln -sf $(VIEWS_SPEF_$*) $(VIEWS_HOME)/$*/6_final.spef
+	$(call logged,$(ORFS) do-generate_abstract CORNERS=$* LAYER_PARASITICS_FILE= \
+	  RESULTS_DIR=$(VIEWS_HOME)/$* LOG_DIR=$(VIEWS_HOME)/$*,views-$*)
+	cp $(VIEWS_HOME)/$*/mtd_top_$*.lib $@
+
+# The abstract is the same from every session
+$(VIEWS_LEF): $(RESULTS)/mtd_top_typ.lib
+	cp $(VIEWS_HOME)/typ/mtd_top.lef $@
+
+# Constraints by mode
+$(RESULTS)/mtd_top_%.sdc: constraints/%.sdc
+	cp $< $@
+
+# Liberty view against flat timing at the slow corner
+VIEWS_COMPARE_LIB ?= $(RESULTS)/mtd_top_slow.lib
+VIEWS_TOLERANCE ?= 0.020
+VIEWS_INPUTS = s_axis_tvalid s_axis_tdata[0] m_axis_tready
+VIEWS_OUTPUTS = s_axis_tready m_axis_tvalid m_axis_tdata[0]
+VIEWS_COMPARE = VIEWS_CORNER=slow VIEWS_DB=$(FINAL_DB) VIEWS_SDC=$(VIEWS_SDC) VIEWS_SPEF=$(VIEWS_SPEF_slow) \
+	VIEWS_TOLERANCE=$(VIEWS_TOLERANCE) VIEWS_INPUTS='$(VIEWS_INPUTS)' VIEWS_OUTPUTS='$(VIEWS_OUTPUTS)' \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_compare.tcl
+
+views-compare: $(VIEWS_SDC) $(RESULTS)/mtd_top_slow.lib
+	$(call logged,VIEWS_LIB=$(VIEWS_COMPARE_LIB) $(VIEWS_COMPARE) RUN_LOG_NAME_STEM=views_compare,views-compare)
+
+# The comparison on a copy of the slow view with the setup of s_axis_tvalid's
+# rising edge 30 ps later, which must fail on that arc alone
+VIEWS_SPOILED = $(VIEWS_HOME)/mtd_top_slow_spoiled.lib
+
+test-views-compare: $(VIEWS_SDC) $(RESULTS)/mtd_top_slow.lib
+	awk '/pin\("s_axis_tvalid"\)/ {port = 1} \
+	  port && /timing_type : setup_rising/ {arc = 1} \
+	  arc && /rise_constraint/ {rise = 1} \
+	  rise && !done && /values\(/ {split($$0, part, "\""); $$0 = part[1] "\"" sprintf("%.5f", part[2] + 0.030) "\"" part[3]; done = 1} \
+	  {print}' $(RESULTS)/mtd_top_slow.lib > $(VIEWS_SPOILED)
+	diff $(RESULTS)/mtd_top_slow.lib $(VIEWS_SPOILED) | grep -c '^>' | grep -qx 1
+	if VIEWS_LIB=$(VIEWS_SPOILED) $(VIEWS_COMPARE) RUN_LOG_NAME_STEM=views_compare_bad > $(VIEWS_HOME)/compare_bad.log 2>&1; then \
+	  echo "FAIL: the comparison passes the spoiled view (see $(VIEWS_HOME)/compare_bad.log)"; exit 1; \
+	fi
+	grep 'FAIL$$' $(VIEWS_HOME)/compare_bad.log | grep -c . | grep -qx 1
+	grep -q '^s_axis_tvalid  *setup rise .*FAIL$$' $(VIEWS_HOME)/compare_bad.log
+	echo "The comparison fails on the spoiled view, on s_axis_tvalid's setup alone, as it should"
 
 # The late change, an ECO on the routed base
 include eco/late_change.mk

@@ -14,7 +14,7 @@ foreach engine {0 1} {
         lassign [channel_contents $channel] inside strays
         foreach inst $strays {
             set box [$inst getBBox]
-            set x [expr {$engine == 0 ? $x2 + 10.0 : $x1 - 10.0 - [microns [$box dx]]}]
+            set x [expr {$engine == 0 ? $x2 + 10.0 : $x1 - 10.0 - [microns [$box getDX]]}]
             $inst setLocation [dbu $x] [$box yMin]
             incr moved
         }
