@@ -15,24 +15,17 @@ proc ::clock_buffer_input {inst} {
     return [$inst findITerm A]
 }
 
-set register_mean [::register_mean_arrival]
-set target [expr {$register_mean - $::sram_clock_lead}]
-puts [format "SRAM clock tap: register mean %.3f ns, SRAM target %.3f ns" $register_mean $target]
-
-# Move each SRAM clock pin up its buffer chain
-set moved {}
-set passed {}
-foreach inst [$block getInsts] {
-    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
-    set pin [$inst findITerm A_CLK]
+# Moves a clock pin up its buffer chain until it is clocked by the target,
+# carrying the last stage's wire and load delay up the chain, and returns
+# the buffers it passed
+proc ::clock_tap_walk {pin target} {
     set net [$pin getNet]
     set arrival [::clock_arrival_at $pin]
     set driver [::clock_driver $net]
-    if {$driver eq ""} { error "[$inst getName] A_CLK has no driver" }
-
-    # The last stage's wire and load delay is carried up the chain
+    if {$driver eq ""} { error "[[$pin getInst] getName] has no clock driver" }
     set stage [expr {$arrival - [::clock_arrival_at $driver]}]
     set choice $net
+    set passed {}
     while {$arrival > $target} {
         set input [::clock_buffer_input [$driver getInst]]
         if {$input eq ""} break
@@ -48,9 +41,90 @@ foreach inst [$block getInsts] {
     if {$choice ne $net} {
         $pin disconnect
         $pin connect $choice
-        lappend moved [$inst getName]
     }
+    return $passed
 }
+
+proc ::srams {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} { lappend found $inst }
+    }
+    return $found
+}
+
+set register_mean [::register_mean_arrival]
+set target [expr {$register_mean - $::sram_clock_lead}]
+puts [format "SRAM clock tap: register mean %.3f ns, SRAM target %.3f ns" $register_mean $target]
+
+# SRAM clock pins up their chains
+set passed {}
+foreach inst [::srams] {
+    lappend passed {*}[::clock_tap_walk [$inst findITerm A_CLK] $target]
+}
+
+# One clock buffer for each SRAM under its clock pin
+# The tap left SRAM clock pins on buffers up to 960 um away, or two SRAMs
+# 160 um apart on one net, with up to 258 ps of clock slew at the typical
+# corner against 150 (runs drt-10 and cts-11), and a pin lies up to 500 um
+# inside its channel. Each SRAM gets a buffer of its own in the pin rows
+# under its clock pin, which are open for the tree: the buffer that drove it
+# moves there if the SRAM was its only load, and a copy of it is made there
+# otherwise, driven from the same net.
+set pin_moved 0
+set pin_added 0
+set pin_buffers {}
+foreach inst [::srams] {
+    set pin [$inst findITerm A_CLK]
+    set net [$pin getNet]
+    set buffer [[::clock_driver $net] getInst]
+    set input [::clock_buffer_input $buffer]
+    if {$input eq ""} continue
+
+    set master [$buffer getMaster]
+    set macro [$inst getBBox]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set x [expr {$pin_x - [$master getWidth] / 2}]
+    if {$pin_y - [$macro yMin] < [$macro yMax] - $pin_y} {
+        set y [expr {[$macro yMin] - [$master getHeight]}]
+    } else {
+        set y [$macro yMax]
+    }
+
+    if {[llength [$net getITerms]] == 2} {
+        $buffer setLocation $x $y
+        incr pin_moved
+        lappend pin_buffers $inst $buffer
+        continue
+    }
+    incr pin_added
+    set copy [odb::dbInst_create $block $master "sram_clock_buffer_$pin_added"]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block "sram_clock_buffer_${pin_added}_net"]
+    $leaf setSigType CLOCK
+    [$copy findITerm A] connect [$input getNet]
+    [$copy findITerm X] connect $leaf
+    $pin disconnect
+    $pin connect $leaf
+    lappend pin_buffers $inst $copy
+}
+global_connect
+puts "SRAM clock tap: $pin_moved buffers moved and $pin_added added under the SRAM clock pins"
+
+# Their long input wires make the SRAMs later, so each such buffer's input
+# goes up the chain in turn
+estimate_parasitics -placement
+set walked 0
+foreach {inst buffer} $pin_buffers {
+    set late [expr {[::clock_arrival_at [$inst findITerm A_CLK]] - $target}]
+    if {$late <= 0.0} continue
+    set input [$buffer findITerm A]
+    set steps [::clock_tap_walk $input [expr {[::clock_arrival_at $input] - $late}]]
+    if {[llength $steps]} { incr walked }
+    lappend passed {*}$steps
+}
+puts "SRAM clock tap: $walked SRAM clock buffers moved up their chains"
 
 # Buffers whose output lost its last load
 set removed 0
@@ -71,43 +145,10 @@ while {$pruning} {
     }
     set passed $kept
 }
-puts "SRAM clock tap: moved [llength $moved] SRAM clock pins, removed $removed buffers"
-
-# SRAMs that share a clock net get a driver each: a copy of the net's buffer,
-# driven from the same net, so that the stage count and the lead stay. Two
-# SRAM clock pins 160 um apart on one net, reached through a channel, had
-# 165 ps of clock slew at the typical corner against 150 (run drt-10).
-set cloned 0
-set shared {}
-foreach inst [$block getInsts] {
-    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm A_CLK] getNet]
-    dict lappend shared [$net getName] [$inst findITerm A_CLK]
-}
-dict for {name pins} $shared {
-    if {[llength $pins] < 2} continue
-    set net [$block findNet $name]
-    set buffer [[::clock_driver $net] getInst]
-    set input [::clock_buffer_input $buffer]
-    if {$input eq ""} continue
-    foreach pin [lrange $pins 1 end] {
-        incr cloned
-        set copy [odb::dbInst_create $block [$buffer getMaster] "sram_clock_$cloned"]
-        $copy setLocation {*}[$buffer getLocation]
-        $copy setPlacementStatus PLACED
-        set leaf [odb::dbNet_create $block "sram_clock_${cloned}_net"]
-        $leaf setSigType CLOCK
-        [$copy findITerm A] connect [$input getNet]
-        [$copy findITerm X] connect $leaf
-        $pin disconnect
-        $pin connect $leaf
-    }
-}
-global_connect
-puts "SRAM clock tap: $cloned buffers added so that each SRAM clock pin has a net of its own"
+puts "SRAM clock tap: $removed buffers left without a load removed"
 
 estimate_parasitics -placement
-foreach inst [$block getInsts] {
-    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
-    puts [format "SRAM clock tap: %s at %.3f ns" [$inst getName] [::clock_arrival_at [$inst findITerm A_CLK]]]
+foreach inst [::srams] {
+    set pin [$inst findITerm A_CLK]
+    puts [format "SRAM clock tap: %s at %.3f ns" [$inst getName] [::clock_arrival_at $pin]]
 }
