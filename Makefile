@@ -200,8 +200,9 @@ views: $(VIEWS_LIBS) $(VIEWS_LEF) $(VIEWS_MODES)
 	  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SPEF_$(corner))) $(VIEWS_MODES)
 
 # The Liberty views take the functional constraints without their driving
-# cells, since write_timing_model counts the clock port's driver into every
-# arc (about 25 ps) and the chip's timing then counts its own driver again.
+# cells. write_timing_model counts the clock port's driver into every arc,
+# 0.25 ns of clock-to-output at the slow corner on eco-3, and the chip's
+# timing then counts its own driver again.
 VIEWS_SDC = $(VIEWS_HOME)/func_undriven.sdc
 
 $(VIEWS_SDC): constraints/func.sdc
@@ -211,17 +212,19 @@ $(VIEWS_SDC): constraints/func.sdc
 
 # Slow and fast parasitics
 # The ECO stage's extraction writes a copy of the nominal SPEF for each corner
-# of RC_CORNER_SCALES, with the corner's scale in the capacitance unit.
-# Typical is the flow's own 6_final.spef.
+# of RC_CORNER_SCALES, with the corner's scale in the capacitance unit. Its
+# nominal file is the same extraction as the flow's own 6_final.spef, which
+# stays the typical view.
 $(VIEWS_SPEF_slow) $(VIEWS_SPEF_fast) &: $(FINAL_DB)
 	mkdir -p $(VIEWS_HOME)
 	$(call logged,ECO_EXTRACT_DB=$(FINAL_DB) ECO_EXTRACT_SPEF=$(VIEWS_HOME)/6_final.spef \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=views_extract,views-extract)
 	mv $(VIEWS_HOME)/6_final_slow.spef $(VIEWS_SPEF_slow)
 	mv $(VIEWS_HOME)/6_final_fast.spef $(VIEWS_SPEF_fast)
+	rm $(VIEWS_HOME)/6_final.spef
 
 # Liberty, one corner a session
-# With several corners loaded, the fast view took the slow corner's
+# With several corners loaded, the fast view gets the slow corner's
 # clock-to-output, which hides hold misses at the top level. Each session has
 # a results folder of its own, which holds the final database, the SDC above
 # and the corner's SPEF under the names that generate_abstract.tcl looks for.
@@ -239,15 +242,28 @@ $(RESULTS)/mtd_top_%.lib: $(VIEWS_SDC) $(FINAL_DB) $(VIEWS_SPEF_slow) $(VIEWS_SP
 	  RESULTS_DIR=$(VIEWS_HOME)/$* LOG_DIR=$(VIEWS_HOME)/$*,views-$*)
 	cp $(VIEWS_HOME)/$*/mtd_top_$*.lib $@
 
-# The abstract is the same from every session
+# Abstract, the same from every session
+# write_abstract_lef obstructs every layer that holds wiring over the whole
+# block, TopMetal1 too, where the only shapes are the supply straps that are
+# the block's pins. The TopMetal1 obstruction is left out, so that the pins
+# stay open to the chip's grid; the obstructions on Metal1 to Metal5 remain.
 $(VIEWS_LEF): $(RESULTS)/mtd_top_typ.lib
-	cp $(VIEWS_HOME)/typ/mtd_top.lef $@
+	awk '/^  OBS/ {obs = 1} /^  END$$/ {obs = 0; skip = 0} obs && /LAYER/ {skip = /TopMetal1/} !skip' \
+	  $(VIEWS_HOME)/typ/mtd_top.lef > $@
+	awk '/^  OBS/,/^  END$$/' $@ | grep -c 'LAYER Metal[1-5] ;' | grep -qx 5
+	! awk '/^  OBS/,/^  END$$/' $@ | grep -q TopMetal
 
 # Constraints by mode
 $(RESULTS)/mtd_top_%.sdc: constraints/%.sdc
 	cp $< $@
 
 # Liberty view against flat timing at the slow corner
+# The setup and hold arcs are written for an undriven input and match the flat
+# timing to the view's rounding, and the clock-to-output arcs are read from
+# their load tables as the chip's timing reads them. On eco-3 every arc agreed
+# within 0.5 ps. The tolerance leaves room for the tables' interpolation on
+# other databases and stays far under the 0.18 to 0.25 ns that a driving cell
+# left in the SDC puts into the arcs.
 VIEWS_COMPARE_LIB ?= $(RESULTS)/mtd_top_slow.lib
 VIEWS_TOLERANCE ?= 0.020
 VIEWS_INPUTS = s_axis_tvalid s_axis_tdata[0] m_axis_tready

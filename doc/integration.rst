@@ -79,3 +79,143 @@ Test
 Scan uses eight chains, ``scan_in[c]`` to ``scan_out[c]``. In shift mode both
 clocks run at 25 MHz, ``scan_en`` and ``test_mode`` are 1 and the resets are
 driven by the tester directly. Chain 7 holds the ``reg_clk`` flops only.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the base revision from its final
+database into the flow's results folder
+(``build/flow/results/ihp-sg13g2/mtd_top/base``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Made by
+   * - GDS
+     - ``6_final.gds``
+     - the flow's final stage
+   * - LEF abstract
+     - ``mtd_top.lef``
+     - ``write_abstract_lef``, without its TopMetal1 obstruction
+   * - Liberty
+     - ``mtd_top_slow.lib``, ``mtd_top_typ.lib``, ``mtd_top_fast.lib``
+     - ``write_timing_model``, one session a corner
+   * - Netlist
+     - ``6_final.v``
+     - the flow's final stage
+   * - SPEF
+     - ``6_final_slow.spef``, ``6_final.spef`` (typical), ``6_final_fast.spef``
+     - extraction of the final database
+   * - SDC
+     - ``mtd_top_func.sdc``, ``mtd_top_shift.sdc``
+     - copies of ``constraints/func.sdc`` and ``constraints/shift.sdc``
+
+The abstract has the signal pins, obstructions over Metal1 to Metal5 and the
+``VDD`` and ``VSS`` straps as pins on TopMetal1, with no obstruction there,
+so that the chip's grid can land on them.
+
+The corners are those of sign-off. Slow is 1.08 V and 125 C with the wire
+capacitance scaled by 1.12, typical is 1.20 V and 25 C, and fast is 1.32 V
+and -40 C (-55 C for the SRAMs) with the capacitance scaled by 0.88. The
+slow and fast SPEF files are one extraction with the scale written into the
+capacitance unit. Each Liberty view is written in an OpenROAD session that
+loads its own corner alone, because with several corners loaded the fast
+view gets the slow corner's clock-to-output, which hides hold misses.
+
+The Liberty views are written from a copy of the functional constraints
+without ``set_driving_cell``, and so describe the functional mode, with
+``scan_en`` and ``test_mode`` at 0. The driving cell on the clock port adds
+0.25 ns to the block's clock-to-output at the slow corner on ``eco-3``,
+which the model would otherwise count on top of the chip's own clock driver.
+The models carry no clock uncertainty, and ``write_timing_model`` leaves out
+the derates of the constraints. The chip's derates act on the
+clock-to-output arcs as on any cell, but not on the setup and hold arcs,
+which therefore miss the derating of the block's clock tree.
+
+The SDC files name the block's ports and leaf pins only. Both source the
+sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``, so the chip's timing
+needs that file to read them.
+
+Comparison with flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-compare`` holds the slow Liberty view's port arcs against the
+flat timing of the final database from the same SPEF and SDC, without the
+derates as the model is written, and fails if any arc differs by more than
+20 ps. The figures below are of ``eco-3``, the old base database, which
+predates the current flow. Each cell gives the rising and then the falling
+edge of the data, in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Arc
+     - Liberty
+     - Flat
+     - Largest difference (ps)
+     - Flat with derates
+   * - ``s_axis_tvalid``
+     - setup
+     - -1.505, -1.550
+     - -1.505, -1.550
+     - 0.0
+     - -1.305, -1.352
+   * - ``s_axis_tvalid``
+     - hold
+     - 1.652, 1.733
+     - 1.652, 1.733
+     - 0.0
+     - 1.852, 1.929
+   * - ``s_axis_tdata[0]``
+     - setup
+     - -1.517, -1.792
+     - -1.517, -1.792
+     - 0.0
+     - -1.318, -1.608
+   * - ``s_axis_tdata[0]``
+     - hold
+     - 1.616, 1.927
+     - 1.616, 1.927
+     - 0.0
+     - 1.815, 2.112
+   * - ``m_axis_tready``
+     - setup
+     - -0.879, -0.680
+     - -0.879, -0.680
+     - 0.0
+     - -0.648, -0.439
+   * - ``m_axis_tready``
+     - hold
+     - 1.687, 1.368
+     - 1.687, 1.368
+     - 0.0
+     - 1.883, 1.581
+   * - ``s_axis_tready``
+     - clock to output
+     - 3.646, 3.621
+     - 3.646, 3.621
+     - 0.3
+     - 3.829, 3.802
+   * - ``m_axis_tvalid``
+     - clock to output
+     - 3.747, 3.691
+     - 3.747, 3.691
+     - 0.2
+     - 3.935, 3.876
+   * - ``m_axis_tdata[0]``
+     - clock to output
+     - 3.624, 3.598
+     - 3.625, 3.599
+     - 0.5
+     - 3.806, 3.779
+
+The model agrees with the flat timing within 0.5 ps. With the derates, the
+flat clock-to-output is 5% longer, as the chip's derates make the model's.
+The flat setup and hold values are 0.18 to 0.24 ns larger than the model's,
+so at the slow corner the chip's timing must allow up to 0.24 ns beyond the
+model on both checks of these inputs. ``make test-views-compare`` runs the
+comparison on a copy of the slow view with the setup of ``s_axis_tvalid``
+30 ps later, and the comparison fails on that arc alone, as it should.
