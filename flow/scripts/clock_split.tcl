@@ -73,7 +73,7 @@ for {set round 1} {$round <= 4} {incr round} {
                 lappend sinks [list $iterm $x $y]
             }
         }
-        if {$driver eq ""} continue
+        if {$driver eq "" || [llength $sinks] == 0} continue
         set buffer [$driver getInst]
         set master [$buffer getMaster]
         if {![string match sg13g2_buf_* [$master getName]]} continue

@@ -17,7 +17,7 @@ proc ::clock_buffer_input {inst} {
 
 # Moves a clock pin up its buffer chain until it is clocked by the target,
 # carrying the last stage's wire and load delay up the chain, and returns
-# the buffers it passed
+# the number of stages it went up
 proc ::clock_tap_walk {pin target} {
     set net [$pin getNet]
     set arrival [::clock_arrival_at $pin]
@@ -25,7 +25,7 @@ proc ::clock_tap_walk {pin target} {
     if {$driver eq ""} { error "[[$pin getInst] getName] has no clock driver" }
     set stage [expr {$arrival - [::clock_arrival_at $driver]}]
     set choice $net
-    set passed {}
+    set stages 0
     while {$arrival > $target} {
         set input [::clock_buffer_input [$driver getInst]]
         if {$input eq ""} break
@@ -35,14 +35,14 @@ proc ::clock_tap_walk {pin target} {
         if {[llength [$upstream getITerms]] > 8} break
         set arrival [expr {[::clock_arrival_at $upstream_driver] + $stage}]
         set choice $upstream
-        lappend passed [$driver getInst]
+        incr stages
         set driver $upstream_driver
     }
     if {$choice ne $net} {
         $pin disconnect
         $pin connect $choice
     }
-    return $passed
+    return $stages
 }
 
 proc ::srams {} {
@@ -58,9 +58,8 @@ set target [expr {$register_mean - $::sram_clock_lead}]
 puts [format "SRAM clock tap: register mean %.3f ns, SRAM target %.3f ns" $register_mean $target]
 
 # SRAM clock pins up their chains
-set passed {}
 foreach inst [::srams] {
-    lappend passed {*}[::clock_tap_walk [$inst findITerm A_CLK] $target]
+    ::clock_tap_walk [$inst findITerm A_CLK] $target
 }
 
 # One clock buffer for each SRAM under its clock pin
@@ -120,30 +119,26 @@ foreach {inst buffer} $pin_buffers {
     set late [expr {[::clock_arrival_at [$inst findITerm A_CLK]] - $target}]
     if {$late <= 0.0} continue
     set input [$buffer findITerm A]
-    set steps [::clock_tap_walk $input [expr {[::clock_arrival_at $input] - $late}]]
-    if {[llength $steps]} { incr walked }
-    lappend passed {*}$steps
+    if {[::clock_tap_walk $input [expr {[::clock_arrival_at $input] - $late}]] > 0} { incr walked }
 }
 puts "SRAM clock tap: $walked SRAM clock buffers moved up their chains"
 
-# Buffers whose output lost its last load
+# Clock buffers whose output lost its last load
 set removed 0
 set pruning 1
 while {$pruning} {
     set pruning 0
-    set kept {}
-    foreach inst [lsort -unique $passed] {
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
         set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
         if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
             odb::dbInst_destroy $inst
             odb::dbNet_destroy $net
             incr removed
             set pruning 1
-        } else {
-            lappend kept $inst
         }
     }
-    set passed $kept
 }
 puts "SRAM clock tap: $removed buffers left without a load removed"
 
