@@ -194,9 +194,10 @@ proc pin_band {channel macro} {
 
 # Hard blockages over the gaps between the cells in the rows along the pin
 # edges, made anew each time, since repair may resize or add cells there.
-# One site is left free beside each cell: with the gaps blocked up to the
+# Two sites are left free beside each cell: with the gaps blocked up to the
 # cells, legalization could not place a capture flop that an antenna diode
-# abutted (run grt-10).
+# abutted (run grt-10), and with one site it could not place three reversal
+# capture flops that timing repair had resized at global route (run grt-11).
 proc block_channel_gaps {} {
     set block [ord::get_db_block]
     set site [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
@@ -229,8 +230,8 @@ proc block_channel_gaps {} {
                     set from $x1
                     foreach span [concat [lsort -real -index 0 $spans] [list [list $x2 $x2]]] {
                         lassign $span left right
-                        set start [expr {$from + $site}]
-                        set end [expr {$left - $site}]
+                        set start [expr {$from + 2 * $site}]
+                        set end [expr {$left - 2 * $site}]
                         if {$end - $start >= $site - 0.001} {
                             odb::dbBlockage_create $block [dbu $start] [dbu $y] [dbu $end] [dbu [expr {$y + $height}]]
                             incr made
