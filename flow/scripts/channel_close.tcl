@@ -6,20 +6,4 @@
 # blocked again for the later stages.
 
 source $::env(FLOW_SCRIPTS)/stack.tcl
-
-set moved 0
-foreach engine {0 1} {
-    foreach channel [engine_channels $engine] {
-        lassign $channel x1 y1 x2 y2
-        lassign [channel_contents $channel] inside strays
-        foreach inst $strays {
-            set box [$inst getBBox]
-            set x [expr {$engine == 0 ? $x2 + 10.0 : $x1 - 10.0 - [microns [$box getDX]]}]
-            $inst setLocation [dbu $x] [$box yMin]
-            incr moved
-        }
-    }
-}
-puts "channel cells: $moved strays taken out of the channels"
-block_channel_gaps
-detailed_placement
+close_channels

@@ -123,6 +123,20 @@ proc channel_of {box} {
     return -1
 }
 
+# A cell is in the channel that holds its centre, as for channel_contents
+proc channel_of_cell {inst} {
+    set box [$inst getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set index 0
+    foreach channel $::channels {
+        lassign $channel x1 y1 x2 y2
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} { return $index }
+        incr index
+    }
+    return -1
+}
+
 set hard {}
 set cells {}
 foreach inst [$block getInsts] {
@@ -185,7 +199,7 @@ foreach channel $channels {
             if {![$output isOutputSignal] || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
             foreach iterm [$net getITerms] {
                 set other [$iterm getInst]
-                set elsewhere [channel_of [$other getBBox]]
+                set elsewhere [channel_of_cell $other]
                 if {[[$other getMaster] isBlock]} {
                     set elsewhere [expr {$other in [list $lower $upper] ? $index : -2}]
                 }

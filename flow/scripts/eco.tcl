@@ -14,6 +14,7 @@
 set ::eco_scripts [file dirname [file normalize [info script]]]
 source $::eco_scripts/reroute.tcl
 source $::eco_scripts/clock_arrival.tcl
+source $::eco_scripts/stack.tcl
 
 proc eco_report {file title} {
     set worst_setup [worst_slack -max]
@@ -147,7 +148,7 @@ proc eco_round {round report} {
     repair_design -verbose -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap" \
         -repair_tns 100 -verbose
-    detailed_placement
+    close_channels
     set_routing_layers -signal Metal2-Metal5
     source $::eco_scripts/route_adjust.tcl
     global_route -congestion_iterations 30 -allow_congestion \
@@ -157,7 +158,7 @@ proc eco_round {round report} {
     global_route -start_incremental
     eco_read_spef
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-    detailed_placement
+    close_channels
     check_placement
 
     # Nets of each added, resized, moved or pin-swapped cell lose their wires

@@ -194,14 +194,18 @@ proc pin_band {channel macro} {
 
 # Hard blockages over the gaps between the cells in the rows along the pin
 # edges, made anew each time, since repair may resize or add cells there.
-# Two sites are left free beside each cell: with the gaps blocked up to the
-# cells, legalization could not place a capture flop that an antenna diode
-# abutted (run grt-10), and with one site it could not place three reversal
-# capture flops that timing repair had resized at global route (run grt-11).
-proc block_channel_gaps {} {
+# One site is left free beside each cell, and two after the clock tree: with
+# the gaps blocked up to the cells, legalization could not place a capture
+# flop that an antenna diode abutted (run grt-10), and with one site it could
+# not place three reversal capture flops that timing repair had resized at
+# global route (run grt-11). A gap of two sites holds no logic cell, one of
+# four can, so before the tree, when global placement's cells are still
+# being legalized round the channels, the margin stays at one.
+proc block_channel_gaps {{margin 1}} {
     set block [ord::get_db_block]
     set site [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
     set height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+    set origin [microns [lindex [[lindex [$block getRows] 0] getOrigin] 0]]
     set made 0
     set fixed {}
     foreach inst [$block getInsts] {
@@ -227,11 +231,14 @@ proc block_channel_gaps {} {
                         lassign $span left right
                         if {$right > $x1 && $left < $x2} { lappend spans $span }
                     }
-                    set from $x1
-                    foreach span [concat [lsort -real -index 0 $spans] [list [list $x2 $x2]]] {
+                    set from [expr {$x1 - $margin * $site}]
+                    foreach span [concat [lsort -real -index 0 $spans] [list [list [expr {$x2 + $margin * $site}] $x2]]] {
                         lassign $span left right
-                        set start [expr {$from + 2 * $site}]
-                        set end [expr {$left - 2 * $site}]
+                        # on the site grid, since a partly covered site counts as free
+                        set start [expr {$from + $margin * $site}]
+                        set start [expr {$origin + floor(($start - $origin) / $site + 1e-6) * $site}]
+                        set end [expr {$left - $margin * $site}]
+                        set end [expr {$origin + ceil(($end - $origin) / $site - 1e-6) * $site}]
                         if {$end - $start >= $site - 0.001} {
                             odb::dbBlockage_create $block [dbu $start] [dbu $y] [dbu $end] [dbu [expr {$y + $height}]]
                             incr made
@@ -300,3 +307,31 @@ proc signal_nets {inst} {
     }
     return $nets
 }
+
+# Cells that do not belong in a channel go back past its mouth at their own
+# height, the gaps are blocked again and the design is legalized, until no
+# stray is left: legalization itself can push a small cell into a free site
+# beside a channel cell (a tie and a gate in run cts-12)
+proc close_channels {} {
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        set moved 0
+        foreach engine {0 1} {
+            foreach channel [engine_channels $engine] {
+                lassign $channel x1 y1 x2 y2
+                lassign [channel_contents $channel] inside strays
+                foreach inst $strays {
+                    set box [$inst getBBox]
+                    set x [expr {$engine == 0 ? $x2 + 10.0 : $x1 - 10.0 - [microns [$box getDX]]}]
+                    $inst setLocation [dbu $x] [$box yMin]
+                    incr moved
+                }
+            }
+        }
+        puts "channel cells: $moved strays taken out of the channels"
+        block_channel_gaps 2
+        detailed_placement
+        if {$moved == 0} return
+    }
+    error "channel cells: strays still found after [expr {$pass - 1}] passes"
+}
+
