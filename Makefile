@@ -110,7 +110,7 @@ FINAL_GDS = $(RESULTS)/6_final.gds
 FINAL_SPEF = $(RESULTS)/6_final.spef
 OWN_OUT = build/own
 
-.PHONY: finish signoff own-checks clock-report check-topmetal2 test-check-topmetal2 check-final-floorplan
+.PHONY: finish signoff own-checks own-checks-late clock-report check-topmetal2 test-check-topmetal2 check-final-floorplan
 
 finish: sram-libs
 	$(call logged,$(ORFS) finish,finish)
@@ -155,9 +155,22 @@ check-final-floorplan:
 own-checks:
 	$(MAKE) -k scan-shift reset-x clock-report check-final-floorplan check-topmetal2 RESET_X_NETLIST=$(RESULTS)/6_final.v
 
+own-checks-late:
+	$(MAKE) -k scan-shift reset-x clock-report check-topmetal2 late-check-floorplan late-compare \
+	  FINAL_DB=$(LATE_RESULTS)/6_final.odb FINAL_SPEF=$(LATE_RESULTS)/6_final.spef FINAL_GDS=$(LATE_RESULTS)/6_final.gds \
+	  SCAN_NETLIST=$(LATE_RESULTS)/6_final.v RESET_X_NETLIST=$(LATE_RESULTS)/6_final.v OWN_OUT=build/own-late \
+	  LATE_BASE_DB=$(LATE_BASE_DB)
+
+# Both revisions: the base, then the late change on it, each signed off with
+# its figures recorded and checked by the project's own scripts
 signoff: finish
-	signoff run signoff/mtd_top.toml -j 8 --out $(SIGNOFF_OUT)/mtd_top; \
-	status=$$?; $(MAKE) own-checks || status=1; exit $$status
+	status=0; \
+	signoff run signoff/mtd_top.toml --record -j 8 --out $(SIGNOFF_OUT)/mtd_top || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) late-change || status=1; \
+	signoff run signoff/mtd_top-late.toml --record -j 8 --out $(SIGNOFF_OUT)/mtd_top-late || status=1; \
+	$(MAKE) own-checks-late || status=1; \
+	exit $$status
 
 # Four-state reset check in Icarus, and its test on copies with a port flop's
 # reset tied off (RESET_X_NETLIST=$(RESULTS)/6_final.v for the routed netlist)
