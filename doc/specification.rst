@@ -410,8 +410,12 @@ Global placement therefore puts every other cell in the core, and the logic
 behind the capture flops, such as the traceback's read FIFO and the
 reversal's input, sits near the channel mouths. Before the clock tree the
 four rows along each pin edge are opened for the local clock buffers of the
-capture flops, the hold padding of the SRAM inputs and the repair buffers
-of their nets, and the middle of the channel stays blocked. No cell in a
+capture flops and of the SRAM itself, the hold padding of the SRAM inputs
+and the repair buffers of their nets, and the middle of the channel stays
+blocked. After the tree, cells that legalization left in a channel but that
+serve none of its pins are moved past the mouth, and the rows are blocked
+again with two free sites beside each channel cell, room for a repair to
+resize it. No cell in a
 channel drives a signal net that reaches another channel, because such a
 net runs out of one channel and into the next round the stack's inner end,
 up to 1,500 um. A net driven from the core, such as the scan enable, may
@@ -449,7 +453,10 @@ flop's clock-to-output gives about 0.35 ns, so each SRAM input needs a few
 tenths of a nanosecond of hold padding. The tree builder balances the SRAM
 clock pins against the registers with chains of delay buffers, so after the
 tree each SRAM pin is moved up its chain to the net that clocks it about
-0.5 ns before the register mean (``flow/scripts/sram_clock_tap.tcl``). In run
+0.5 ns before the register mean (``flow/scripts/sram_clock_tap.tcl``). The
+net found so may run far from the SRAM, so each SRAM then gets a clock
+buffer of its own in the pin rows under its clock pin, whose input is moved
+up the chain in the same way. In run
 ``cts-tap`` the SRAM clocks lead the mean by 0.46 to 0.58 ns at the slow
 corner, the worst SRAM read has 0.46 ns of slack and the worst SRAM input
 0.05 ns of hold slack after repair, with placement parasitics.
