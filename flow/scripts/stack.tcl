@@ -229,7 +229,8 @@ proc block_channel_gaps {{margin 1}} {
                     set key [format %.3f $y]
                     foreach span [expr {[dict exists $fixed $key] ? [dict get $fixed $key] : {}}] {
                         lassign $span left right
-                        if {$right > $x1 && $left < $x2} { lappend spans $span }
+                        # cells centred outside the channel do not hold its gaps open
+                        if {($left + $right) / 2 > $x1 && ($left + $right) / 2 < $x2} { lappend spans $span }
                     }
                     set from [expr {$x1 - $margin * $site}]
                     foreach span [concat [lsort -real -index 0 $spans] [list [list [expr {$x2 + $margin * $site}] $x2]]] {
@@ -310,10 +311,15 @@ proc signal_nets {inst} {
 
 # Cells that do not belong in a channel go back past its mouth at their own
 # height, the gaps are blocked again and the design is legalized, until no
-# stray is left: legalization itself can push a small cell into a free site
-# beside a channel cell (a tie and a gate in run cts-12)
+# stray is left. Legalization itself can push a small cell into the four
+# free sites between two channel cells (a tie and a gate in run cts-12, 17,
+# 7, 5 and 2 cells in four passes of the ECO in run eco-12). Those sat at a
+# mouth, in gaps that a core cell straddling the mouth held open, so such
+# cells no longer hold a gap open, and strays go 25 um past the mouth, where
+# legalizing them pushes fewer cells back in. Strays left after eight passes
+# are left to the floorplan check.
 proc close_channels {} {
-    for {set pass 1} {$pass <= 4} {incr pass} {
+    for {set pass 1} {$pass <= 8} {incr pass} {
         set moved 0
         foreach engine {0 1} {
             foreach channel [engine_channels $engine] {
@@ -321,7 +327,7 @@ proc close_channels {} {
                 lassign [channel_contents $channel] inside strays
                 foreach inst $strays {
                     set box [$inst getBBox]
-                    set x [expr {$engine == 0 ? $x2 + 10.0 : $x1 - 10.0 - [microns [$box getDX]]}]
+                    set x [expr {$engine == 0 ? $x2 + 25.0 : $x1 - 25.0 - [microns [$box getDX]]}]
                     $inst setLocation [dbu $x] [$box yMin]
                     incr moved
                 }
@@ -332,6 +338,6 @@ proc close_channels {} {
         detailed_placement
         if {$moved == 0} return
     }
-    error "channel cells: strays still found after [expr {$pass - 1}] passes"
+    puts "channel cells: WARNING strays left after [expr {$pass - 1}] passes, for the floorplan check to report"
 }
 
