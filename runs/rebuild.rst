@@ -1,0 +1,114 @@
+Rebuild of the base: SRAM clock buffers and closed channels
+===========================================================
+
+The base was rebuilt from the power grid on (stage 2_4) with the flow of
+this page, reusing the synthesis and floorplan of ``drt-10`` (RTL 4303e82),
+since the channel cells, the close step and the net names had changed after
+that run. Each failure below stopped a run and led to the fix named.
+
+``cts-11``: the close step's first flow run
+-------------------------------------------
+
+The tree stage stopped at its end, in the channel close step::
+
+    Error: cts.tcl, 90 Invalid method. Must be one of: ... getDX ...
+
+A cell's width was read with ``dx``, a method of ``Rect`` that ``dbBox`` does
+not have. The step had been tried only on ``grt-10``'s database, where the
+three strays it found took the other branch. Fixed in 773713f, and the stage
+was run again.
+
+With the tree built, an SRAM clock pin had 258 ps of clock slew at the
+typical corner (placement parasitics), on
+``u_engine0.u_traceback.g_bank[2]``: the SRAM clock tap had moved it up its
+chain to a buffer 960 um away, which also drove two clock gates. In
+``drt-10`` one SRAM pin had 165 ps from two SRAMs 160 um apart on one net.
+The tap now gives each SRAM a clock buffer of its own in the pin rows under
+its clock pin, moved there if the SRAM was its driver's only load and a
+copy of the driver otherwise, and walks that buffer's input up the chain
+until the SRAM is back at its target (40f9c3c). Tried on ``cts-11``'s
+database, the SRAM clock slew fell to 21 to 53 ps at typical, with the
+SRAM arrivals within 0.13 ns of the target.
+
+``grt-11``: legalization after repair at global route
+-----------------------------------------------------
+
+Global routing of ``cts-11`` stopped after its design repair::
+
+    [INFO DPL-0034] Detailed placement failed on the following 3 instances:
+    [INFO DPL-0035]  u_engine1.u_reversal.word\[2\]$_DFF_P_
+    [ERROR DPL-0036] Detailed placement failed.
+
+Repair had resized three reversal capture flops (``sg13g2_sdfrbpq_1`` to
+``_2``, one site wider), and the close step had blocked the pin rows up to
+one site from each cell. After the tree the step now leaves two sites on
+each side (018235d). A gap of four sites holds a small cell, though, and
+legalization then pushed a tie and an inverter into such gaps on the next
+database, so the close step now loops: strays out, gaps blocked, legalize,
+until no stray is left. The ECO runs the same loop after each of its
+legalizations (dbf5539). Two more faults showed on the way. Blockage edges
+at a channel's ends were off the site grid, and the legalizer counts a
+partly covered site as free, so a gate kept returning half a site into the
+channel. And the floorplan check placed a cell by its outline in the net
+test but by its centre in its list of channel cells, so a gate straddling a
+mouth failed the one and passed the other. Blockages are now snapped to the
+site grid, and the check uses the centre in both.
+
+Before the tree the margin stays at one site, since global placement's
+cells are legalized round the channels there: at two sites the floorplan
+check of CI's placed database found logic in the channels (run
+``ci-018235d``, failed).
+
+``cts-12``: the tree with one clock buffer for each SRAM
+--------------------------------------------------------
+
+The first try stopped in the clock split, on a clock net left with a driver
+and no sink by the tap (``can't use empty string as operand of "-"``). The
+tap now removes every clock buffer left without a load, and the split skips
+a net without sinks. The second try built the tree::
+
+    SRAM clock tap: register mean 3.926 ns, SRAM target 3.426 ns
+    SRAM clock tap: 0 buffers moved and 16 added under the SRAM clock pins
+    SRAM clock tap: 8 SRAM clock buffers moved up their chains
+    Clock split: 21 nets split, 30 buffers added, 79 leaf buffers moved to
+    their sinks (reach 300 um)
+
+No register or SRAM clock pin is over 120 ps at typical with placement
+parasitics. The floorplan check failed on two cells (a tie and an inverter
+in the pin rows), the case that led to the loop above; on the same database
+after the loop the check passes.
+
+``grt-12`` and ``drt-12``
+-------------------------
+
+Global routing of ``cts-12`` had no overflow (Metal2 45%, Metal3 47% of
+their tracks) and ended its repair at setup -0.420 ns (TNS -14.9 ns) and
+hold -0.027 ns, against -0.415 ns in ``grt-10``; the stage took 38 minutes,
+24 of them in setup repair. The floorplan check found four cells of logic
+at channel mouths, left by the stage's own legalization with the wider
+margin; the ECO's close loop takes them out.
+
+Detailed routing took 47 minutes at 10 threads, with two antenna rounds
+(13 nets, then 2, then none), and ended with no violation. Extracted as
+sign-off does, the routed database read setup -0.392 ns (TNS -2.93 ns)
+and hold -0.021 ns before the ECO.
+
+``eco-12``
+----------
+
+The first try stopped in its first legalization::
+
+    channel cells: 17 strays taken out of the channels
+    channel cells: 7 strays taken out of the channels
+    channel cells: 5 strays taken out of the channels
+    channel cells: 2 strays taken out of the channels
+    Error: fillcell.tcl, 16 channel cells: strays still found after 4 passes
+
+The strays were traceback gates at the survivor channels' mouths, pushed
+back into the free sites beside the channel cells each time the moved ones
+were legalized. Cells straddling a mouth held such gaps open, and strays
+went only 10 um past it. Both were changed, and the loop now ends with a
+warning, leaving any stray to the floorplan check; on ``grt-12``'s database
+it ends in four passes (4, 5, 1 and no strays). Its setup repair had
+stopped at -0.226 ns with placement parasitics, on a branch-metric path,
+after one resize: the ECO sizes and swaps pins but does not buffer.
