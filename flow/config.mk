@@ -115,12 +115,13 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # converge ends with its markers in a bounded time
 export DETAILED_ROUTE_END_ITERATION = 30
 # ECO on the routed database ahead of fill: stream-flop clock taps, setup
-# and hold repair on extracted parasitics, then incremental routing. A second
-# round repairs from the parasitics of the rerouted nets, and the hold margin
-# is the flow's, since 0.03 ns left -0.013 ns at sign-off's fast corner
-# (run signoff-1)
+# and hold repair on extracted parasitics, then incremental routing. The
+# hold margin is the flow's, since 0.03 ns left -0.013 ns at sign-off's fast
+# corner (run signoff-1). One round: its setup repair only sizes and swaps,
+# and stalled after one resize in run eco-12, so a second round mostly
+# costs another detailed route of 20 to 40 minutes.
 export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/eco.tcl
-export ECO_ROUNDS ?= 2
+export ECO_ROUNDS ?= 1
 export ECO_SETUP_MARGIN ?= 0.0
 export ECO_HOLD_MARGIN ?= 0.05
 export ECO_STREAM_LEAD ?= 0.03

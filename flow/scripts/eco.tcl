@@ -151,6 +151,16 @@ proc eco_round {round report} {
     close_channels
     set_routing_layers -signal Metal2-Metal5
     source $::eco_scripts/route_adjust.tcl
+    # No Metal4 over the SRAMs, whose supply pins lie there: the global router
+    # guided nets that the ECO rerouted across them on Metal4, and detailed
+    # routing ended 30 passes with 23 shorts to VDD and VSS (run eco-12)
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set_global_routing_region_adjustment \
+            [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]] \
+            -layer Metal4 -adjustment 1.0
+    }
     global_route -congestion_iterations 30 -allow_congestion \
         -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full_$round.rpt
 
