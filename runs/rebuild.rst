@@ -112,3 +112,22 @@ warning, leaving any stray to the floorplan check; on ``grt-12``'s database
 it ends in four passes (4, 5, 1 and no strays). Its setup repair had
 stopped at -0.226 ns with placement parasitics, on a branch-metric path,
 after one resize: the ECO sizes and swaps pins but does not buffer.
+
+The second try got through its close loop (17, 10, 2 and no strays) and
+hold repair (15 buffers), but its detailed route ran all 30 passes and
+ended with 23 shorts on Metal4 over engine 1's SRAMs, between three nets
+that it had rerouted (a shared survivor write net and two reversal data
+inputs, driven from the channel mouths) and the macros' ``VDD`` and
+``VSS`` pins::
+
+    violation type: Short
+        srcs: net:net41530 net:VSS
+        bbox = (2181.9800, 11.3400) - (2182.1800, 40.0450) on Layer Metal4
+
+The routing stages had put no Metal4 wire over an SRAM (none in
+``drt-12``'s DEF), but the ECO's global route guided these nets across the
+macros. Its antenna check then found 23 nets, and the run was stopped
+before its antenna rounds, each of which would have run the same 30
+passes. The ECO's global routes now have no Metal4 capacity over the SRAMs,
+and it runs one round, since its setup repair only sizes and swaps and had
+stalled after one resize.
