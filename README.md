@@ -211,9 +211,12 @@ Yosys with `read_slang`, Verilator, KLayout, and Python 3 with pytest.
 | `make ci` | `make test` and, side by side with it, the flow through global placement with the floorplan check and its bad-input test, then `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place`, `make finish` | the flow's stages, into `build/flow`; `finish` runs it to the GDS |
 | `make steps STEPS=do-5_1_grt` | one stage of the flow on the database already built, without remaking earlier stages |
-| `make signoff` | the flow to GDS, the whole `signoff run`, then `make own-checks` |
+| `make signoff` | the flow to GDS, the whole `signoff run --record` and `make own-checks` on the base, then the late change, its whole `signoff run --record` and `make own-checks-late` |
 | `make own-checks` | the project's checks of the final layout: scan shift through every chain, the four-state reset simulation, clock arrival at every corner, the floorplan check and the TopMetal2 check |
-| `make test-scan-shift`, `make test-reset-x`, `make test-check-topmetal2`, `make test-check-floorplan` | each of those checks on a spoiled input, where it must fail |
+| `make late-change` | the late change as an ECO on the routed base, into `build/late`, with its GDS and the comparison of the two databases (`make late-compare`) |
+| `make own-checks-late` | the project's checks on the late revision, with the floorplan check patched for the stream on the east edge and the comparison with the base |
+| `make views`, `make views-compare` | the hand-off views of the base (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode), and the slow Liberty view's port arcs held against flat timing |
+| `make test-scan-shift`, `make test-reset-x`, `make test-check-topmetal2`, `make test-check-floorplan`, `make test-late-compare`, `make test-views-compare` | each of those checks on a spoiled input, where it must fail |
 | `make picture` | the layout picture above |
 | `make area-report` | standard-cell area by kind of cell (scan flops, ties, clock tree, repair, hold, diodes and the rest) at each stage |
 | `openroad flow/scripts/correlate.tcl` | the worst setup and hold slack and the clock slew of a database at one corner from given parasitics (`CORR_DB`, `CORR_CORNER`, `CORR_SPEF`, `CORR_OUT`), as used in run `corr-1` |
