@@ -125,6 +125,27 @@ proc eco_stream_tap {report} {
         $mean $late [llength [lsort -unique $flops]] $target $moved]
 }
 
+# Cells that the round has not changed are locked while it legalizes, so
+# that only new, resized and stray cells move: legalizing everything moved
+# the drivers of 5,678 nets by a few sites, all of which lost their wires,
+# and the reroute of three long SRAM input nets ended with shorts to the
+# SRAMs' supply pins on Metal4 after 30 passes (run eco-12)
+proc eco_legalize {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {![dict exists $before $name]} continue
+        if {[dict get $before $name] ne [eco_cell_state $inst]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    close_channels
+    foreach inst $locked {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+}
+
 proc eco_round {round report} {
     set block [ord::get_db_block]
     set before [eco_snapshot]
@@ -148,19 +169,9 @@ proc eco_round {round report} {
     repair_design -verbose -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap" \
         -repair_tns 100 -verbose
-    close_channels
+    eco_legalize $before
     set_routing_layers -signal Metal2-Metal5
     source $::eco_scripts/route_adjust.tcl
-    # No Metal4 over the SRAMs, whose supply pins lie there: the global router
-    # guided nets that the ECO rerouted across them on Metal4, and detailed
-    # routing ended 30 passes with 23 shorts to VDD and VSS (run eco-12)
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        set_global_routing_region_adjustment \
-            [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]] \
-            -layer Metal4 -adjustment 1.0
-    }
     global_route -congestion_iterations 30 -allow_congestion \
         -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full_$round.rpt
 
@@ -168,7 +179,7 @@ proc eco_round {round report} {
     global_route -start_incremental
     eco_read_spef
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-    close_channels
+    eco_legalize $before
     check_placement
 
     # Nets of each added, resized, moved or pin-swapped cell lose their wires

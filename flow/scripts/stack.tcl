@@ -328,6 +328,7 @@ proc close_channels {} {
                 foreach inst $strays {
                     set box [$inst getBBox]
                     set x [expr {$engine == 0 ? $x2 + 25.0 : $x1 - 25.0 - [microns [$box getDX]]}]
+                    $inst setPlacementStatus PLACED
                     $inst setLocation [dbu $x] [$box yMin]
                     incr moved
                 }
