@@ -128,6 +128,15 @@ The routing stages had put no Metal4 wire over an SRAM (none in
 ``drt-12``'s DEF), but the ECO's global route guided these nets across the
 macros. Its antenna check then found 23 nets, and the run was stopped
 before its antenna rounds, each of which would have run the same 30
-passes. The ECO's global routes now have no Metal4 capacity over the SRAMs,
-and it runs one round, since its setup repair only sizes and swaps and had
-stalled after one resize.
+passes. The ECO now runs one round, since its setup repair only sizes and
+swaps and had stalled after one resize.
+
+A third try took away the global router's Metal4 capacity over the SRAMs
+(``set_global_routing_region_adjustment`` at 1.0). The detailed route gave
+the same violation count pass for pass (5,595, 755, 570 and so on), so the
+setting changed nothing, and it was taken out again. The cause is rather
+the number of nets rerouted: the ECO's legalization moved every cell that
+it could, so 5,678 nets whose drivers had shifted by a few sites lost their
+wires, these three among them. The ECO now locks every cell that the round
+has not changed while it legalizes, as the sign-off command's closing notes
+advise, so that only new, resized and stray cells move.
