@@ -130,13 +130,26 @@ proc eco_stream_tap {report} {
 # the drivers of 5,678 nets by a few sites, all of which lost their wires,
 # and the reroute of three long SRAM input nets ended with shorts to the
 # SRAMs' supply pins on Metal4 after 30 passes (run eco-12)
+# Cells in the channels stay free, since with them locked too, resized
+# capture flops and the repair's wire buffers in a channel found no site
+# (DPL-0036 on 13 cells in the next try).
 proc eco_legalize {before} {
+    set channels [concat [engine_channels 0] [engine_channels 1]]
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED"} continue
         set name [$inst getName]
         if {![dict exists $before $name]} continue
         if {[dict get $before $name] ne [eco_cell_state $inst]} continue
+        set box [$inst getBBox]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set free 0
+        foreach channel $channels {
+            lassign $channel x1 y1 x2 y2
+            if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} { set free 1 }
+        }
+        if {$free} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
