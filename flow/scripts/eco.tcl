@@ -130,9 +130,10 @@ proc eco_stream_tap {report} {
 # the drivers of 5,678 nets by a few sites, all of which lost their wires,
 # and the reroute of three long SRAM input nets ended with shorts to the
 # SRAMs' supply pins on Metal4 after 30 passes (run eco-12)
-# Cells in the channels stay free, since with them locked too, resized
-# capture flops and the repair's wire buffers in a channel found no site
-# (DPL-0036 on 13 cells in the next try).
+# Cells in or across the channels stay free, since with them locked too,
+# resized capture flops and the repair's wire buffers in a channel found no
+# site (DPL-0036 on 13 cells in the next try), and cells straddling a mouth
+# stayed under the gaps' blockages (DPL-0004 on 37 cells in the try after).
 proc eco_legalize {before} {
     set channels [concat [engine_channels 0] [engine_channels 1]]
     set locked {}
@@ -142,12 +143,11 @@ proc eco_legalize {before} {
         if {![dict exists $before $name]} continue
         if {[dict get $before $name] ne [eco_cell_state $inst]} continue
         set box [$inst getBBox]
-        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
         set free 0
         foreach channel $channels {
             lassign $channel x1 y1 x2 y2
-            if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} { set free 1 }
+            if {[microns [$box xMin]] < $x2 && [microns [$box xMax]] > $x1
+                && [microns [$box yMin]] < $y2 && [microns [$box yMax]] > $y1} { set free 1 }
         }
         if {$free} continue
         $inst setPlacementStatus LOCKED

@@ -319,6 +319,9 @@ proc signal_nets {inst} {
 # legalizing them pushes fewer cells back in. Strays left after eight passes
 # are left to the floorplan check.
 proc close_channels {} {
+    set row [lindex [[ord::get_db_block] getRows] 0]
+    set site [microns [[$row getSite] getWidth]]
+    set origin [microns [lindex [$row getOrigin] 0]]
     for {set pass 1} {$pass <= 8} {incr pass} {
         set moved 0
         foreach engine {0 1} {
@@ -328,6 +331,7 @@ proc close_channels {} {
                 foreach inst $strays {
                     set box [$inst getBBox]
                     set x [expr {$engine == 0 ? $x2 + 25.0 : $x1 - 25.0 - [microns [$box getDX]]}]
+                    set x [expr {$origin + round(($x - $origin) / $site) * $site}]
                     $inst setPlacementStatus PLACED
                     $inst setLocation [dbu $x] [$box yMin]
                     incr moved
