@@ -117,11 +117,13 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # ECO on the routed database ahead of fill: stream-flop clock taps, setup
 # and hold repair on extracted parasitics, then incremental routing. The
 # hold margin is the flow's, since 0.03 ns left -0.013 ns at sign-off's fast
-# corner (run signoff-1). One round: its setup repair only sizes and swaps,
-# and stalled after one resize in run eco-12, so a second round mostly
-# costs another detailed route of 20 to 40 minutes.
+# corner (run signoff-1). The stage is off for now: on drt-12 its
+# detailed route ended 30 passes with 23 shorts to the SRAM supply pins on
+# Metal4, on three long SRAM input nets that it had rerouted, in each of
+# four tries (run eco-12). ECO_ROUNDS=1 runs one round, whose setup repair
+# only sizes and swaps.
 export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/eco.tcl
-export ECO_ROUNDS ?= 1
+export ECO_ROUNDS ?= 0
 export ECO_SETUP_MARGIN ?= 0.0
 export ECO_HOLD_MARGIN ?= 0.05
 export ECO_STREAM_LEAD ?= 0.03
