@@ -140,3 +140,14 @@ it could, so 5,678 nets whose drivers had shifted by a few sites lost their
 wires, these three among them. The ECO now locks every cell that the round
 has not changed while it legalizes, as the sign-off command's closing notes
 advise, so that only new, resized and stray cells move.
+
+The fourth try locked every cell outside the channels (channel cells stay
+free, since locked they left 13 resized flops and wire buffers without a
+site, and cells straddling a mouth too, since locked they stayed under the
+gaps' blockages). It still rerouted 5,282 nets, these three among them,
+because repair had resized their drivers, and its detailed route stopped
+at 23 violations again after 12 passes (5,122, 611, 57, 28, 23). The run was
+stopped there, and the ECO stage is off by default (``ECO_ROUNDS = 0``),
+so the base is finished from ``drt-12``'s routed database as it is. Its
+setup and hold misses before the ECO (-0.392 ns, -0.021 ns) therefore stand,
+with the design-rule misses that the ECO's repair would have buffered.
