@@ -465,7 +465,12 @@ ACS. The recursion holds one PM_WIDTH-bit add, six parallel modulo
 comparisons and a four-way select. In a trial placement of the unit alone at
 PM_WIDTH 10, kept outside the table of runs, it arrived at about 5.2 ns, 0.9
 ns inside the period after uncertainty and derate. In the full placement of
-run ``place-pm9`` it is not among the failing paths.
+run ``place-pm9`` it is not among the failing paths. Engine 1's ACS is not
+held at mid-height by a region, since the placer rejected one (GPL-0305). On
+the final database of ``drt-12``, timed at the slow corner from the
+parasitics of ``signoff-5``, its recursion has +0.747 ns of setup slack, so
+it needs none. Engine 0's has +0.136 ns, held back by one metric register
+that drives 354 fF.
 
 Channels. A survivor or reversal channel carries the address, data, mask and
 control pins of two macros, by the plan's count about 207 to 251 nets,

@@ -655,3 +655,121 @@ macros. Runs with a record have their own page.
      -
      -
      - passes in 26 minutes
+   * - ``cts-11``
+     - 773713f
+     - clock tree (stopped once in the close step, then built)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`rebuild`; an SRAM clock pin at 258 ps (typical, placement
+       parasitics), which led to one clock buffer for each SRAM
+   * - ``grt-11``
+     - 773713f
+     - global route, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`rebuild`; DPL-0036 on three resized capture flops
+   * - ``cts-12``
+     - 749c9c7, with the gap margin of 018235d
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`rebuild`; no clock pin over 120 ps at typical (placement
+       parasitics); two strays, then the close loop
+   * - ``grt-12``
+     - 018235d
+     - global route
+     - -0.420
+     - -14.9
+     - -0.027
+     - 0
+     - not run
+     -
+     - :doc:`rebuild`; 38 minutes, 24 of them in setup repair
+   * - ``drt-12``
+     - 018235d
+     - detailed route
+     - -0.392 (extracted)
+     - -2.93
+     - -0.021
+     - 0
+     - 0
+     -
+     - :doc:`rebuild`; 47 minutes at 10 threads, two antenna rounds
+   * - ``eco-12``
+     - dbf5539 to 0ea6a49
+     - ECO, four tries, stopped
+     -
+     -
+     -
+     -
+     - 23 shorts
+     -
+     - :doc:`rebuild`; shorts to the SRAM supply pins on Metal4 on three
+       rerouted nets in every try; the stage is off since 0ea6a49
+   * - ``signoff-5``
+     - 0ea6a49
+     - whole sign-off of ``drt-12``'s final database, ``--record``
+     - -0.099
+     - -0.181
+     - -0.021 (fast)
+     - 0
+     - DRCCELL
+     - 1.5
+     - :doc:`rebuild`; SIGNOFF FAIL on a stale antenna row (the check
+       passed); open slack, electrical, clocks
+   * - ``views-eco3``
+     - 773713f
+     - ``make views`` and ``make views-compare`` on ``eco-3``
+     -
+     -
+     -
+     -
+     -
+     -
+     - every slow Liberty arc within 0.5 ps of flat timing
+       (``doc/integration.rst``)
+   * - ``ci-018235d``
+     - 018235d
+     - ``.ci/run`` on a clean clone with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     -
+     - failed: the floorplan check found logic in the channels of the
+       placed database with two free sites beside each channel cell;
+       fixed in dbf5539
+   * - ``ci-dbf5539``
+     - dbf5539
+     - ``.ci/run`` on a clean clone with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     -
+     - passes in 22.5 minutes
+   * - ``late-12``
+     - 0ea6a49
+     - late change on ``drt-12``'s final database, to GDS
+     - -0.098
+     -
+     - -0.021
+     -
+     - 0 router markers
+     -
+     - :doc:`rebuild`; 0.116% of standard cells changed, clock cells and
+       flops identical, stream ports within the late budgets

@@ -151,3 +151,99 @@ stopped there, and the ECO stage is off by default (``ECO_ROUNDS = 0``),
 so the base is finished from ``drt-12``'s routed database as it is. Its
 setup and hold misses before the ECO (-0.392 ns, -0.021 ns) therefore stand,
 with the design-rule misses that the ECO's repair would have buffered.
+
+``signoff-5``: the whole sign-off of the rebuilt base
+-----------------------------------------------------
+
+Command: ``signoff run signoff/mtd_top.toml --record -j 10`` at commit
+0ea6a49, on the final database that ``make signoff`` builds now
+(``drt-12`` finished without the ECO). The verdict was SIGNOFF FAIL, for
+one item only: the antenna check found no violating net and so failed on
+the pending row of ``signoff-4``, which has been removed since::
+
+    FAIL  antenna      1 of 2 items passed, 525 s
+            fail pending/*: nothing fails under the pending row mtd_top:antenna: remove the row
+
+The open checks, with their rows in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``signoff-4`` (``eco-3``)
+     - ``signoff-5`` (``drt-12``, no ECO)
+   * - ``slack``, setup at slow
+     - -0.760 ns, 81 endpoints, TNS -29.45 ns
+     - -0.099 ns, 3 endpoints, TNS -0.181 ns
+   * - ``slack``, hold
+     - met, +0.026 ns
+     - -0.021 ns at fast, -0.007 ns at slow, at one sample SRAM's
+       ``A_DIN[3]``
+   * - ``electrical`` at slow
+     - 39 slew and 3 capacitance misses
+     - 21 slew misses (0.960 ns against 0.595 at an SRAM address pin), 1
+       capacitance miss (354 fF against 300 at an ACS metric register), 4
+       fanout misses (two channel buffers drive 32 loads)
+   * - ``clocks``, clock slew at typical
+     - 309 ps at 22 capture flops
+     - 185.6 ps at 4 capture flops
+   * - ``antenna``
+     - 2 nets
+     - none
+
+Mutants: 29 of 30 caught, and 17 of 20 in control logic, against bars of
+26 and 14. The control survivors are ``u_output.prefer`` inverted and
+``u_ingest.second_valid`` left without a reset, besides the known
+``end_has_best`` survivor; no better test has been written for them yet.
+
+The project's own checks on the same database: scan shift passes through
+all 8 chains (7,411 flops), the four-state reset simulation passes, the
+clock report fails (SRAM lead 0.532 to 0.822 ns at slow, against 0.3 to
+0.8, and the decided-bit stream flops up to 0.075 ns after the register
+mean, which the ECO's stream tap would have moved), and the floorplan check
+fails on 13 cells (4 logic cells at channel mouths, 9 antenna diodes that
+the routing stage put inside channels).
+
+``late-12``: the late change on the rebuilt base
+------------------------------------------------
+
+``make late-change`` on ``drt-12``'s final database, at 4 threads beside
+``signoff-5``. It moved the decided-bit stream's pins to the east edge
+(y 1009.68 to 977.76 um, within engine 1's corridor at y 973.60 to 1013.60
+um), repaired the stream's nets and rerouted 222 of 293 touched nets, with
+one antenna round (6 diodes)::
+
+    cells: 47 added, 46 resized, 0 moved, 0 removed of 79875 standard cells (0.116%)
+
+Port slack against the late budgets (3.5 ns on ``s_axis_*``, 3.8 ns on
+``m_axis_*``), extracted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+   * - ``m_axis`` outputs
+     - 1.570
+     - 0.253
+   * - ``m_axis_tready``
+     - 0.449
+     - 0.458
+   * - ``s_axis`` inputs
+     - 1.256
+     - 0.102
+   * - ``s_axis_tready``
+     - 2.544
+     - 0.179
+
+Before repair, with placement parasitics, ``m_axis_tready`` missed by
+1.138 ns at slow, and -0.298 ns after it; the extracted figure is the one
+above. The whole design reads setup -0.098 ns and hold -0.021 ns, the
+base's own misses. The comparison with the base passes::
+
+    clock cells: 2276 in the base, 2276 in the change, 0 differ in master, place or orientation
+    registers: 7411 in the base, 7411 in the change, 0 differ in master, place or orientation
+    standard cells: 79875 in the base, 47 added, 46 resized, 0 moved, 0 removed, 0.116% changed (limit 3.0%)
+ The change's whole sign-off (``signoff/mtd_top-late.toml``)
+has not been run.
