@@ -725,10 +725,11 @@ macros. Runs with a record have their own page.
      - -0.181
      - -0.021 (fast)
      - 0
-     - DRCCELL
-     - 1.5
-     - :doc:`rebuild`; SIGNOFF FAIL on a stale antenna row (the check
-       passed); open slack, electrical, clocks
+     - 170 (NW.b)
+     - 1.186
+     - :doc:`rebuild`; SIGNOFF FAIL on DRC (NWell gaps without fill in
+       the channels) and a stale antenna row (the check passed); open
+       slack, electrical, clocks
    * - ``views-eco3``
      - 773713f
      - ``make views`` and ``make views-compare`` on ``eco-3``

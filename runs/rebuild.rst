@@ -157,12 +157,24 @@ with the design-rule misses that the ECO's repair would have buffered.
 
 Command: ``signoff run signoff/mtd_top.toml --record -j 10`` at commit
 0ea6a49, on the final database that ``make signoff`` builds now
-(``drt-12`` finished without the ECO). The verdict was SIGNOFF FAIL, for
-one item only: the antenna check found no violating net and so failed on
-the pending row of ``signoff-4``, which has been removed since::
+(``drt-12`` finished without the ECO). It took 44 minutes. The verdict was
+SIGNOFF FAIL on two checks::
 
     FAIL  antenna      1 of 2 items passed, 525 s
             fail pending/*: nothing fails under the pending row mtd_top:antenna: remove the row
+    FAIL  drc          3 of 4 items passed, 2644 s
+            fail rule/NW.b: 170 of '5.1.NW.b : Min. NWell space or notch (same net). ...
+            is 0.62 um' at (2622.72, 1217.16) in mtd_top, ...
+
+The antenna check found no violating net and so failed on the stale
+pending row of ``signoff-4``, which has been removed. The DRC markers sit
+in the channels' pin rows: the gap blockages between channel cells, which
+keep later stages from placing logic there, also kept fill out, so two
+cells one site apart had their NWells 0.48 um apart. The fill stage now
+removes the gap blockages first (the ECO script, sourced ahead of fill,
+ends with the pin bands' opening step). On ``drt-12``'s routed database,
+filled without the step, 205 gaps between cells are narrower than 0.62 um,
+and with it none; the change has not been through sign-off.
 
 The open checks, with their rows in ``signoff/pending``:
 
