@@ -774,3 +774,14 @@ macros. Runs with a record have their own page.
      -
      - :doc:`rebuild`; 0.116% of standard cells changed, clock cells and
        flops identical, stream ports within the late budgets
+   * - ``late-frozen``
+     - 7054be6
+     - ``signoff run signoff/mtd_top-late.toml --only lock,frozen,goals``
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`rebuild`; ``frozen`` passes, ``changed_cells_pct`` 0.124%;
+       ``goals`` errs in a partial run (figures of left-out checks)

@@ -252,7 +252,13 @@ Port slack against the late budgets (3.5 ns on ``s_axis_*``, 3.8 ns on
 Before repair, with placement parasitics, ``m_axis_tready`` missed by
 1.138 ns at slow, and -0.298 ns after it; the extracted figure is the one
 above. The whole design reads setup -0.098 ns and hold -0.021 ns, the
-base's own misses. The comparison with the base passes::
+base's own misses. A partial sign-off, ``signoff run
+signoff/mtd_top-late.toml --only lock,frozen,goals`` (run ``late-frozen``),
+passed ``lock`` and ``frozen`` (4 of 4 items) and measured
+``changed_cells_pct`` at 0.12394, against the goal of at most 3.0. Its
+``goals`` check erred, since the bench and outline figures of the other
+goals come from checks that a partial run leaves out. The comparison with
+the base passes::
 
     clock cells: 2276 in the base, 2276 in the change, 0 differ in master, place or orientation
     registers: 7411 in the base, 7411 in the change, 0 differ in master, place or orientation

@@ -135,8 +135,12 @@ Open:
   added and 46 resized of 79,875 (0.116%), the 2,276 clock cells and 7,411
   flops identical to the base's (`make late-compare`), and every stream
   port within its late budget once extracted (`m_axis_tready` +0.449 ns at
-  slow). Its whole sign-off has not been run, so the late revision is not
-  signed off either.
+  slow). A partial sign-off of it (`--only lock,frozen,goals`, run
+  `late-frozen`) passes `frozen` (4 of 4 items) and measures
+  `changed_cells_pct` at 0.124% against the goal of at most 3%; its `goals`
+  check errs in a partial run, since the other goals' figures come from
+  checks that were left out. Its whole sign-off has not been run, so the
+  late revision is not signed off either.
 - The hand-off views have been built and compared on `eco-3` only
   (`views-eco3`, `doc/integration.rst`), not on the new base, and release
   1.0 has not been made.
