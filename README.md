@@ -159,11 +159,9 @@ Open:
   by the one capacitance miss above (`u_engine0.u_acs.metric[32]`).
 - The design is one flat level, so flat timing across a hierarchy does not
   apply.
-- `make ci` passed on a clean clone with an empty HOME at dbf5539 in 22.5
-  minutes, against an aim of 20, and failed at 018235d (the floorplan check
-  of the placed database, fixed in dbf5539); the later commits change the
-  tree, routing and ECO stages, the documents and the records, which CI
-  does not run.
+- `make ci` passed on a clean clone with an empty HOME at 7054be6 in 23
+  minutes and at dbf5539 in 22.5, against an aim of 20, and failed at
+  018235d (the floorplan check of the placed database, fixed in dbf5539).
 
 ## Tools
 
