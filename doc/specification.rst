@@ -415,7 +415,9 @@ and the repair buffers of their nets, and the middle of the channel stays
 blocked. After the tree, cells that legalization left in a channel but that
 serve none of its pins are moved past the mouth, and the rows are blocked
 again with two free sites beside each channel cell, room for a repair to
-resize it. No cell in a
+resize it. Before fill these gap blockages are removed, since a gap of one
+site left without fill puts two NWells 0.48 um apart, under the kit's 0.62
+um (rule NW.b). No cell in a
 channel drives a signal net that reaches another channel, because such a
 net runs out of one channel and into the next round the stack's inner end,
 up to 1,500 um. A net driven from the core, such as the scan enable, may

@@ -121,8 +121,9 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # detailed route ended 30 passes with 23 shorts to the SRAM supply pins on
 # Metal4, on three long SRAM input nets that it had rerouted, in each of
 # four tries (run eco-12). ECO_ROUNDS=1 runs one round, whose setup repair
-# only sizes and swaps.
-export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/eco.tcl
+# only sizes and swaps. After it the channels' gap blockages go, so that
+# fill reaches every gap between channel cells.
+export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/pre_fill.tcl
 export ECO_ROUNDS ?= 0
 export ECO_SETUP_MARGIN ?= 0.0
 export ECO_HOLD_MARGIN ?= 0.05
