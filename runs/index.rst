@@ -655,6 +655,17 @@ macros. Runs with a record have their own page.
      -
      -
      - passes in 26 minutes
+   * - ``place-11``
+     - dacb2d0
+     - detailed placement, from the power grid on (synthesis and floorplan
+       of ``drt-10``)
+     - -0.270
+     - -0.733
+     -
+     - not routed
+     - not run
+     -
+     - :doc:`rebuild`; the placement that ``cts-11`` and ``cts-12`` start from
    * - ``cts-11``
      - 773713f
      - clock tree (stopped once in the close step, then built)
@@ -785,3 +796,46 @@ macros. Runs with a record have their own page.
      -
      - :doc:`rebuild`; ``frozen`` passes, ``changed_cells_pct`` 0.124%;
        ``goals`` errs in a partial run (figures of left-out checks)
+   * - ``own-12``
+     - 0ea6a49
+     - the project's own checks on ``drt-12``'s final database
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`rebuild`; scan shift and reset pass; clock report and
+       floorplan check fail (rows in ``signoff/pending``)
+   * - ``acs-12``
+     - 0ea6a49
+     - ACS setup slack on ``drt-12``'s final database, slow, from
+       ``signoff-5``'s parasitics
+     - +0.136 (engine 0), +0.747 (engine 1)
+     -
+     -
+     -
+     -
+     -
+     - :doc:`rebuild`; engine 1 has no ACS region
+   * - ``ci-7054be6``
+     - 7054be6
+     - ``.ci/run`` on a clean clone with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     -
+     - passes in 23 minutes
+   * - ``drc-fill``
+     - bc0f861
+     - ``signoff run --only drc`` on ``drt-12`` refilled with the pin bands
+       opened (fill and GDS redone in a copy)
+     -
+     -
+     -
+     -
+     - DRCFILLCELL
+     -
+     - :doc:`rebuild`

@@ -78,6 +78,14 @@ parasitics. The floorplan check failed on two cells (a tie and an inverter
 in the pin rows), the case that led to the loop above; on the same database
 after the loop the check passes.
 
+``place-11``
+------------
+
+Placement from the power grid on, at commit dacb2d0, ended at setup
+-0.270 ns (TNS -0.733 ns) with placement parasitics, against -0.058 ns in
+``place-10``; global placement took 7 minutes at 8 threads. Both tree runs
+below start from its database.
+
 ``grt-12`` and ``drt-12``
 -------------------------
 
@@ -265,3 +273,15 @@ the base passes::
     standard cells: 79875 in the base, 47 added, 46 resized, 0 moved, 0 removed, 0.116% changed (limit 3.0%)
  The change's whole sign-off (``signoff/mtd_top-late.toml``)
 has not been run.
+
+``acs-12``: the ACS without a region
+------------------------------------
+
+The ACS registers of each engine were timed at the slow corner on
+``drt-12``'s final database, from ``signoff-5``'s slow SPEF and the
+functional constraints, with ``flow/scripts/acs_slack.tcl`` (``ACS_DB``,
+``ACS_SPEF``, ``SRAM_LIB_DIR``). Engine 1, whose ACS region is not built, has
++0.747 ns on the recursion (``metric[45]`` to ``metric[98]``) and +0.574
+ns on its worst ACS endpoint, which starts in the branch metric. Engine 0
+has +0.136 ns, on a path from ``metric[32]``, the register that misses the
+capacitance limit (354 fF).

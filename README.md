@@ -67,8 +67,9 @@ to 4, and the antenna nets from 2 to none. The flow changes behind this:
   beside their pins, and the rest of each channel is blocked; after the
   clock tree the channels are closed again in a loop until no stray cell is
   left (specification, Floorplan; runs `place-8a` to `cts-12`).
-- Each SRAM has a clock buffer of its own under its clock pin, so no SRAM
-  clock pin is near the clock slew limit (`cts-12`).
+- Each SRAM has a clock buffer of its own under its clock pin; on
+  `cts-12`'s database no SRAM clock pin is over 120 ps at typical with
+  placement parasitics, where one had 258 ps.
 - The scan ports get a buffer of their own when the chains are stitched.
 - The clock tree's leaves take `sg13g2_buf_4` in clusters of 200 um, and
   global routing keeps more of Metal2 and Metal3 free (0.65 and 0.5).
@@ -84,11 +85,11 @@ The figures below come from `signoff-5` on the `drt-12` database at commit
 | Gate-level simulation, synthesized and final netlists | passes | 24 of 24 items | met | `signoff-5` (0ea6a49) |
 | Coverage | 90% of lines and branches | 100% and 100% | met | `signoff-5` (0ea6a49) |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 in control (survivors listed in `runs/rebuild.rst`) | met | `signoff-5` (0ea6a49) |
-| Cells | about 33,000 (ceiling 66,000) | 79,875 standard cells without taps, fill, decap and diodes; within the ceiling (`size` passes) | met | `signoff-5` (0ea6a49) |
+| Cells | about 33,000 (ceiling 66,000) | 79,875 standard cells without taps, fill, decap and diodes (counted by `make late-compare`); within the ceiling (`size` passes) | met | `signoff-5`, `late-12` (0ea6a49) |
 | Outline | 1.6:1, long edge north, 47% at the start | die 2751.84 x 1731.24 um (4,764,095 um2, goal at most 4,764,100), core 2731.68 x 1708.56 um | met | `signoff-5` (0ea6a49) |
 | Scan | 8 chains, chain 7 on `reg_clk` | 7,411 flops shift through all 8 chains (own check) | met | `drt-12` (0ea6a49) |
 | Clock tree | fanout 8, SRAM clocks about 0.5 ns early, stream flops no later than the mean | at slow: SRAM lead 0.532 to 0.822 ns, register skew 0.903 ns, stream flops up to 0.075 ns after the mean (own check, fails); clock slew 185.6 ps against 150 at 4 capture flops (typical) | open | `drt-12` (0ea6a49), `signoff-5` (0ea6a49) |
-| Global routing | no overflow | 0 | met | `grt-12` (dbf5539) |
+| Global routing | no overflow | 0 | met | `grt-12` (018235d) |
 | Detailed routing | no marker | 0 router markers; `routing` passes | met | `signoff-5` (0ea6a49) |
 | DRC | no marker (main rule sets; extra rule sets left out) | 170 NW.b markers at one-site gaps between channel cells, left without fill; fixed in the flow, not yet run | open | `signoff-5` (0ea6a49) |
 | Core clock, setup | 6.944 ns at every corner | WNS -0.099 ns at slow (func), 3 endpoints, TNS -0.181 ns | open | `signoff-5` (0ea6a49) |
@@ -100,12 +101,29 @@ The figures below come from `signoff-5` on the `drt-12` database at commit
 | Electrical | Liberty and SDC limits | at slow 21 slew misses (0.960 ns against 0.595 at an SRAM address pin), 1 capacitance miss (354 fF against 300), 4 fanout misses (32 against 8 at two channel buffers); at typical 5 slew misses | open | `signoff-5` (0ea6a49) |
 | Floorplan rule | pin cells only in the channels | 13 failures: 4 logic cells at channel mouths, 9 antenna diodes in channels (own check) | open | `drt-12` (0ea6a49) |
 
-Worst setup path of `signoff-5` at the slow corner in `func`:
-`u_regbank.g_level[12].value[4]` to
-`u_engine0.u_branch_metric.distance[0][19]`, -0.099 ns. In `drt-10`, the
-routed database before it, the worst path ran through a chain of five
-`sg13g2_buf_1` that placement repair had built on the traceback's read
-tag; that path is no longer among the misses.
+Worst setup path of `signoff-5` at the slow corner in `func` (excerpt of
+sign-off's `setup.rpt`, clock tree and most of the logic left out; columns
+fanout, load in fF, slew, delay and arrival in ns):
+
+```
+Startpoint: u_regbank.g_level[12].value[4]$_DFF_PN1_
+Endpoint: u_engine0.u_branch_metric.distance[0][19]$_SDFF_PN0_
+     6  160.2474    1.0044    1.0248    4.6844 ^ u_regbank.g_level[12].value[4]$_DFF_PN1_/Q (sg13g2_sdfrbpq_1)
+     5  154.8816    0.6048    0.8633    5.5477 v _189188_/Y (sg13g2_inv_2)
+     2    6.6695    0.2328    0.3833    5.9310 ^ _189204_/Y (sg13g2_o21ai_1)
+     ...
+     1   11.9705    0.0561    0.1618    9.5285 ^ place32066/X (sg13g2_buf_2)
+                                        9.5295   data arrival time
+                                        9.4310   data required time
+                                       -0.0985   slack (VIOLATED)
+```
+
+A level register of the register bank drives 160 fF from a `_1` flop and
+then 155 fF from an inverter on its way to engine 0's branch metric, 1.9 ns
+of the path; the ECO's sizing would have taken this. All three failing
+endpoints are branch-metric distance registers (-0.099, -0.063 and -0.019
+ns). The read FIFO path of `drt-10`, through five `sg13g2_buf_1` that
+placement repair had built on the traceback's read tag, is not among them.
 
 Closed: the specification, interface and review table (`doc/`), the
 reference model and its cases, the full RTL, the testbench with full
@@ -186,6 +204,7 @@ Yosys with `read_slang`, Verilator, KLayout, and Python 3 with pytest.
 | `make test-scan-shift`, `make test-reset-x`, `make test-check-topmetal2`, `make test-check-floorplan`, `make test-late-compare`, `make test-views-compare` | each of those checks on a spoiled input, where it must fail |
 | `make picture` | the layout picture above |
 | `make area-report` | standard-cell area by kind of cell (scan flops, ties, clock tree, repair, hold, diodes and the rest) at each stage |
+| `openroad flow/scripts/acs_slack.tcl` | the worst setup slack into each engine's ACS registers at slow from given parasitics (`ACS_DB`, `ACS_SPEF`, `SRAM_LIB_DIR`), as used in run `acs-12` |
 | `openroad flow/scripts/correlate.tcl` | the worst setup and hold slack and the clock slew of a database at one corner from given parasitics (`CORR_DB`, `CORR_CORNER`, `CORR_SPEF`, `CORR_OUT`), as used in run `corr-1` |
 
 `build/` is a link to a folder outside the checkout and is never committed.
