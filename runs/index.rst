@@ -836,6 +836,7 @@ macros. Runs with a record have their own page.
      -
      -
      -
-     - DRCFILLCELL
+     - 0
      -
-     - :doc:`rebuild`
+     - :doc:`rebuild`; every rule passes; the check fails only on its
+       pending row, since removed

@@ -182,7 +182,16 @@ cells one site apart had their NWells 0.48 um apart. The fill stage now
 removes the gap blockages first (the ECO script, sourced ahead of fill,
 ends with the pin bands' opening step). On ``drt-12``'s routed database,
 filled without the step, 205 gaps between cells are narrower than 0.62 um,
-and with it none; the change has not been through sign-off.
+and with it none.
+
+``drc-fill``: the fill and GDS of ``drt-12`` were redone with the gaps
+opened, in a copy of the build, and ``signoff run --only drc`` was run on
+it at commit bc0f861 (30 minutes). Every rule passed; the check failed only
+on the pending row written for ``signoff-5``, under which nothing failed any
+more, and the row was removed::
+
+    FAIL  drc          3 of 4 items passed, 1788 s
+            fail pending/*: nothing fails under the pending row mtd_top:drc: remove the row
 
 The open checks, with their rows in ``signoff/pending``:
 

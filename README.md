@@ -46,12 +46,12 @@ routed in `drt-12` and finished without the ECO stage, which is off (see
 Open). It ended with SIGNOFF FAIL on two checks. `drc` found 170 markers
 of rule NW.b (NWell space under 0.62 um) at one-site gaps between channel
 cells, which the channels' placement blockages had kept free of fill; the
-flow now removes those blockages before fill (commit bc0f861), which
-leaves no such gap on the same database, but it has not been through
-sign-off. The antenna check passed with no violating net, and so failed
+flow now removes those blockages before fill (commit bc0f861). With fill
+and GDS redone that way on the same database, a DRC-only sign-off passes
+every rule (run `drc-fill`). The antenna check passed with no violating net, and so failed
 on its stale `signoff/pending` row from `signoff-4`, which has been
 removed. Open: `slack`, `electrical` and `clocks`, each with its row in
-`signoff/pending`, and `drc` with a new row. Among the 24 checks that pass
+`signoff/pending`. Among the 24 checks that pass
 are `lvs`, `routing`, `ir`, `equiv`, `bench`, `gatesim` and the outline
 goal in `lock` (`runs/rebuild.rst`).
 
@@ -91,7 +91,7 @@ The figures below come from `signoff-5` on the `drt-12` database at commit
 | Clock tree | fanout 8, SRAM clocks about 0.5 ns early, stream flops no later than the mean | at slow: SRAM lead 0.532 to 0.822 ns, register skew 0.903 ns, stream flops up to 0.075 ns after the mean (own check, fails); clock slew 185.6 ps against 150 at 4 capture flops (typical) | open | `drt-12` (0ea6a49), `signoff-5` (0ea6a49) |
 | Global routing | no overflow | 0 | met | `grt-12` (018235d) |
 | Detailed routing | no marker | 0 router markers; `routing` passes | met | `signoff-5` (0ea6a49) |
-| DRC | no marker (main rule sets; extra rule sets left out) | 170 NW.b markers at one-site gaps between channel cells, left without fill; fixed in the flow, not yet run | open | `signoff-5` (0ea6a49) |
+| DRC | no marker (main rule sets; extra rule sets left out) | 170 NW.b markers at one-site gaps between channel cells, left without fill, in `signoff-5`; none with those gaps filled | met (extra rule sets not run) | `signoff-5` (0ea6a49), `drc-fill` (bc0f861) |
 | Core clock, setup | 6.944 ns at every corner | WNS -0.099 ns at slow (func), 3 endpoints, TNS -0.181 ns | open | `signoff-5` (0ea6a49) |
 | Hold | not negative | -0.021 ns at fast, -0.010 at typical, -0.007 at slow, at one sample SRAM input | open | `signoff-5` (0ea6a49) |
 | Shift mode, setup | 40 ns | met | met | `signoff-5` (0ea6a49) |
@@ -138,8 +138,8 @@ Open:
 - The open sign-off checks of `signoff-5`, each a row in `signoff/pending`:
   `slack` (setup -0.099 ns at 3 endpoints, hold -0.021 ns at one SRAM
   input), `electrical` (21 slew, 1 capacitance and 4 fanout misses at
-  slow), `clocks` (4 capture flops at 185.6 ps) and `drc` (170 NW.b
-  markers, whose fix has not been run).
+  slow) and `clocks` (4 capture flops at 185.6 ps). Its `drc` failure is
+  mended (`drc-fill`), but no whole run has been made since.
 - The ECO stage is off (`ECO_ROUNDS = 0`). On `drt-12` its detailed route
   ended 30 passes with 23 shorts to the SRAM supply pins on Metal4, on three
   long SRAM input nets that it had rerouted, in each of four tries with
