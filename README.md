@@ -128,7 +128,7 @@ placement repair had built on the traceback's read tag, is not among them.
 Closed: the specification, interface and review table (`doc/`), the
 reference model and its cases, the full RTL, the testbench with full
 coverage, the constraints of both modes, routing with no global-route
-overflow and no router marker, no antenna violation, the routing check,
+overflow and no router marker, no antenna violation, the routing check, DRC (`drc-fill`),
 LVS, IR drop, equivalence (`signoff-5`), a GDS with nothing on TopMetal2, and
 the project's own scan shift and four-state reset checks, each seen to
 fail on a bad input.
