@@ -840,3 +840,13 @@ macros. Runs with a record have their own page.
      -
      - :doc:`rebuild`; every rule passes; the check fails only on its
        pending row, since removed
+   * - ``ci-e71780f``
+     - e71780f
+     - ``.ci/run`` on a clean clone with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     -
+     - passes in 19.6 minutes

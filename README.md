@@ -177,8 +177,8 @@ Open:
   by the one capacitance miss above (`u_engine0.u_acs.metric[32]`).
 - The design is one flat level, so flat timing across a hierarchy does not
   apply.
-- `make ci` passed on a clean clone with an empty HOME at 7054be6 in 23
-  minutes and at dbf5539 in 22.5, against an aim of 20, and failed at
+- `make ci` passed on a clean clone with an empty HOME at e71780f in 19.6
+  minutes, at 7054be6 in 23 and at dbf5539 in 22.5, against an aim of 20, and failed at
   018235d (the floorplan check of the placed database, fixed in dbf5539).
 
 ## Tools
