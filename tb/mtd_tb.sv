@@ -344,6 +344,7 @@ module mtd_tb;
   int  pick_engine_mode = PICK_ALTERNATE;
   int  pick_slot_mode = PICK_ALTERNATE;
   int  leader_slot = 0;
+  int  lead_limit = LEAD_LIMIT;
   int  idle_percent = 0;
   int  broken_per_pair = 0;
   bit  sender_flush = 0;
@@ -381,6 +382,9 @@ module mtd_tb;
   // m_axis policy
   int  ready_percent = 100;
   bit  ready_forced_low = 0;
+  int  ready_interval = 0;
+  bit  merge_record = 0;
+  int  merge_engine[$];
   bit  m_valid_seen = 0, m_ready_seen = 0;
   logic [31:0] m_data_seen;
   logic [3:0]  m_tid_seen;
@@ -412,7 +416,7 @@ module mtd_tb;
     partner_beats = slot ? pair_length_a[p] / 8 : pair_length_b[p] / 8;
     if (sent[e][slot] >= own_beats) return 0;
     if (sent[e][1 - slot] >= partner_beats) return 1;
-    return slot_lead(e, slot) <= LEAD_LIMIT;
+    return slot_lead(e, slot) <= lead_limit;
   endfunction
 
   function automatic bit engine_can_send(int e);
@@ -587,6 +591,7 @@ module mtd_tb;
       index = expected[e].pop_front();
       seq = expected_seq[e].pop_front();
       beats_checked++;
+      if (merge_record) merge_engine.push_back(e);
       if (core_low_edges > 0) reset_transfers++;
       last_transfer_cycle = cycle;
       if (index == pair_out_first[seq_pair[e][seq]]) seq_first_out[e][seq] = cycle;
@@ -667,6 +672,7 @@ module mtd_tb;
     m_tid_seen = m_axis_tid;
     m_last_seen = m_axis_tlast;
     m_axis_tready = monitor_on && !ready_forced_low && random_range(0, 99) < ready_percent;
+    if (ready_interval > 0 && cycle % ready_interval != 0) m_axis_tready = 1'b0;
     if (!work_pending() || ready_forced_low) last_transfer_cycle = cycle;
     m_ready_seen = m_axis_tready;
   end
@@ -1459,7 +1465,7 @@ module mtd_tb;
   endtask
 
   task automatic test_r4();
-    int set;
+    int set, recovery_set;
     load_case("r4_lead.txt", set);
     startup();
     pick_engine_mode = PICK_ALTERNATE;
@@ -1476,6 +1482,10 @@ module mtd_tb;
                  e, s, pair_offset_a[p], pair_offset_b[p], pair_lead[e][s]);
         if (pair_lead[e][s] <= LEAD_LIMIT - 8) `FAIL(("r4: the sender stopped short of the partner-lead limit"))
       end
+
+    // past the limit, where only a core reset frees the stream
+    load_case("short.txt", recovery_set);
+    blocked_reset_phase(set, recovery_set);
   endtask
 
   task automatic test_stalls();
@@ -1522,6 +1532,10 @@ module mtd_tb;
     $display("stalls: s_axis_tready held a beat back for at most %0d cycles", stall_low_longest);
     if (!valid_without_ready) `FAIL(("m_axis_tvalid never rose while m_axis_tready was low"))
     if (stall_low_longest < 200) `FAIL(("output stalls never reached s_axis_tready"))
+
+    // a long stall, then one transfer at a time
+    load_case("workload.txt", set);
+    merge_phase(set);
   endtask
 
   task automatic test_short();
@@ -1551,6 +1565,114 @@ module mtd_tb;
     check_counters("after the errors case");
   endtask
 
+  function automatic int first_pair(int set, int e);
+    for (int i = set_first[set]; i < set_first[set] + set_count[set]; i++)
+      if (pair_engine[i] == e) return i;
+    return -1;
+  endfunction
+
+  // Round-robin merge of two engines with decided beats waiting
+  task automatic merge_phase(int set);
+    int paced_beats;
+    string order;
+    pick_engine_mode = PICK_ALTERNATE;
+    pick_slot_mode = PICK_ALTERNATE;
+    for (int e = 0; e < 2; e++) plan_pair(first_pair(set, e));
+
+    // both engines decode into a stalled output
+    ready_forced_low = 1;
+    program_set(set);
+    if (shadow[ADDR_CONTROL] != 1) write_register(ADDR_CONTROL, 1);
+    while (!sender_done()) @(negedge clk);
+    repeat (4000) @(negedge clk);
+
+    // An engine packs the two beats of a 32-step word in the 32 cycles that
+    // the word takes to decide, so one transfer every 32 cycles leaves both
+    // engines a beat on offer at every choice of the merge.
+    paced_beats = 48;
+    merge_engine.delete();
+    merge_record = 1;
+    ready_interval = 32;
+    ready_forced_low = 0;
+    while (merge_engine.size() < paced_beats) @(negedge clk);
+    merge_record = 0;
+    ready_interval = 0;
+    order = "";
+    foreach (merge_engine[i]) order = {order, merge_engine[i] ? "1" : "0"};
+    $display("merge: engines of %0d paced beats %s", paced_beats, order);
+
+    // The first two beats were chosen while the output stalled, possibly
+    // before the other engine had one, so alternation is checked after them.
+    for (int i = 2; i < paced_beats; i++)
+      if (merge_engine[i] == merge_engine[i - 1])
+        `FAIL(("merge: paced beats %0d and %0d both come from engine %0d while both engines hold beats (%s)",
+               i - 1, i, merge_engine[i], order))
+    drain();
+    check_counters("after the paced merge");
+  endtask
+
+  // Core reset while a broken partner-lead rule blocks the sample stream
+  task automatic blocked_reset_phase(int lead_set, int set);
+    int waited;
+    pick_engine_mode = PICK_ALTERNATE;
+    pick_slot_mode = PICK_LEADER;
+    leader_slot = 0;
+
+    // The sender drops the partner-lead rule, so that the leading tracks'
+    // rings fill and the stream blocks.
+    lead_limit = 1 << 20;
+    program_set(lead_set);
+    for (int e = 0; e < 2; e++) plan_pair(first_pair(lead_set, e));
+    if (shadow[ADDR_CONTROL] != 1) write_register(ADDR_CONTROL, 1);
+
+    // slot A alone fills its ring, and s_axis_tready stays low for good
+    waited = 0;
+    while (stall_low_run < 500) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 20000) `FAIL(("blocked reset: s_axis_tready never stayed low past the partner-lead limit"))
+    end
+    $display("blocked reset: stream blocked after %0d beats, lead up to %0d and %0d aligned positions",
+             beats_accepted, sender_lead_max[0], sender_lead_max[1]);
+
+    // the input register and both queue entries hold beats at the reset
+    pulses_pending = 1;
+    pulse_core_reset(core_reset_ns);
+    wait_pulses();
+    lead_limit = LEAD_LIMIT;
+    pick_engine_mode = PICK_RANDOM;
+    pick_slot_mode = PICK_RANDOM;
+    flush_sender();
+
+    // nothing of the blocked stream is left
+    repeat (300) @(negedge clk);
+    expect_register(ADDR_STATUS, 0, "after a core reset of the blocked stream");
+    for (int e = 0; e < 2; e++) begin
+      expect_register(ADDR_PAIRS + e, 0, "after a core reset of the blocked stream");
+      expect_register(ADDR_ERRORS + e, 0, "after a core reset of the blocked stream");
+    end
+
+    // the next data sets decode from their first beat
+    run_set(set);
+    check_counters("after the blocked stream was reset");
+    $display("blocked reset: %0d expected beats dropped by the reset, %0d beats withdrawn", dropped_beats, withdrawn_beats);
+  endtask
+
+  task automatic test_merge_order();
+    int set;
+    load_case("workload.txt", set);
+    startup();
+    merge_phase(set);
+  endtask
+
+  task automatic test_reset_blocked();
+    int lead_set, set;
+    load_case("r4_lead.txt", lead_set);
+    load_case("short.txt", set);
+    startup();
+    blocked_reset_phase(lead_set, set);
+  endtask
+
   // Run as the extra bench of the sign-off configuration
   task automatic test_offset_capture();
     int set;
@@ -1575,6 +1697,8 @@ module mtd_tb;
       "r4":         test_r4();
       "stalls":     test_stalls();
       "short":      test_short();
+      "merge_order": test_merge_order();
+      "reset_blocked": test_reset_blocked();
       "offset_capture": test_offset_capture();
       default:      `FAIL(("unknown test %s", test_name))
     endcase
