@@ -216,11 +216,15 @@ views: $(VIEWS_LIBS) $(VIEWS_LEF) $(VIEWS_MODES)
 # cells. write_timing_model counts the clock port's driver into every arc,
 # 0.25 ns of clock-to-output at the slow corner on eco-3, and the chip's
 # timing then counts its own driver again.
+# The late revision's budgets (VIEWS_OVERRIDES) follow the base's in one file.
 VIEWS_SDC = $(VIEWS_HOME)/func_undriven.sdc
+VIEWS_OVERRIDES ?=
+VIEWS_AFTER_SOURCE = sed '1,/^source /d' $(VIEWS_OVERRIDES);
+VIEWS_FUNC = { cat constraints/func.sdc; $(if $(VIEWS_OVERRIDES),$(VIEWS_AFTER_SOURCE)) }
 
-$(VIEWS_SDC): constraints/func.sdc
+$(VIEWS_SDC): constraints/func.sdc $(VIEWS_OVERRIDES)
 	mkdir -p $(@D)
-	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	$(VIEWS_FUNC) | sed '/^[[:space:]]*set_driving_cell/d' > $@
 	! grep -n set_driving_cell $@
 
 # Slow and fast parasitics
@@ -267,8 +271,11 @@ $(VIEWS_LEF): $(RESULTS)/mtd_top_typ.lib
 	! awk '/^  OBS/,/^  END$$/' $@ | grep -q TopMetal
 
 # Constraints by mode
-$(RESULTS)/mtd_top_%.sdc: constraints/%.sdc
+$(RESULTS)/mtd_top_shift.sdc: constraints/shift.sdc
 	cp $< $@
+
+$(RESULTS)/mtd_top_func.sdc: constraints/func.sdc $(VIEWS_OVERRIDES)
+	$(VIEWS_FUNC) > $@
 
 # Liberty view against flat timing at the slow corner
 # The setup and hold arcs are written for an undriven input and match the flat
@@ -308,3 +315,14 @@ test-views-compare: $(VIEWS_SDC) $(RESULTS)/mtd_top_slow.lib
 
 # The late change, an ECO on the routed base
 include eco/late_change.mk
+
+# Hand-off views of the late revision
+LATE_VIEWS = RESULTS=$(LATE_RESULTS) FINAL_DB=$(LATE_RESULTS)/6_final.odb FINAL_SPEF=$(LATE_RESULTS)/6_final.spef \
+	FINAL_GDS=$(LATE_RESULTS)/6_final.gds VIEWS_HOME=$(LATE_WORK_HOME)/views VIEWS_OVERRIDES=eco/func.sdc
+
+.PHONY: views-late views-compare-late
+views-late:
+	$(MAKE) views $(LATE_VIEWS)
+
+views-compare-late:
+	$(MAKE) views-compare $(LATE_VIEWS)

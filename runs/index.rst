@@ -850,3 +850,14 @@ macros. Runs with a record have their own page.
      -
      -
      - passes in 19.6 minutes
+   * - ``mutants-tb``
+     - 8fcb82d
+     - ``signoff run --only mutants`` on the extended testbench
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`rebuild`; 29 of 30 caught, 19 of 20 in control
+       (``u_output.prefer`` now caught)

@@ -294,3 +294,122 @@ functional constraints, with ``flow/scripts/acs_slack.tcl`` (``ACS_DB``,
 ns on its worst ACS endpoint, which starts in the branch metric. Engine 0
 has +0.136 ns, on a path from ``metric[32]``, the register that misses the
 capacitance limit (354 fF).
+
+``eco-13`` to ``eco-18``: the ECO on ``drt-12`` again
+-----------------------------------------------------
+
+Each try started from ``drt-12``'s routed database (``5_2_route.odb``) and
+ran the fill stage with ``ECO_ROUNDS=1``.
+
+``eco-13`` put a routing obstruction on Metal4 over every SRAM, 2 um inside
+its outline, while the round routed. The detailed route still ended its 30
+passes with 32 shorts, now against the obstruction as well as the supply
+pins, on the same three nets::
+
+    violation type: Short
+        srcs: obstruction:  net:net41329
+    violation type: Short
+        srcs: net:net41329 net:VSS
+
+The routed database shows why. ``drt-12`` had taken these nets out of the
+core: ``net41530`` leaves its driver at engine 1's reversal mouth (1933.4,
+99.1 um), drops on Metal4 to y 5.9 um, runs east on Metal3 below the
+reversal SRAM, climbs Metal2 at x 2745.6 um and comes back to its pin at
+x 2715.9 um. Between the core and the die edge lies a corridor about 10 um
+wide on every side, and 74 signal and clock nets of ``drt-12`` use it. In
+the ECO only the nets of changed cells are rerouted, and their corridor
+tracks were held by nets that kept their wires, so the router crossed the
+macros. The obstruction was taken out again.
+
+``eco-14`` added two repairs to the round, which stay: capture flops whose
+clock leaf buffer stands in another channel move to a leaf of their own
+channel and gated clock (14 flops, within 0.054 ns of their arrival; the
+flop ``u_engine1.u_traceback.bank_capture[42]`` had 185.6 ps of clock slew
+at typical in ``signoff-5``, from a leaf buffer 268 um away across a pair of
+SRAMs), and the design repair holds the kit's fanout limit of 8. Its
+detailed route bounced between 12 and 50 violations on the same nets and
+was stopped.
+
+``eco-15`` to ``eco-17`` held the corridor nets out of repair. With their
+cells ``dont_touch``, design repair stopped at once (``RSZ-3006``, a
+``dont_touch`` load that it meant to buffer); with the cells locked while
+legalizing, two of them failed the row check (``DPL-0004``). With only the
+nets held and resized cells put back (``eco-17``), setup repair reached
++0.008 ns with placement parasitics, hold repair added 15 buffers, and the
+detailed route still ended with 8 shorts on Metal4, on ``net31693`` and
+``net41228``: legalization had moved diodes and buffers of those nets in
+the channels, so they were rerouted after all. Its antenna repair then
+crashed (signal 11 in ``RepairAntennas::setDiodeLoc``) on a diode that the
+clock-leaf move had removed; the move now takes such a diode along to the
+new leaf net.
+
+``eco-18`` routed every net again after the round's changes
+(``ECO_REROUTE = all``), as the routing stage does, so that the corridor
+nets could share the corridors again. Its first pass found 17,629
+violations against 17,785 in ``drt-12``, but where ``drt-12`` went on
+46, 9, 7 and 0, this route stayed at 21 to 29 from its fifth pass on, 22 of
+them shorts on Metal4, and was stopped at its twelfth::
+
+    Viol/Layer      Metal4
+    Metal Spacing        1
+    Short               22
+
+Two of the nets that shorted in every try carry antenna diodes far from
+their pins. ``net31693``, the shared write data of engine 1's first two
+survivor banks, has all its pins in one channel but four diodes in two
+other channels of the stack, and ``net41228`` has five such diodes. Every
+route of these nets must reach the diodes, round the stack's end and along
+the east corridor. The routing stage's antenna repair had placed them
+there. The round now moves each diode whose net has no other cell in its
+channel to the nearest net that drives an SRAM input in that channel (nine
+diodes on ``drt-12``, the same nine that the floorplan check counts as
+strays in ``own-12``).
+
+Both kinds of route were then tried with the diodes moved, side by side.
+``eco-19`` routed every net again at 10 threads: its 30 passes ended at 7
+violations (17,749, 4,158, 3,231, 70, 15 and so on), one antenna round
+followed (none left), and its route ended with 18 shorts. ``eco-19t``
+rerouted only the touched nets at 5 threads and ended its 30 passes with
+12. In both the two diode nets were gone from the report, and the shorts
+were on the remaining pair, engine 1's reversal inputs ``A_DIN[0]`` and
+``A_DIN[2]``::
+
+    10 violation type: Short    srcs: net:net41329 net:VDD
+     8 violation type: Short    srcs: net:net41530 net:VSS
+
+Both run from the reversal mouth to the far end of the channel, where
+``drt-12`` took them along the south corridor and up the east corridor
+(``eco-13``). Design repair resizes their drivers for slew (0.631 and
+0.619 ns against 0.595 at slow in ``signoff-5``), and once rerouted they
+find that path taken. ``eco-20`` therefore holds the corridor nets out of
+the round again (``ECO_HOLD_CORRIDORS = 1``): the nets are ``dont_touch``,
+their cells too while setup repair sizes, and any cell that design repair
+resized gets its master back. With the diodes moved, legalization no
+longer moves a cell of theirs in a channel, and only the touched nets are
+rerouted.
+
+``mutants-tb``: better tests for two control survivors
+------------------------------------------------------
+
+The mutant check of ``signoff-5`` left two survivors in the control draw
+besides ``end_has_best``. The testbench now holds the output merge to the
+specification's round-robin order: in the run ``stalls``, both engines
+decode into a stalled output, which then takes one beat every 32 cycles,
+and 48 paced beats must alternate between the engines. With ``prefer <=
+pick`` the run fails::
+
+    BENCH FAIL merge: paced beats 1 and 2 both come from engine 0 while both engines hold beats
+
+The run ``r4`` now ends with a core reset while the sample stream is held
+low past the partner-lead limit, after which the counters must read zero,
+no beat may appear and the short case must decode. It catches a
+``second_valid`` that keeps its value through reset. The survivor in the
+draw is a different mutant: the flop's reset is tied off, but it still
+takes ``remaining[1]``, which is 0 throughout a reset, and the
+specification keeps ``clk`` running through every reset of at least four
+cycles, so no test that keeps the reset rules can see it (the reason is
+in ``signoff/pending``). ``signoff run --only mutants`` on the new
+testbench (commit 8fcb82d, 4 threads): 29 of 30 caught, and 19 of 20 in
+control. The bench still has its twelve runs, the most that the design
+check allows, so the two checks were added to existing runs; together the
+runs simulate 3.2 s.

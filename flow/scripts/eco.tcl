@@ -125,6 +125,169 @@ proc eco_stream_tap {report} {
         $mean $late [llength [lsort -unique $flops]] $target $moved]
 }
 
+# Capture flops back on a clock leaf of their own channel
+# The clock split after the tree groups a leaf net's sinks within a reach of
+# 300 um half-perimeter, which two neighbouring survivor channels fall
+# within (their rows stand 257 um apart across a pair of SRAMs). Seven leaf
+# nets of the capture clocks kept flops in both channels, and their wires go
+# round the stack's inner end: the capture flop u_engine1.u_traceback.
+# bank_capture[42], 268 um from its leaf buffer in the next channel, had
+# 185.6 ps of clock slew at the typical corner against 150 (run signoff-5).
+# Each flop whose leaf buffer stands in another channel, or outside the
+# channels, moves to the leaf net of its own channel and its own clock gate
+# whose sinks' arrival is nearest its own, among those with room under the
+# fanout limit of 8 and within ECO_CLOCK_MOVE_SKEW of it. An antenna diode left on the old net in
+# the flop's channel goes with it, since the rerouted net no longer reaches
+# there (the round's antenna repair places what the new wires need).
+proc eco_cell_channel {inst channels} {
+    set box [$inst getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set index 0
+    foreach channel $channels {
+        lassign $channel x1 y1 x2 y2
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} { return $index }
+        incr index
+    }
+    return -1
+}
+
+# The first cell above a clock net's buffers: the clock gate or the root
+# buffer's source, so that a flop only moves within its own gated clock
+proc eco_clock_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [::clock_driver $net]
+        if {$driver eq ""} { return [$net getName] }
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return [$inst getName] }
+        set net [[$inst findITerm A] getNet]
+    }
+    error "clock root of [$net getName]: no end after 64 buffers"
+}
+
+proc eco_clock_channel_sinks {report} {
+    set block [ord::get_db_block]
+    set channels [concat [engine_channels 0] [engine_channels 1]]
+    # Leaf nets: clock nets driven by a buffer, loading register clock pins
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+        set driver [::clock_driver $net]
+        if {$driver eq ""} continue
+        if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+        set flops {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[[$iterm getMTerm] getName] eq "CLK" && [$master isSequential]
+                && ![string match sg13g2_slgcp* [$master getName]]} {
+                lappend flops $iterm
+            }
+        }
+        if {[llength $flops] == 0} continue
+        dict set leaves [$net getName] [list $net [eco_cell_channel [$driver getInst] $channels] $flops \
+            [eco_clock_root $net]]
+    }
+    set moved 0
+    set diodes 0
+    set stranded 0
+    dict for {name entry} $leaves {
+        lassign $entry net home flops root
+        foreach pin $flops {
+            set flop [$pin getInst]
+            set channel [eco_cell_channel $flop $channels]
+            if {$channel < 0 || $channel == $home} continue
+            set arrival [::clock_arrival_at $pin]
+            set best ""
+            set best_skew ""
+            dict for {other candidate} $leaves {
+                lassign $candidate other_net other_home other_flops other_root
+                if {$other_home != $channel || $other_root ne $root} continue
+                if {[llength [$other_net getITerms]] >= 9} continue
+                set skew [expr {abs([::clock_arrival_at [lindex $other_flops 0]] - $arrival)}]
+                if {$skew > $::env(ECO_CLOCK_MOVE_SKEW)} continue
+                if {$best eq "" || $skew < $best_skew} {
+                    set best $other_net
+                    set best_skew $skew
+                }
+            }
+            if {$best eq ""} {
+                incr stranded
+                puts $report "clock leaves: [$flop getName] in channel $channel has no leaf of its own channel within reach"
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[string match sg13g2_antenna* [[$inst getMaster] getName]]
+                    && [eco_cell_channel $inst $channels] == $channel} {
+                    $iterm disconnect
+                    $iterm connect $best
+                    incr diodes
+                }
+            }
+            $pin disconnect
+            $pin connect $best
+            incr moved
+            puts $report [format "clock leaves: %s from %s to %s (%.3f ns apart)" \
+                [$flop getName] $name [$best getName] $best_skew]
+        }
+    }
+    puts $report "clock leaves: $moved capture flops moved to a leaf of their own channel with $diodes antenna diodes, $stranded left"
+}
+
+# Antenna diodes back on a net of their own channel
+# The routing stage's antenna repair left diodes in channels that their net
+# has no cell but diodes in: net31693, the shared write data of engine 1's first two
+# survivor banks, carries four diodes in two other channels of the stack,
+# so every route of it runs round the stack's end and along the east edge
+# corridor (run eco-18). Each such diode moves to the nearest net that
+# drives an input pin of its own channel's SRAMs, where it does no harm,
+# and the net it leaves routes within its channel again.
+proc eco_stray_diodes {report} {
+    set block [ord::get_db_block]
+    set channels [concat [engine_channels 0] [engine_channels 1]]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
+        set channel [eco_cell_channel $inst $channels]
+        if {$channel < 0} continue
+        lassign [lindex $channels $channel] x1 y1 x2 y2 lower upper
+        set pin [$inst findITerm A]
+        set net [$pin getNet]
+        if {$net eq "NULL"} continue
+        set local 0
+        foreach iterm [$net getITerms] {
+            set other [$iterm getInst]
+            if {[string match sg13g2_antenna* [[$other getMaster] getName]]} continue
+            if {$other in [list $lower $upper] || [eco_cell_channel $other $channels] == $channel} { set local 1 }
+        }
+        if {$local} continue
+        lassign [$pin getAvgXY] found x y
+        set best ""
+        set best_distance ""
+        foreach macro [list $lower $upper] {
+            foreach iterm [$macro getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set other [$iterm getNet]
+                if {$other eq "NULL" || [$other getSigType] ne "SIGNAL"} continue
+                lassign [$iterm getAvgXY] found px py
+                set distance [expr {abs($px - $x) + abs($py - $y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $other
+                    set best_distance $distance
+                }
+            }
+        }
+        if {$best eq ""} continue
+        $pin disconnect
+        $pin connect $best
+        incr moved
+        puts $report [format "stray diodes: %s from %s to %s (%.1f um from its pin)" \
+            [$inst getName] [$net getName] [$best getName] [expr {$best_distance / 1000.0}]]
+    }
+    puts $report "stray diodes: $moved antenna diodes moved to a net of their own channel"
+}
+
 # Cells that the round has not changed are locked while it legalizes, so
 # that only new, resized and stray cells move: legalizing everything moved
 # the drivers of 5,678 nets by a few sites, all of which lost their wires,
@@ -159,6 +322,78 @@ proc eco_legalize {before} {
     }
 }
 
+# Nets routed through the edge corridors
+# Between the core and the die edge lies a corridor about 10 um wide, and
+# the routing stage ran 74 nets through it, among them long SRAM input nets
+# from the channel mouths to the far end of their channel (net41530, from
+# engine 1's reversal mouth along the south edge and up the east edge). When
+# the ECO rerouted such a net because repair had resized its driver, the
+# corridor was held by nets that kept their wires, and the router crossed
+# the SRAMs on Metal4 instead (runs eco-12 to eco-19). With ECO_HOLD_CORRIDORS
+# = 1 these nets keep their wires: they are dont_touch through the round,
+# their cells are dont_touch while setup repair sizes, and cells that design
+# repair resized get their masters back, since design repair stops on a
+# dont_touch load that it would buffer (RSZ-3006 in run eco-15).
+proc eco_corridor_outside {wire core} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {1} {
+        set op [$decoder next]
+        # END_DECODE, POINT and POINT_EXT
+        if {$op == 12} { return 0 }
+        if {$op == 4 || $op == 5} {
+            lassign [$decoder getPoint] x y
+            if {$x < [$core xMin] || $y < [$core yMin] || $x > [$core xMax] || $y > [$core yMax]} { return 1 }
+        }
+    }
+}
+
+proc eco_corridor_hold {report} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set nets {}
+    set cells {}
+    if {!$::env(ECO_HOLD_CORRIDORS)} { return [list $nets $cells] }
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [llength [$net getBTerms]] || [$net getSigType] eq "CLOCK"} continue
+        if {[$net isDoNotTouch]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL" || ![eco_corridor_outside $wire $core]} continue
+        $net setDoNotTouch 1
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
+            dict set cells $inst [$inst getMaster]
+        }
+    }
+    puts $report "corridor: [llength $nets] signal nets through the edge corridors held, with [dict size $cells] cells"
+    return [list $nets $cells]
+}
+
+proc eco_corridor_cells {held state} {
+    foreach inst [dict keys [lindex $held 1]] {
+        $inst setDoNotTouch $state
+    }
+}
+
+proc eco_corridor_masters {held report} {
+    set restored 0
+    dict for {inst master} [lindex $held 1] {
+        if {[$inst getMaster] ne $master} {
+            $inst swapMaster $master
+            incr restored
+        }
+    }
+    puts $report "corridor: $restored cells resized by design repair put back"
+}
+
+proc eco_corridor_release {held} {
+    foreach net [lindex $held 0] {
+        $net setDoNotTouch 0
+    }
+}
+
 proc eco_round {round report} {
     set block [ord::get_db_block]
     set before [eco_snapshot]
@@ -169,6 +404,8 @@ proc eco_round {round report} {
     # know the nets that they add, so a full global route follows them.
     if {$round == 1} {
         eco_stream_tap $report
+        eco_clock_channel_sinks $report
+        eco_stray_diodes $report
         # the moved clock pins leave the estimates behind (EST-0104)
         eco_read_spef
     }
@@ -179,9 +416,14 @@ proc eco_round {round report} {
     # corner (capacitance times 1.12, and the routed detours): with no margin
     # it left 87 capacitance and 47 slew misses (run signoff-2), so slew and
     # capacitance are repaired with margins.
+    set held [eco_corridor_hold $report]
+    set_max_fanout 8 [current_design]
     repair_design -verbose -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
+    eco_corridor_masters $held $report
+    eco_corridor_cells $held 1
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap" \
         -repair_tns 100 -verbose
+    eco_corridor_cells $held 0
     eco_legalize $before
     set_routing_layers -signal Metal2-Metal5
     source $::eco_scripts/route_adjust.tcl
@@ -194,6 +436,7 @@ proc eco_round {round report} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
     eco_legalize $before
     check_placement
+    eco_corridor_release $held
 
     # Nets of each added, resized, moved or pin-swapped cell lose their wires
     set touched {}
@@ -231,7 +474,18 @@ proc eco_round {round report} {
     set listing [open $::env(REPORTS_DIR)/5_eco_nets_$round.txt w]
     puts $listing [join [lsort [dict keys $touched]] "\n"]
     close $listing
-    dict for {name net} $touched {
+    # Every net is routed again with ECO_REROUTE = all, as the routing stage
+    # does. That did not help: after it, as after the incremental route, two
+    # long SRAM input nets crossed engine 1's reversal SRAM on Metal4 (runs
+    # eco-18 and eco-19), and the corridor hold above is what keeps them.
+    set nets $touched
+    if {$::env(ECO_REROUTE) eq "all"} {
+        set nets {}
+        foreach net [$block getNets] {
+            if {![$net isSpecial]} { dict set nets [$net getName] $net }
+        }
+    }
+    dict for {name net} $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire

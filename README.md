@@ -201,6 +201,7 @@ Yosys with `read_slang`, Verilator, KLayout, and Python 3 with pytest.
 | `make late-change` | the late change as an ECO on the routed base, into `build/late`, with its GDS and the comparison of the two databases (`make late-compare`) |
 | `make own-checks-late` | the project's checks on the late revision, with the floorplan check patched for the stream on the east edge and the comparison with the base |
 | `make views`, `make views-compare` | the hand-off views of the base (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode), and the slow Liberty view's port arcs held against flat timing |
+| `make views-late`, `make views-compare-late` | the same for the late revision, with its own budgets in the SDC |
 | `make test-scan-shift`, `make test-reset-x`, `make test-check-topmetal2`, `make test-check-floorplan`, `make test-late-compare`, `make test-views-compare` | each of those checks on a spoiled input, where it must fail |
 | `make picture` | the layout picture above |
 | `make area-report` | standard-cell area by kind of cell (scan flops, ties, clock tree, repair, hold, diodes and the rest) at each stage |
