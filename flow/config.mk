@@ -114,17 +114,15 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # Detailed routing stops after 30 passes, so that a run that does not
 # converge ends with its markers in a bounded time
 export DETAILED_ROUTE_END_ITERATION = 30
-# ECO on the routed database ahead of fill: stream-flop clock taps, setup
-# and hold repair on extracted parasitics, then incremental routing. The
-# hold margin is the flow's, since 0.03 ns left -0.013 ns at sign-off's fast
-# corner (run signoff-1). The stage is off for now: on drt-12 its
-# detailed route ended 30 passes with 23 shorts to the SRAM supply pins on
-# Metal4, on three long SRAM input nets that it had rerouted, in each of
-# four tries (run eco-12). ECO_ROUNDS=1 runs one round, whose setup repair
-# only sizes and swaps. After it the channels' gap blockages go, so that
-# fill reaches every gap between channel cells.
+# ECO on the routed database ahead of fill: stream-flop clock taps, capture
+# flops onto a clock leaf of their own channel, stray diodes home, setup and
+# hold repair on extracted parasitics, then incremental routing with the
+# edge corridors' nets kept as routed (run eco-20). The hold margin is the
+# flow's, since 0.03 ns left -0.013 ns at sign-off's fast corner (run
+# signoff-1). After it the channels' gap blockages go, so that fill reaches
+# every gap between channel cells.
 export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/pre_fill.tcl
-export ECO_ROUNDS ?= 0
+export ECO_ROUNDS ?= 1
 export ECO_SETUP_MARGIN ?= 0.0
 export ECO_HOLD_MARGIN ?= 0.05
 export ECO_STREAM_LEAD ?= 0.03

@@ -861,3 +861,13 @@ macros. Runs with a record have their own page.
      -
      - :doc:`rebuild`; 29 of 30 caught, 19 of 20 in control
        (``u_output.prefer`` now caught)
+   * - ``ci-6fd20e0``
+     - 6fd20e0
+     - ``.ci/run`` on a clean clone with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     -
+     - passes in 24.8 minutes, beside an ECO run at 5 threads
