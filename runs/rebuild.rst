@@ -388,6 +388,33 @@ resized gets its master back. With the diodes moved, legalization no
 longer moves a cell of theirs in a channel, and only the touched nets are
 rerouted.
 
+``eco-20``: the ECO routes clean
+---------------------------------
+
+``make steps`` with ``ECO_ROUNDS=1 ECO_REROUTE=touched
+ECO_HOLD_CORRIDORS=1 NUM_CORES=5`` on ``drt-12``'s routed database, at
+commit 6fd20e0 (the defaults since e977f97). The round's report
+(``5_eco.rpt``)::
+
+    routed, before the ECO       setup WNS   -0.392 ns  TNS     -2.926 ns  hold WNS   -0.021 ns
+    stream flops: register mean 3.516 ns, 3 of 39 later than 3.486 ns, 3 moved up their clock chain
+    clock leaves: 7 capture flops moved to a leaf of their own channel with 1 antenna diodes, 7 left
+    stray diodes: 9 antenna diodes moved to a net of their own channel
+    corridor: 49 signal nets through the edge corridors held, with 137 cells
+    corridor: 0 cells resized by design repair put back
+    round 1: 185 cells added, 899 changed, 0 removed, 5026 nets rerouted
+    round 1: 2 antenna repair rounds, 0 nets left over the antenna rule
+    after round 1                setup WNS   -0.008 ns  TNS     -0.017 ns  hold WNS    0.021 ns
+
+The detailed route reached no violation in its seventh pass (4,885, 530,
+404, 8, 2, 2, 0), and two antenna rounds (22 nets, then 3) each routed
+clean again. The slack figures are the ECO's own view, the nominal
+extraction scaled to the corners. Seven capture flops found no leaf of
+their own channel within 0.06 ns of their arrival with the extracted
+parasitics, where the same step had placed all fourteen with placement
+parasitics; they keep their leaves. The fill stage with the ECO took 50
+minutes at 5 threads, the final report 6.5 minutes.
+
 ``mutants-tb``: better tests for two control survivors
 ------------------------------------------------------
 
