@@ -87,7 +87,8 @@ Views
 
 ``make views`` writes the hand-off views of the base revision from its final
 database into the flow's results folder
-(``build/flow/results/ihp-sg13g2/mtd_top/base``).
+(``build/flow/results/ihp-sg13g2/mtd_top/base``), and ``make views-late``
+those of the late revision into ``build/late/results/ihp-sg13g2/mtd_top/late``.
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +113,9 @@ database into the flow's results folder
      - extraction of the final database
    * - SDC
      - ``mtd_top_func.sdc``, ``mtd_top_shift.sdc``
-     - copies of ``constraints/func.sdc`` and ``constraints/shift.sdc``
+     - copies of ``constraints/func.sdc`` and ``constraints/shift.sdc``;
+       the late revision's functional file has the budgets of
+       ``eco/func.sdc`` appended
 
 The abstract has the signal pins, obstructions over Metal1 to Metal5 and the
 ``VDD`` and ``VSS`` straps as pins on TopMetal1, with no obstruction there,
@@ -129,7 +132,8 @@ view gets the slow corner's clock-to-output, which hides hold misses.
 The Liberty views are written from a copy of the functional constraints
 without ``set_driving_cell``, and so describe the functional mode, with
 ``scan_en`` and ``test_mode`` at 0. The driving cell on the clock port adds
-0.25 ns to the block's clock-to-output at the slow corner on ``eco-3``,
+0.25 ns to the block's clock-to-output at the slow corner (measured on an
+earlier database),
 which the model would otherwise count on top of the chip's own clock driver.
 The models carry no clock uncertainty, and ``write_timing_model`` leaves out
 the derates of the constraints. The chip's derates act on the
@@ -146,9 +150,9 @@ Comparison with flat timing
 ``make views-compare`` holds the slow Liberty view's port arcs against the
 flat timing of the final database from the same SPEF and SDC, without the
 derates as the model is written, and fails if any arc differs by more than
-20 ps. The figures below are of ``eco-3``, the old base database, which
-predates the current flow. Each cell gives the rising and then the falling
-edge of the data, in ns.
+20 ps. The figures below are of the base revision's final database
+(``eco-20``, run ``views-20``). Each cell gives the rising and then the
+falling edge of the data, in ns.
 
 .. list-table::
    :header-rows: 1
@@ -161,62 +165,62 @@ edge of the data, in ns.
      - Flat with derates
    * - ``s_axis_tvalid``
      - setup
-     - -1.505, -1.550
-     - -1.505, -1.550
+     - -2.292, -2.377
+     - -2.292, -2.377
      - 0.0
-     - -1.305, -1.352
+     - -2.117, -2.207
    * - ``s_axis_tvalid``
      - hold
-     - 1.652, 1.733
-     - 1.652, 1.733
+     - 2.405, 2.506
+     - 2.405, 2.506
      - 0.0
-     - 1.852, 1.929
+     - 2.580, 2.677
    * - ``s_axis_tdata[0]``
      - setup
-     - -1.517, -1.792
-     - -1.517, -1.792
+     - -1.852, -1.851
+     - -1.852, -1.851
      - 0.0
-     - -1.318, -1.608
+     - -1.654, -1.652
    * - ``s_axis_tdata[0]``
      - hold
-     - 1.616, 1.927
-     - 1.616, 1.927
+     - 1.967, 1.971
+     - 1.967, 1.971
      - 0.0
-     - 1.815, 2.112
+     - 2.164, 2.169
    * - ``m_axis_tready``
      - setup
-     - -0.879, -0.680
-     - -0.879, -0.680
+     - -1.062, -1.219
+     - -1.063, -1.219
      - 0.0
-     - -0.648, -0.439
+     - -0.824, -0.988
    * - ``m_axis_tready``
      - hold
-     - 1.687, 1.368
-     - 1.687, 1.368
+     - 2.137, 2.131
+     - 2.137, 2.131
      - 0.0
-     - 1.883, 1.581
+     - 2.327, 2.321
    * - ``s_axis_tready``
      - clock to output
-     - 3.646, 3.621
-     - 3.646, 3.621
-     - 0.3
-     - 3.829, 3.802
+     - 3.915, 3.867
+     - 3.915, 3.867
+     - 0.1
+     - 4.111, 4.061
    * - ``m_axis_tvalid``
      - clock to output
-     - 3.747, 3.691
-     - 3.747, 3.691
+     - 3.904, 3.834
+     - 3.904, 3.834
      - 0.2
-     - 3.935, 3.876
+     - 4.099, 4.025
    * - ``m_axis_tdata[0]``
      - clock to output
-     - 3.624, 3.598
-     - 3.625, 3.599
+     - 3.728, 3.710
+     - 3.728, 3.710
      - 0.5
-     - 3.806, 3.779
+     - 3.915, 3.896
 
 The model agrees with the flat timing within 0.5 ps. With the derates, the
 flat clock-to-output is 5% longer, as the chip's derates make the model's.
-The flat setup and hold values are 0.18 to 0.24 ns larger than the model's,
+The flat setup and hold values are 0.17 to 0.24 ns larger than the model's,
 so at the slow corner the chip's timing must allow up to 0.24 ns beyond the
 model on both checks of these inputs. ``make test-views-compare`` runs the
 comparison on a copy of the slow view with the setup of ``s_axis_tvalid``

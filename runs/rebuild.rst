@@ -440,3 +440,94 @@ testbench (commit 8fcb82d, 4 threads): 29 of 30 caught, and 19 of 20 in
 control. The bench still has its twelve runs, the most that the design
 check allows, so the two checks were added to existing runs; together the
 runs simulate 3.2 s.
+
+``signoff-6``: the whole sign-off of the ECO'd base
+---------------------------------------------------
+
+Command: ``signoff run signoff/mtd_top.toml --record -j 8`` at commit
+e977f97, on ``eco-20``'s final database, which ``make signoff`` builds now.
+It took 43 minutes::
+
+    FAIL  clocks       16 of 17 items passed, 2495 s
+            fail pending/*: nothing fails under the pending row mtd_top:clocks: remove the row
+    SIGNOFF FAIL mtd_top (not signed off): 26 passed; failed: clocks; open: slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``signoff-5`` (``drt-12``, no ECO)
+     - ``signoff-6`` (``eco-20``)
+   * - Setup, slow
+     - -0.099 ns, 3 endpoints
+     - -0.008 ns, 3 endpoints (TNS -0.016 ns)
+   * - Hold, fast
+     - -0.021 ns
+     - +0.014 ns
+   * - Slew misses, slow / typical
+     - 21 / 5
+     - 10 / 4
+   * - Capacitance misses
+     - 1 (354 fF)
+     - 1 (381 fF)
+   * - Fanout misses
+     - 4
+     - 4
+   * - Clock slew, typical
+     - 185.6 ps at 4 pins
+     - within 150 ps
+   * - DRC
+     - 170 NW.b
+     - none
+   * - Standard-cell area
+     - 1.186 mm2
+     - 1.190 mm2
+
+All three setup misses start at ``u_engine0.u_acs.metric[32]``, whose
+``sg13g2_sdfrbpq_1`` drives 381 fF with a slew of 2.40 ns at slow. Its net
+is one of the 49 corridor nets that the ECO keeps as routed, so neither it
+nor its flop changed. The ten slew misses are eight SRAM address pins, one
+read enable and one reversal data input (``A_DIN[0]``, a held corridor
+net), and the fanout misses are led by the channel
+drivers ``channel_split_122`` and ``_134`` with 32 SRAM pins each. The
+address nets and the channel drivers are not among the held nets, yet the
+ECO's design repair left them as they were; the cause has not been found.
+The pending row of ``clocks`` is removed, and those of ``slack`` and
+``electrical`` carry the new figures.
+
+``own-20``: the project's own checks on ``eco-20``
+--------------------------------------------------
+
+``make own-checks`` at commit e977f97: scan shift passes (7,411 flops, 8
+chains), the four-state reset simulation passes, the TopMetal2 check
+passes. The clock report fails on the stream flops alone, clocked up to
+0.073 ns after the register mean at slow (the SRAM clocks lead by 0.518 to
+0.798 ns, inside 0.3 to 0.8). The ECO's stream tap had moved three of the
+39 flops, but judged them against a mean of 3.516 ns from its own
+parasitics, where the report reads 3.429 ns. The floorplan check fails on
+two antenna diodes that the ECO's antenna repair placed in the channel
+above engine 1's reversal SRAM::
+
+    FAIL: ANTENNA_201 (sg13g2_antennanp) is logic in the channel at y 76 um
+    FAIL: ANTENNA_204 (sg13g2_antennanp) is logic in the channel at y 76 um
+
+The nine stray diodes that it counted on ``drt-12`` are gone.
+
+``late-13``: the late change on the ECO'd base
+----------------------------------------------
+
+``make late-change LATE_CORES=4`` on ``eco-20``'s final database, at
+commit e977f97::
+
+    cells: 43 added, 45 resized, 0 moved, 0 removed of 80060 standard cells (0.110%)
+    routing: 288 nets touched, 221 lost their wires
+    routing: 0 antenna rounds, 0 diodes, 0 rerouted nets over the antenna rule
+    m_axis_tready    slow  setup   0.415 ns  hold   1.154 ns
+    design: setup WNS -0.008 ns, hold WNS 0.022 ns
+
+The comparison passes (2,276 clock cells and 7,411 flops identical). The
+late configuration's change count now divides by the 80,060 standard cells
+of this base. ``make own-checks-late`` gives the base's results: scan shift
+and reset pass, and the clock report (stream flops up to 0.074 ns after the
+mean) and the floorplan check (the same two diodes) fail.
+
