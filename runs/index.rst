@@ -533,7 +533,7 @@ macros. Runs with a record have their own page.
      - 0985a34
      - global route of ``cts-9b``, adjustments 0.65, 0.5, 0.15
      - -0.150
-     - 
+     -
      - 0.019
      - 0 tracks
      -
@@ -871,3 +871,63 @@ macros. Runs with a record have their own page.
      -
      -
      - passes in 24.8 minutes, beside an ECO run at 5 threads
+   * - ``eco-13`` to ``eco-19t``
+     - 6fd20e0 and earlier
+     - ECO on ``drt-12``, nine tries, stopped or failed
+     -
+     -
+     -
+     -
+     - 8 to 32 shorts
+     -
+     - :doc:`rebuild`; Metal4 shorts over the SRAMs on rerouted corridor and diode nets, a crash in antenna repair, ``RSZ-3006`` and ``DPL-0033`` along the way
+   * - ``eco-20``
+     - 6fd20e0
+     - ECO on ``drt-12`` with the corridor nets held, to GDS
+     - -0.008 (ECO's view)
+     - -0.017
+     - +0.021
+     -
+     - 0
+     - 1.190
+     - :doc:`rebuild`; 50 minutes at 5 threads, two antenna rounds
+   * - ``signoff-6``
+     - e977f97
+     - whole sign-off of ``eco-20``'s final database, ``--record``
+     - -0.008
+     - -0.016
+     - +0.014 (fast)
+     - 0
+     - 0
+     - 1.190
+     - :doc:`rebuild`; SIGNOFF FAIL on a stale clocks row (the check passes); open slack and electrical
+   * - ``own-20``
+     - e977f97
+     - the project's own checks on ``eco-20``
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`rebuild`; scan shift, reset and TopMetal2 pass; clock report (stream flops) and floorplan check (2 diodes) fail
+   * - ``late-13``
+     - e977f97
+     - late change on ``eco-20``'s final database, to GDS
+     - -0.008
+     -
+     - +0.022
+     -
+     - 0 router markers
+     -
+     - :doc:`rebuild`; 0.110% of standard cells changed, clock cells and flops identical, stream ports within the late budgets
+   * - ``views-20``
+     - e977f97
+     - ``make views`` and ``make views-compare`` on ``eco-20``
+     -
+     -
+     -
+     -
+     -
+     -
+     - every slow Liberty arc within 0.5 ps of flat timing (``doc/integration.rst``)

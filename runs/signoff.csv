@@ -2,16 +2,16 @@ name,figure,value
 mtd_top,bench_decided_bits_per_cycle,4
 mtd_top,bench_skew_bits_per_cycle,3.59
 mtd_top,bench_skew_bound_bits_per_cycle,3.61
-mtd_top,cell_area_um2,1.18617e+06
+mtd_top,cell_area_um2,1.19024e+06
 mtd_top,core_area_um2,4.66724e+06
 mtd_top,die_area_um2,4.7641e+06
 mtd_top,excepted_endpoints,1460
 mtd_top,exceptions,16
-mtd_top,hold_slack_ns,-0.021332
+mtd_top,hold_slack_ns,0.013819
 mtd_top,max_delays_ns,21
 mtd_top,period_ns,6.944
-mtd_top,power_mw,144.505
-mtd_top,setup_slack_ns,-0.098545
+mtd_top,power_mw,144.629
+mtd_top,setup_slack_ns,-0.008091
 mtd_top,synth_cells,116935
 mtd_top,timed_endpoints,34376
-mtd_top,wire_length_um,4.65576e+06
+mtd_top,wire_length_um,4.66379e+06
