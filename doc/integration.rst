@@ -222,6 +222,15 @@ The model agrees with the flat timing within 0.5 ps. With the derates, the
 flat clock-to-output is 5% longer, as the chip's derates make the model's.
 The flat setup and hold values are 0.17 to 0.24 ns larger than the model's,
 so at the slow corner the chip's timing must allow up to 0.24 ns beyond the
-model on both checks of these inputs. ``make test-views-compare`` runs the
+model on both checks of these inputs.
+
+On the late revision (``make views-compare-late``, run ``views-late-13``)
+every arc agrees within 2.0 ps. The sample stream's arcs are the base's.
+The decided-bit stream, routed to the east edge, has a clock-to-output of
+4.319 and 4.179 ns on ``m_axis_tvalid`` and 4.148 and 4.079 ns on
+``m_axis_tdata[0]``, and ``m_axis_tready`` a setup of -1.374 and -1.408 ns
+and a hold of 1.883 and 1.795 ns, all at the slow corner without derates.
+
+``make test-views-compare`` runs the
 comparison on a copy of the slow view with the setup of ``s_axis_tvalid``
 30 ps later, and the comparison fails on that arc alone, as it should.

@@ -922,7 +922,7 @@ macros. Runs with a record have their own page.
      -
      - :doc:`rebuild`; 0.110% of standard cells changed, clock cells and flops identical, stream ports within the late budgets
    * - ``views-20``
-     - e977f97
+     - 6b438a9
      - ``make views`` and ``make views-compare`` on ``eco-20``
      -
      -
@@ -931,3 +931,14 @@ macros. Runs with a record have their own page.
      -
      -
      - every slow Liberty arc within 0.5 ps of flat timing (``doc/integration.rst``)
+   * - ``views-late-13``
+     - 6b438a9
+     - ``make views-late`` and ``make views-compare-late`` on ``late-13``
+     -
+     -
+     -
+     -
+     -
+     -
+     - every slow Liberty arc within 2.0 ps of flat timing
+       (``doc/integration.rst``)

@@ -18,6 +18,14 @@ the unit of the nearest register or SRAM that it drives. The SRAM channels
 hold only the cells of the SRAM pins along their edges, with the middle
 blocked.
 
+![The late revision (run late-13): the same layout with the decided-bit stream's pins on the east edge, in engine 1's corridor between its sample SRAMs](doc/images/layout_late.png)
+
+The late revision's picture comes from run `late-13` by `make picture
+PICTURE_DB=build/late/results/ihp-sg13g2/mtd_top/late/6_final.odb
+PICTURE_PNG=doc/images/layout_late.png`. It differs from the base's only in
+the stream's pins (black, middle of the east edge) and the buffers of its
+nets.
+
 ## Status
 
 RTL freeze: the RTL in `rtl/` was frozen at commit 4441258 (PM_WIDTH 9).
@@ -150,7 +158,14 @@ Open:
   resized of 80,060 (0.110%), the 2,276 clock cells and 7,411 flops
   identical to the base's (`make late-compare` passes), and every stream
   port within its late budget once extracted (`m_axis_tready` +0.415 ns at
-  slow). Its whole sign-off is `signoff-late-1` (see `runs/rebuild.rst`).
+  slow). Its whole sign-off, `signoff-late-1`, has the base's own `slack`
+  and `electrical` misses with the same figures, and rows of its own in
+  `signoff/pending` (see `runs/rebuild.rst`).
+- The database was routed at 10 threads (`drt-12`) and finished by the ECO
+  at 5 (`eco-20`), while `make signoff` runs every stage at `NUM_CORES`
+  (8 by default). The router's result depends on the thread count, so a
+  rebuild at 8 threads can differ from these figures in detail; no such
+  rebuild has been run.
 - The hand-off views of both revisions are built by `make views` and `make
   views-late` (`doc/integration.rst`). Release 1.0 has not been made, since
   neither revision is signed off.
