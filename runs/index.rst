@@ -942,3 +942,15 @@ macros. Runs with a record have their own page.
      -
      - every slow Liberty arc within 2.0 ps of flat timing
        (``doc/integration.rst``)
+   * - ``signoff-late-1``
+     - 6b438a9
+     - whole sign-off of ``late-13``'s final database, ``--record``
+     - -0.008
+     - -0.016
+     - +0.014 (fast)
+     - 0
+     - 0
+     - 1.192
+     - :doc:`rebuild`; SIGNOFF FAIL on electrical (no row yet, the base's
+       misses); open slack; ``frozen`` and ``changed_cells_pct`` (0.117%)
+       pass

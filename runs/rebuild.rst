@@ -531,3 +531,25 @@ of this base. ``make own-checks-late`` gives the base's results: scan shift
 and reset pass, and the clock report (stream flops up to 0.074 ns after the
 mean) and the floorplan check (the same two diodes) fail.
 
+``signoff-late-1``: the whole sign-off of the late revision
+-----------------------------------------------------------
+
+Command: ``signoff run signoff/mtd_top-late.toml --record -j 6`` at commit
+6b438a9, on ``late-13``'s final database, beside ``signoff-6``. It took
+55 minutes::
+
+    FAIL  electrical   3 of 19 items passed, 1488 s
+    PASS  frozen       4 of 4 items passed, 796 s
+    PASS  drc          3 of 3 items passed, 3318 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL mtd_top-late (not signed off): 28 passed; failed: electrical; open: slack
+
+Its ``slack`` and ``electrical`` misses are the base's, with the same
+figures (setup -0.008 ns from ``u_engine0.u_acs.metric[32]``; 10 slew, 1
+capacitance and 4 fanout misses at slow). ``electrical`` failed rather
+than stayed open because the late configuration had no row for it; the
+row is written now, with the figures. ``frozen`` finds no change to the
+ports, logic, clock tree or outline, and ``changed_cells_pct`` is 0.117%
+against at most 3%. ``lvs``, ``drc``, ``routing``, ``antenna``, ``equiv``,
+``clocks`` and the rest pass.
+

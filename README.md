@@ -109,6 +109,20 @@ e977f97 unless a row names another run.
 | Electrical | Liberty and SDC limits | at slow 10 slew misses (0.961 ns against 0.595 at an SRAM address pin), 1 capacitance miss (381 fF against 300), 4 fanout misses (32 against 8 at two channel buffers); at typical 4 slew misses | open | `signoff-6` (e977f97) |
 | Floorplan rule | pin cells only in the channels | 2 failures: antenna diodes placed by the ECO's antenna repair in one channel (own check) | open | `own-20` (e977f97) |
 
+The late revision's figures, from `signoff-late-1` on the `late-13`
+database at commit 6b438a9 and from `late-13` itself; every other target
+reads as in the base's table.
+
+| Target | Specification | Measured | State | Run (commit) |
+|---|---|---|---|---|
+| Change | at most 3% of standard cells added, resized or moved; clock cells and flops kept | 0.117% (`changed_cells_pct`); 2,276 clock cells and 7,411 flops identical (`make late-compare`); `frozen` passes | met | `signoff-late-1` (6b438a9), `late-13` (e977f97) |
+| Stream budgets | 3.5 ns on `s_axis_*`, 3.8 ns on `m_axis_*` | worst `m_axis_tready` +0.415 ns setup at slow, extracted | met | `late-13` (e977f97) |
+| Core clock, setup | 6.944 ns at every corner | WNS -0.008 ns at slow (func), the base's 3 endpoints | open | `signoff-late-1` (6b438a9) |
+| Hold | not negative | +0.014 ns at fast | met | `signoff-late-1` (6b438a9) |
+| Electrical | Liberty and SDC limits | the base's misses, same figures | open | `signoff-late-1` (6b438a9) |
+| DRC, LVS, routing, antennas | clean | clean | met | `signoff-late-1` (6b438a9) |
+| Equivalence to the frozen RTL | proved | 6 of 6 items | met | `signoff-late-1` (6b438a9) |
+
 Worst setup path of `signoff-6` at the slow corner in `func` (excerpt of
 sign-off's `setup.rpt`, clock tree and most of the logic left out; columns
 fanout, load in fF, slew, delay and arrival in ns):
@@ -158,9 +172,11 @@ Open:
   resized of 80,060 (0.110%), the 2,276 clock cells and 7,411 flops
   identical to the base's (`make late-compare` passes), and every stream
   port within its late budget once extracted (`m_axis_tready` +0.415 ns at
-  slow). Its whole sign-off, `signoff-late-1`, has the base's own `slack`
-  and `electrical` misses with the same figures, and rows of its own in
-  `signoff/pending` (see `runs/rebuild.rst`).
+  slow). Its whole sign-off, `signoff-late-1` (at 6b438a9), ended with
+  SIGNOFF FAIL and 28 checks passing, `frozen` and the change count
+  (0.117%) among them; its `slack` and `electrical` misses are the base's,
+  with the same figures, and have rows of their own in `signoff/pending`
+  (`electrical` failed for want of one; see `runs/rebuild.rst`).
 - The database was routed at 10 threads (`drt-12`) and finished by the ECO
   at 5 (`eco-20`), while `make signoff` runs every stage at `NUM_CORES`
   (8 by default). The router's result depends on the thread count, so a
