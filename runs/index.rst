@@ -954,3 +954,13 @@ macros. Runs with a record have their own page.
      - :doc:`rebuild`; SIGNOFF FAIL on electrical (no row yet, the base's
        misses); open slack; ``frozen`` and ``changed_cells_pct`` (0.117%)
        pass
+   * - ``ci-07d65e7``
+     - 07d65e7
+     - ``.ci/run`` on a clean clone with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     -
+     - passes in 24.7 minutes, the mutant check taking 22
