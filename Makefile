@@ -290,7 +290,7 @@ VIEWS_INPUTS = s_axis_tvalid s_axis_tdata[0] m_axis_tready
 VIEWS_OUTPUTS = s_axis_tready m_axis_tvalid m_axis_tdata[0]
 VIEWS_COMPARE = VIEWS_CORNER=slow VIEWS_DB=$(FINAL_DB) VIEWS_SDC=$(VIEWS_SDC) VIEWS_SPEF=$(VIEWS_SPEF_slow) \
 	VIEWS_TOLERANCE=$(VIEWS_TOLERANCE) VIEWS_INPUTS='$(VIEWS_INPUTS)' VIEWS_OUTPUTS='$(VIEWS_OUTPUTS)' \
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_compare.tcl
+	$(ORFS) run LOG_DIR=$(VIEWS_HOME) RUN_SCRIPT=$(CURDIR)/flow/scripts/views_compare.tcl
 
 views-compare: $(VIEWS_SDC) $(RESULTS)/mtd_top_slow.lib
 	$(call logged,VIEWS_LIB=$(VIEWS_COMPARE_LIB) $(VIEWS_COMPARE) RUN_LOG_NAME_STEM=views_compare,views-compare)

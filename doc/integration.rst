@@ -24,8 +24,8 @@ every TopMetal1 strap they cross, and sign-off feeds the grid at those
 crossings, which ``flow/scripts/power_sources.tcl`` writes into
 ``signoff/mtd_top.sources.toml`` (one point every 200 um along each strap).
 The limit is 2.5% of the supply on each rail. Fed so, sign-off's static
-analysis reads 0.11% and 0.15% (1.85 mV) on the two rails in run
-``signoff-5``. A coarser feed pitch raises the drop.
+analysis reads 0.11% and 0.14% (1.65 mV) on the two rails in run
+``signoff-6``, and the same in the late revision (``signoff-late-1``). A coarser feed pitch raises the drop.
 
 Pins
 ----

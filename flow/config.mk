@@ -126,8 +126,9 @@ export ECO_ROUNDS ?= 1
 export ECO_SETUP_MARGIN ?= 0.0
 export ECO_HOLD_MARGIN ?= 0.05
 export ECO_STREAM_LEAD ?= 0.03
+# A capture flop moves only to a clock leaf whose arrival lies within this
+# of its own, so that its paths change by no more
 export ECO_CLOCK_MOVE_SKEW ?= 0.06
-export ECO_REROUTE ?= touched
 export ECO_HOLD_CORRIDORS ?= 1
 export ECO_CAP_MARGIN ?= 30
 export ECO_SLEW_MARGIN ?= 30

@@ -930,7 +930,9 @@ macros. Runs with a record have their own page.
      -
      -
      -
-     - every slow Liberty arc within 0.5 ps of flat timing (``doc/integration.rst``)
+     - every slow Liberty arc within 0.5 ps of flat timing
+       (``doc/integration.rst``); ``make test-views-compare`` fails on its
+       spoiled view, as it must
    * - ``views-late-13``
      - 6b438a9
      - ``make views-late`` and ``make views-compare-late`` on ``late-13``
@@ -964,3 +966,15 @@ macros. Runs with a record have their own page.
      -
      -
      - passes in 24.7 minutes, the mutant check taking 22
+   * - ``own-late-13``
+     - 6b438a9
+     - the project's own checks on ``late-13`` (``make own-checks-late``)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`rebuild`; scan shift, reset, TopMetal2 and the comparison
+       pass; clock report (stream flops, 0.074 ns) and floorplan check
+       (2 diodes) fail as on the base

@@ -316,7 +316,8 @@ core: ``net41530`` leaves its driver at engine 1's reversal mouth (1933.4,
 99.1 um), drops on Metal4 to y 5.9 um, runs east on Metal3 below the
 reversal SRAM, climbs Metal2 at x 2745.6 um and comes back to its pin at
 x 2715.9 um. Between the core and the die edge lies a corridor about 10 um
-wide on every side, and 74 signal and clock nets of ``drt-12`` use it. In
+wide on every side, and ``drt-12`` runs signal and clock nets through it
+(49 signal nets, as ``eco-20`` counted them). In
 the ECO only the nets of changed cells are rerouted, and their corridor
 tracks were held by nets that kept their wires, so the router crossed the
 macros. The obstruction was taken out again.
@@ -337,11 +338,11 @@ legalizing, two of them failed the row check (``DPL-0004``). With only the
 nets held and resized cells put back (``eco-17``), setup repair reached
 +0.008 ns with placement parasitics, hold repair added 15 buffers, and the
 detailed route still ended with 8 shorts on Metal4, on ``net31693`` and
-``net41228``: legalization had moved diodes and buffers of those nets in
-the channels, so they were rerouted after all. Its antenna repair then
-crashed (signal 11 in ``RepairAntennas::setDiodeLoc``) on a diode that the
-clock-leaf move had removed; the move now takes such a diode along to the
-new leaf net.
+``net41228``, most likely because legalization had moved cells of those
+nets in the channels, so that they were rerouted after all. Its antenna
+repair then crashed (signal 11 in ``RepairAntennas::setDiodeLoc``). The
+clock-leaf move had removed a diode in that run, the likely cause, so the
+move now takes such a diode along to the new leaf net instead.
 
 ``eco-18`` routed every net again after the round's changes
 (``ECO_REROUTE = all``), as the routing stage does, so that the corridor
@@ -415,6 +416,15 @@ parasitics, where the same step had placed all fourteen with placement
 parasitics; they keep their leaves. The fill stage with the ECO took 50
 minutes at 5 threads, the final report 6.5 minutes.
 
+Two changes to the ECO script came after this run, so a rebuild from this
+commit on differs from ``eco-20`` in them. The clock-leaf move now counts
+the diodes that go along with a flop against the fanout limit: here one
+went with ``bank_capture[49]`` and left ``clkbuf_5_22__f`` driving 9 sinks
+(``signoff-6``'s fanout report); on ``drt-12``'s database with placement
+parasitics the step then moves 12 flops and leaves 2. The option to route
+every net again (``ECO_REROUTE``), which ``eco-18`` and ``eco-19`` showed to
+be of no help, is gone.
+
 ``mutants-tb``: better tests for two control survivors
 ------------------------------------------------------
 
@@ -437,7 +447,8 @@ specification keeps ``clk`` running through every reset of at least four
 cycles, so no test that keeps the reset rules can see it (the reason is
 in ``signoff/pending``). ``signoff run --only mutants`` on the new
 testbench (commit 8fcb82d, 4 threads): 29 of 30 caught, and 19 of 20 in
-control. The bench still has its twelve runs, the most that the design
+control. ``signoff run --only design,bench`` on the same testbench passed
+all twelve runs. The bench still has its twelve runs, the most that the design
 check allows, so the two checks were added to existing runs; together the
 runs simulate 3.2 s.
 

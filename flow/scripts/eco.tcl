@@ -198,12 +198,21 @@ proc eco_clock_channel_sinks {report} {
             set channel [eco_cell_channel $flop $channels]
             if {$channel < 0 || $channel == $home} continue
             set arrival [::clock_arrival_at $pin]
+            set along {}
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[string match sg13g2_antenna* [[$inst getMaster] getName]]
+                    && [eco_cell_channel $inst $channels] == $channel} {
+                    lappend along $iterm
+                }
+            }
             set best ""
             set best_skew ""
             dict for {other candidate} $leaves {
                 lassign $candidate other_net other_home other_flops other_root
                 if {$other_home != $channel || $other_root ne $root} continue
-                if {[llength [$other_net getITerms]] >= 9} continue
+                # the driver, the sinks and what moves must stay within 9 pins
+                if {[llength [$other_net getITerms]] + 1 + [llength $along] > 9} continue
                 set skew [expr {abs([::clock_arrival_at [lindex $other_flops 0]] - $arrival)}]
                 if {$skew > $::env(ECO_CLOCK_MOVE_SKEW)} continue
                 if {$best eq "" || $skew < $best_skew} {
@@ -216,14 +225,10 @@ proc eco_clock_channel_sinks {report} {
                 puts $report "clock leaves: [$flop getName] in channel $channel has no leaf of its own channel within reach"
                 continue
             }
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {[string match sg13g2_antenna* [[$inst getMaster] getName]]
-                    && [eco_cell_channel $inst $channels] == $channel} {
-                    $iterm disconnect
-                    $iterm connect $best
-                    incr diodes
-                }
+            foreach iterm $along {
+                $iterm disconnect
+                $iterm connect $best
+                incr diodes
             }
             $pin disconnect
             $pin connect $best
@@ -324,9 +329,10 @@ proc eco_legalize {before} {
 
 # Nets routed through the edge corridors
 # Between the core and the die edge lies a corridor about 10 um wide, and
-# the routing stage ran 74 nets through it, among them long SRAM input nets
-# from the channel mouths to the far end of their channel (net41530, from
-# engine 1's reversal mouth along the south edge and up the east edge). When
+# the routing stage ran 49 signal nets through it (eco-20's count), besides
+# clock nets, among them long SRAM input nets from the channel mouths to the
+# far end of their channel (net41530, from engine 1's reversal mouth along
+# the south edge and up the east edge). When
 # the ECO rerouted such a net because repair had resized its driver, the
 # corridor was held by nets that kept their wires, and the router crossed
 # the SRAMs on Metal4 instead (runs eco-12 to eco-19). With ECO_HOLD_CORRIDORS
@@ -417,6 +423,7 @@ proc eco_round {round report} {
     # it left 87 capacitance and 47 slew misses (run signoff-2), so slew and
     # capacitance are repaired with margins.
     set held [eco_corridor_hold $report]
+    # the Liberty's fanout limit, restated for the repair
     set_max_fanout 8 [current_design]
     repair_design -verbose -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
     eco_corridor_masters $held $report
@@ -474,18 +481,10 @@ proc eco_round {round report} {
     set listing [open $::env(REPORTS_DIR)/5_eco_nets_$round.txt w]
     puts $listing [join [lsort [dict keys $touched]] "\n"]
     close $listing
-    # Every net is routed again with ECO_REROUTE = all, as the routing stage
-    # does. That did not help: after it, as after the incremental route, two
-    # long SRAM input nets crossed engine 1's reversal SRAM on Metal4 (runs
-    # eco-18 and eco-19), and the corridor hold above is what keeps them.
-    set nets $touched
-    if {$::env(ECO_REROUTE) eq "all"} {
-        set nets {}
-        foreach net [$block getNets] {
-            if {![$net isSpecial]} { dict set nets [$net getName] $net }
-        }
-    }
-    dict for {name net} $nets {
+    # Only these nets are routed again. Routing every net again, as the
+    # routing stage does, was tried and left the same two reversal input nets
+    # crossing an SRAM (runs eco-18 and eco-19).
+    dict for {name net} $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire

@@ -68,15 +68,14 @@ none. The flow changes behind this:
   shorts on Metal4 over the SRAMs, on long SRAM input nets that it
   rerouted after repair had resized their drivers (runs `eco-12` to
   `eco-19`). About 10 um lie between the core and the die edge, and
-  `drt-12` ran 74 nets through that corridor. The ECO now keeps the 49
-  signal nets among them as routed and moves nine antenna diodes, which
+  `drt-12` ran 49 signal nets and some clock nets through that corridor.
+  The ECO now keeps those signal nets as routed and moves nine antenna diodes, which
   the routing stage had left in channels where their nets have no other
   cell, onto a net of their own channel. With that its route is clean
   (`eco-20`).
 - In the same round, capture flops whose clock leaf buffer stands in
-  another channel move to a leaf of their own channel (7 moved), the
-  design repair holds the kit's fanout limit of 8, and three stream flops
-  move up their clock chain.
+  another channel move to a leaf of their own channel (7 moved), and three
+  stream flops move up their clock chain. The fanout misses stay at 4.
 - The channels' gap blockages are removed before fill, so that no one-site
   gap between channel cells is left without fill (NW.b).
 - The testbench holds the output merge to round-robin order and tries a
@@ -167,7 +166,8 @@ Open:
   diodes) and its clock report fails (stream flops up to 0.073 ns after
   the mean at slow, as the ECO judged them from its own parasitics); each
   is a row in `signoff/pending`. A clock-leaf move took an antenna diode
-  along with its flop and left one leaf buffer with 9 sinks.
+  along with its flop and left one leaf buffer with 9 sinks; the move now
+  counts such diodes (after `eco-20`, so not yet in a routed database).
 - The late change on the ECO'd base (run `late-13`): 43 cells added and 45
   resized of 80,060 (0.110%), the 2,276 clock cells and 7,411 flops
   identical to the base's (`make late-compare` passes), and every stream
@@ -180,8 +180,9 @@ Open:
 - The database was routed at 10 threads (`drt-12`) and finished by the ECO
   at 5 (`eco-20`), while `make signoff` runs every stage at `NUM_CORES`
   (8 by default). The router's result depends on the thread count, so a
-  rebuild at 8 threads can differ from these figures in detail; no such
-  rebuild has been run.
+  rebuild at 8 threads can differ from these figures in detail. The ECO
+  script has also changed since `eco-20` (the clock-leaf move's fanout
+  count, `runs/rebuild.rst`). No such rebuild has been run.
 - The hand-off views of both revisions are built by `make views` and `make
   views-late` (`doc/integration.rst`). Release 1.0 has not been made, since
   neither revision is signed off.
