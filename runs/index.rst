@@ -978,3 +978,13 @@ macros. Runs with a record have their own page.
      - :doc:`rebuild`; scan shift, reset, TopMetal2 and the comparison
        pass; clock report (stream flops, 0.074 ns) and floorplan check
        (2 diodes) fail as on the base
+   * - ``ci-299730d``
+     - 299730d
+     - ``.ci/run`` on a clean clone with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     -
+     - passes in 26.6 minutes, the mutant check taking 23

@@ -201,8 +201,8 @@ Open:
   above, through the corridor net of `metric[32]`.
 - The design is one flat level, so flat timing across a hierarchy does not
   apply.
-- `make ci` passed on a clean clone with an empty HOME at 07d65e7 in 24.7
-  minutes, at 6fd20e0 in 24.8 (beside an ECO run), at e71780f in 19.6 and
+- `make ci` passed on a clean clone with an empty HOME at 299730d in 26.6
+  minutes, at 07d65e7 in 24.7, at 6fd20e0 in 24.8 (beside an ECO run), at e71780f in 19.6 and
   at dbf5539 in 22.5, against an aim of 20. The mutant check is the
   longest part (22 minutes at 07d65e7).
 
