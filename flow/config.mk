@@ -114,10 +114,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # Detailed routing stops after 30 passes, so that a run that does not
 # converge ends with its markers in a bounded time
 export DETAILED_ROUTE_END_ITERATION = 30
-# ECO on the routed database ahead of fill: stream-flop clock taps, capture
-# flops onto a clock leaf of their own channel, stray diodes home, setup and
-# hold repair on extracted parasitics, then incremental routing with the
-# edge corridors' nets kept as routed (run eco-20). The hold margin is the
+# ECO on the routed database ahead of fill: stream-flop clock leaves moved
+# up, capture flops onto a clock leaf of their own channel, stray diodes
+# home, buffers for SRAM pin groups, slow SRAM pins and far scan loads of
+# corridor nets, setup and hold repair on extracted parasitics, then
+# incremental routing with the edge corridors' nets kept as routed (run
+# eco-20). The hold margin is the
 # flow's, since 0.03 ns left -0.013 ns at sign-off's fast corner (run
 # signoff-1). After it the channels' gap blockages go, so that fill reaches
 # every gap between channel cells.
@@ -130,6 +132,18 @@ export ECO_STREAM_LEAD ?= 0.03
 # of its own, so that its paths change by no more
 export ECO_CLOCK_MOVE_SKEW ?= 0.06
 export ECO_HOLD_CORRIDORS ?= 1
+# SRAM pins: nets with more SRAM pins than the fanout limit get a buffer for
+# each group of up to 8 in the channel, and each SRAM input pin over this
+# slew with the extracted wires (sign-off's limit is 0.595 ns at slow) gets
+# a buffer beside it, since design repair judges those detours from
+# placement and left them (run signoff-6)
+export ECO_MACRO_FANOUT ?= 8
+export ECO_MACRO_PIN_SLEW ?= 0.50
+# Corridor nets over this load (pF, the flops' 0.3 less the repair's 30%
+# margin) whose scan loads lie farther than this (um) from the driver get a
+# buffer for those scan loads (u_engine0.u_acs.metric[32], run signoff-6)
+export ECO_SCAN_BRANCH_CAP ?= 0.21
+export ECO_SCAN_BRANCH_REACH ?= 300
 export ECO_CAP_MARGIN ?= 30
 export ECO_SLEW_MARGIN ?= 30
 

@@ -68,61 +68,75 @@ proc eco_snapshot {} {
 
 # Decided-bit stream flops no later than the register mean
 # The plan clocks the flops of the output stream no later than the mean
-# register arrival. The tree builder does not know them, so any that
-# arrive later than ECO_STREAM_LEAD before the mean is moved up its clock
-# buffer chain, one buffer at a time, while the net above has room under
-# the fanout limit of 8.
+# register arrival, which the tree builder does not know. Each clock leaf
+# that drives a stream flop later than ECO_STREAM_LEAD before the mean is
+# moved up the chain: its buffer's input goes to the net above, one buffer
+# at a time, while that net has room under the fanout limit of 8, and its
+# whole leaf arrives a buffer stage earlier. Moving single flops up instead
+# (as run eco-20 did) adds wire to a net that feeds the other stream leaves;
+# and that version looked the flops up by their timing names, which odb
+# spells with escaped brackets, so it saw 3 of the 39 and left the rest
+# 0.064 ns after the mean (run own-20).
 proc eco_stream_tap {report} {
-    set block [ord::get_db_block]
     set mean [::register_mean_arrival]
     set target [expr {$mean - $::env(ECO_STREAM_LEAD)}]
 
-    set flops {}
     if {[llength [get_ports -quiet m_axis_tvalid]] == 0} {
-        puts $report "stream flops: the block has no m_axis port, nothing to move"
-        return
+        error "the block has no m_axis port, so the stream flops cannot be found"
     }
-    foreach cell [get_fanin -to [get_ports {m_axis_tdata[*] m_axis_tid[*] m_axis_tlast m_axis_tvalid}] \
-                      -startpoints_only -only_cells -flat] {
-        lappend flops [get_full_name $cell]
-    }
-    foreach cell [get_fanout -from [get_ports m_axis_tready] -endpoints_only -only_cells -flat] {
-        lappend flops [get_full_name $cell]
-    }
-    set moved 0
-    set late 0
-    foreach name [lsort -unique $flops] {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} continue
+    set cells [concat \
+        [get_fanin -to [get_ports {m_axis_tdata[*] m_axis_tid[*] m_axis_tlast m_axis_tvalid}] \
+             -startpoints_only -only_cells -flat] \
+        [get_fanout -from [get_ports m_axis_tready] -endpoints_only -only_cells -flat]]
+    # the latest stream flop on each leaf net
+    set leaves {}
+    set flops {}
+    foreach cell $cells {
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || [dict exists $flops $inst]} continue
+        dict set flops $inst 1
         set pin [$inst findITerm CLK]
         if {$pin eq "NULL"} continue
-        set net [$pin getNet]
         set arrival [::clock_arrival_at $pin]
+        set net [$pin getNet]
+        if {![dict exists $leaves $net] || [dict get $leaves $net] < $arrival} {
+            dict set leaves $net $arrival
+        }
+    }
+    set late 0
+    set moved 0
+    set left 0
+    dict for {net arrival} $leaves {
         if {$arrival <= $target} continue
         incr late
         set driver [::clock_driver $net]
-        if {$driver eq ""} continue
-        set stage [expr {$arrival - [::clock_arrival_at $driver]}]
-        set choice $net
-        while {$arrival > $target} {
-            set buffer [$driver getInst]
+        if {$driver eq ""} { incr left; continue }
+        set leaf [$driver getInst]
+        set input [$leaf findITerm A]
+        set choice [$input getNet]
+        set estimate $arrival
+        while {$estimate > $target} {
+            # the buffer above, and the net on its input
+            set above [::clock_driver $choice]
+            if {$above eq ""} break
+            set buffer [$above getInst]
             if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} break
             set upstream [[$buffer findITerm A] getNet]
-            set upstream_driver [::clock_driver $upstream]
-            if {$upstream_driver eq ""} break
             if {[llength [$upstream getITerms]] >= 9} break
-            set arrival [expr {[::clock_arrival_at $upstream_driver] + $stage}]
+            set estimate [expr {$estimate - ([::clock_arrival_at $above] - [::clock_arrival_at [$buffer findITerm A]])}]
             set choice $upstream
-            set driver $upstream_driver
         }
-        if {$choice ne $net} {
-            $pin disconnect
-            $pin connect $choice
+        if {$choice ne [$input getNet]} {
+            $input disconnect
+            $input connect $choice
             incr moved
+            puts $report [format "stream flops: leaf %s (%s, latest %.3f ns) now on %s, about %.3f ns" \
+                [$net getName] [$leaf getName] $arrival [$choice getName] $estimate]
         }
+        if {$estimate > $target} { incr left }
     }
-    puts $report [format "stream flops: register mean %.3f ns, %d of %d later than %.3f ns, %d moved up their clock chain" \
-        $mean $late [llength [lsort -unique $flops]] $target $moved]
+    puts $report [format "stream flops: register mean %.3f ns, %d flops on %d leaves, %d leaves later than %.3f ns, %d moved up, %d still later" \
+        $mean [dict size $flops] [dict size $leaves] $late $target $moved $left]
 }
 
 # Capture flops back on a clock leaf of their own channel
@@ -293,6 +307,218 @@ proc eco_stray_diodes {report} {
     puts $report "stray diodes: $moved antenna diodes moved to a net of their own channel"
 }
 
+# SRAM pins: the channel's own drivers
+# The macros block Metal1 to Metal4, so a net from the core to an SRAM pin
+# whose driver stands on the far side of the stack runs round the stack's
+# inner end and along the channel, which global placement and the resizer's
+# Steiner estimates do not see. Repair therefore left eight address pins of
+# the sample SRAMs, one A_REN and one A_DIN over the SRAM views' 0.595 ns at
+# the slow corner (worst A_ADDR[0] at 0.961 ns, behind a buf_2 that drives
+# 220 fF of wire, run signoff-6), and the nets that drive many pins of one
+# channel over the fanout limit of 8 (channel_split_122 and _134 with 32
+# pins each, wire42231 and wire42232 with 27, run signoff-6), since the
+# resizer leaves them as they are. The specification's floorplan rule lets
+# a channel hold the drivers of its pins, so each such group of pins gets a
+# buffer of its own in the channel's pin rows, beside the pins.
+
+# Channel and macro of an SRAM pin, or "" outside the channels
+proc eco_pin_channel {iterm channels} {
+    set macro [$iterm getInst]
+    foreach channel $channels {
+        lassign $channel x1 y1 x2 y2 lower upper
+        if {$macro eq $lower || $macro eq $upper} { return $channel }
+    }
+    return ""
+}
+
+# A place for a pin group's buffer: the group's mean x, in the fifth row
+# from the pins (the first four hold capture flops and ties)
+proc eco_pin_place {channel pins} {
+    set macro [[lindex $pins 0] getInst]
+    set sum 0.0
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found x y
+        set sum [expr {$sum + $x}]
+    }
+    set x [expr {[microns [expr {round($sum / [llength $pins])}]]}]
+    set rows [channel_rows $channel $macro]
+    set y [lindex $rows [expr {min(4, [llength $rows] - 1)}]]
+    return [list $x $y]
+}
+
+# The timing pin of an odb iterm (the odb name keeps the escaped brackets
+# of the instance name, which a pattern needs)
+proc eco_pin {iterm} {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[llength $pin] != 1} {
+        error "no single timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return $pin
+}
+
+proc eco_non_diode_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
+        lappend loads $iterm
+    }
+    return $loads
+}
+
+proc eco_macro_fanout {report} {
+    set block [ord::get_db_block]
+    set channels [concat [engine_channels 0] [engine_channels 1]]
+    set limit $::env(ECO_MACRO_FANOUT)
+    set added 0
+    set nets 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+        set loads [eco_non_diode_loads $net]
+        if {[llength $loads] <= $limit} continue
+        # the net's SRAM input pins by channel, in x order
+        set groups {}
+        foreach iterm $loads {
+            if {![[[$iterm getInst] getMaster] isBlock] || ![$iterm isInputSignal]} continue
+            set channel [eco_pin_channel $iterm $channels]
+            if {$channel eq ""} continue
+            lassign [$iterm getAvgXY] found x y
+            dict lappend groups $channel [list $iterm $x]
+        }
+        if {![dict size $groups]} continue
+        incr nets
+        set name [$net getName]
+        dict for {channel entries} $groups {
+            set sorted {}
+            foreach entry [lsort -integer -index 1 $entries] { lappend sorted [lindex $entry 0] }
+            set count [expr {([llength $sorted] + $limit - 1) / $limit}]
+            set size [expr {([llength $sorted] + $count - 1) / $count}]
+            for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+                set pins [lrange $sorted $first [expr {$first + $size - 1}]]
+                set names {}
+                foreach iterm $pins { lappend names [eco_pin $iterm] }
+                insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [lindex $names 0]] -load_pins $names \
+                    -location [eco_pin_place $channel $pins] -buffer_name eco_fanout -net_name eco_fanout_net
+                incr added
+            }
+        }
+        puts $report [format "SRAM pin fanout: %s drove %d loads, now %d" $name [llength $loads] \
+            [llength [eco_non_diode_loads $net]]]
+    }
+    puts $report "SRAM pin fanout: $added buffers on $nets nets"
+}
+
+proc eco_pin_slew {pin} {
+    set worst 0.0
+    foreach property {slew_max_rise slew_max_fall} {
+        set value [get_property $pin $property]
+        if {$value eq "" || ![string is double $value]} {
+            error "no $property at [get_full_name $pin]"
+        }
+        set worst [expr {max($worst, $value)}]
+    }
+    return $worst
+}
+
+proc eco_macro_pin_slew {report} {
+    set block [ord::get_db_block]
+    set channels [concat [engine_channels 0] [engine_channels 1]]
+    set groups {}
+    set over 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set channel [eco_pin_channel [lindex [$inst getITerms] 0] $channels]
+        if {$channel eq ""} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set pin [eco_pin $iterm]
+            set slew [eco_pin_slew $pin]
+            if {$slew <= $::env(ECO_MACRO_PIN_SLEW)} continue
+            incr over
+            dict lappend groups [list [$net getName] $channel] $iterm
+            puts $report [format "SRAM pin slew: %s %.3f ns" [get_full_name $pin] $slew]
+        }
+    }
+    set added 0
+    dict for {key pins} $groups {
+        set channel [lindex $key 1]
+        set names {}
+        foreach iterm $pins { lappend names [eco_pin $iterm] }
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [lindex $names 0]] -load_pins $names \
+            -location [eco_pin_place $channel $pins] -buffer_name eco_pin -net_name eco_pin_net
+        incr added
+    }
+    puts $report "SRAM pin slew: $over pins over $::env(ECO_MACRO_PIN_SLEW) ns, $added buffers beside them"
+}
+
+# Scan branches of corridor nets
+# The scan stitching joins some flops to a next flop far away, and a few of
+# those nets route through the edge corridor, which the round holds:
+# u_engine0.u_acs.metric[32] drives its ACS logic beside it and the scan
+# input of u_engine0.u_reversal.word[58], 623 um away in the reversal
+# channel, so its flop, a sdfrbpq_1, drove 381 fF against 300 and three
+# setup paths through its ACS loads missed by 8 ps (run signoff-6). A held
+# net that loads its driver with over ECO_SCAN_BRANCH_CAP and whose scan
+# loads lie over ECO_SCAN_BRANCH_REACH from it gets a buffer
+# beside the driver for those scan loads, so that the logic loads see only
+# their own short wire.
+
+# Total capacitance of a driver's net, in pF, the worst of the corners
+proc eco_net_capacitance {driver} {
+    set net [get_nets -of_objects [eco_pin $driver]]
+    set scenes {}
+    foreach {corner scale} $::env(RC_CORNER_SCALES) {
+        set scene [sta::find_scene $corner]
+        if {$scene ne "NULL"} { lappend scenes $scene }
+    }
+    if {![llength $scenes]} { lappend scenes [sta::cmd_scene] }
+    set worst 0.0
+    foreach scene $scenes {
+        set worst [expr {max($worst, [$net capacitance $scene max] * 1e12)}]
+    }
+    return $worst
+}
+
+proc eco_scan_branches {report} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set reach [expr {$::env(ECO_SCAN_BRANCH_REACH) * 1000}]
+    set added 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL" || ![eco_corridor_outside $wire $core]} continue
+        set driver [::clock_driver $net]
+        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
+        lassign [$driver getAvgXY] found dx dy
+        set far {}
+        set logic 0
+        foreach iterm [eco_non_diode_loads $net] {
+            lassign [$iterm getAvgXY] found x y
+            if {[[$iterm getMTerm] getName] eq "SCD" && abs($x - $dx) + abs($y - $dy) > $reach} {
+                lappend far [eco_pin $iterm]
+            } else {
+                incr logic
+            }
+        }
+        if {![llength $far] || !$logic} continue
+        set load [eco_net_capacitance $driver]
+        if {$load <= $::env(ECO_SCAN_BRANCH_CAP)} continue
+        set box [[$driver getInst] getBBox]
+        set names {}
+        foreach pin $far { lappend names [get_full_name $pin] }
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [eco_pin $driver]] -load_pins $far \
+            -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+            -buffer_name eco_scan -net_name eco_scan_net
+        incr added
+        puts $report [format "scan branches: %s (%.3f pF) gets a buffer for %s" \
+            [$net getName] $load [join $names " "]]
+    }
+    puts $report "scan branches: $added corridor nets get a buffer for their far scan loads"
+}
+
 # Cells that the round has not changed are locked while it legalizes, so
 # that only new, resized and stray cells move: legalizing everything moved
 # the drivers of 5,678 nets by a few sites, all of which lost their wires,
@@ -414,6 +640,9 @@ proc eco_round {round report} {
         eco_stray_diodes $report
         # the moved clock pins leave the estimates behind (EST-0104)
         eco_read_spef
+        eco_scan_branches $report
+        eco_macro_fanout $report
+        eco_macro_pin_slew $report
     }
     # Slew and capacitance by buffering and sizing, setup by sizing and pin
     # swaps. The fill stage has no SETUP_SLACK_MARGIN or HOLD_SLACK_MARGIN,
