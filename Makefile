@@ -116,13 +116,20 @@ finish: sram-libs
 	$(call logged,$(ORFS) finish,finish)
 
 # The clock report at every corner of both modes, failing at the end if any
-# corner failed
+# corner failed. Each corner reads sign-off's extraction of that corner (max
+# RC at slow, min RC at fast), which its run leaves in its parasitics folder.
+CLOCK_SPEF_DIR ?= $(SIGNOFF_OUT)/mtd_top/parasitics
+CLOCK_VIEW_slow = slow_1p08V_125C
+CLOCK_VIEW_typ = typ_1p20V_25C
+CLOCK_VIEW_fast = fast_1p32V_m40C
+
 clock-report:
 	mkdir -p $(OWN_OUT)
 	status=0; \
 	for mode in func shift; do \
 	  for corner in slow typ fast; do \
-	    CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
+	    case $$corner in slow) view=$(CLOCK_VIEW_slow);; typ) view=$(CLOCK_VIEW_typ);; fast) view=$(CLOCK_VIEW_fast);; esac; \
+	    CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(CLOCK_SPEF_DIR)/$$view.spef CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
 	      CLOCK_OUT=$(OWN_OUT)/clock_$${mode}_$$corner.txt \
 	      openroad -exit -no_splash flow/scripts/clock_report.tcl > $(OWN_OUT)/clock_$${mode}_$$corner.log 2>&1 || status=1; \
 	    cat $(OWN_OUT)/clock_$${mode}_$$corner.txt || status=1; \
@@ -159,6 +166,7 @@ own-checks-late:
 	$(MAKE) -k scan-shift reset-x clock-report check-topmetal2 late-check-floorplan late-compare \
 	  FINAL_DB=$(LATE_RESULTS)/6_final.odb FINAL_SPEF=$(LATE_RESULTS)/6_final.spef FINAL_GDS=$(LATE_RESULTS)/6_final.gds \
 	  SCAN_NETLIST=$(LATE_RESULTS)/6_final.v RESET_X_NETLIST=$(LATE_RESULTS)/6_final.v OWN_OUT=build/own-late \
+	  CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/mtd_top-late/parasitics \
 	  LATE_BASE_DB=$(LATE_BASE_DB)
 
 # Both revisions: the base, then the late change on it, each signed off with
