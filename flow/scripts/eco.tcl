@@ -494,16 +494,25 @@ proc eco_scan_branches {report} {
         if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
         lassign [$driver getAvgXY] found dx dy
         set far {}
+        set diodes {}
         set logic 0
-        foreach iterm [eco_non_diode_loads $net] {
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $driver} continue
             lassign [$iterm getAvgXY] found x y
-            if {[[$iterm getMTerm] getName] eq "SCD" && abs($x - $dx) + abs($y - $dy) > $reach} {
+            set distant [expr {abs($x - $dx) + abs($y - $dy) > $reach}]
+            if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+                if {$distant} { lappend diodes [eco_pin $iterm] }
+            } elseif {[[$iterm getMTerm] getName] eq "SCD" && $distant} {
                 lappend far [eco_pin $iterm]
             } else {
                 incr logic
             }
         }
         if {![llength $far] || !$logic} continue
+        # antenna diodes out along the far wire go with it, or the logic
+        # net would still be routed out to them (ANTENNA_99 kept
+        # metric[32] at 397 fF in run eco-21)
+        set far [concat $far $diodes]
         set load [eco_net_capacitance $driver]
         if {$load <= $::env(ECO_SCAN_BRANCH_CAP)} continue
         set box [[$driver getInst] getBBox]
@@ -626,6 +635,41 @@ proc eco_corridor_release {held} {
     }
 }
 
+# SRAM input nets are left out of design repair
+# Design repair buffers a net along its Steiner estimate, which crosses the
+# SRAMs, and legalization then puts the buffer on whichever side of the
+# macro is nearer: wire43512, driving two A_DIN pins in the channel below
+# engine 0's first survivor bank, landed above that bank, and its net could
+# only be routed over the SRAM on Metal4, where it shorted to the supply
+# pins in every pass (run eco-21). The SRAM pins' nets, and the nets into
+# the buffers that the round put beside them, are handled by the steps
+# above from extracted slews; they are dont_touch while design repair runs,
+# and free again for setup and hold repair, which only size and pad.
+proc eco_sram_nets_hold {report} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[[$inst getMaster] isBlock]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                dict set nets $net 1
+            }
+        } elseif {[string match eco_pin* $name] || [string match eco_fanout* $name]} {
+            set net [[$inst findITerm A] getNet]
+            if {$net ne "NULL"} { dict set nets $net 1 }
+        }
+    }
+    set held {}
+    foreach net [dict keys $nets] {
+        if {[$net isDoNotTouch]} continue
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    puts $report "SRAM nets: [llength $held] nets into SRAM pins and their buffers left out of design repair"
+    return $held
+}
+
 proc eco_round {round report} {
     set block [ord::get_db_block]
     set before [eco_snapshot]
@@ -652,9 +696,11 @@ proc eco_round {round report} {
     # it left 87 capacitance and 47 slew misses (run signoff-2), so slew and
     # capacitance are repaired with margins.
     set held [eco_corridor_hold $report]
+    set sram_nets [eco_sram_nets_hold $report]
     # the Liberty's fanout limit, restated for the repair
     set_max_fanout 8 [current_design]
     repair_design -verbose -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
+    foreach net $sram_nets { $net setDoNotTouch 0 }
     eco_corridor_masters $held $report
     eco_corridor_cells $held 1
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap" \
