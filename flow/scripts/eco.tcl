@@ -72,11 +72,11 @@ proc eco_snapshot {} {
 # that drives a stream flop later than ECO_STREAM_LEAD before the mean is
 # moved up the chain: its buffer's input goes to the net above, one buffer
 # at a time, while that net has room under the fanout limit of 8, and its
-# whole leaf arrives a buffer stage earlier. Moving single flops up instead
-# (as run eco-20 did) adds wire to a net that feeds the other stream leaves;
-# and that version looked the flops up by their timing names, which odb
-# spells with escaped brackets, so it saw 3 of the 39 and left the rest
-# 0.064 ns after the mean (run own-20).
+# whole leaf arrives a buffer stage earlier; a leaf moves with one pin,
+# where moving its flops one by one would fill the net above. The version
+# of run eco-20 moved single flops and looked them up by their timing
+# names, which odb spells with escaped brackets, so it saw 3 of the 39; on
+# drt-12's database all 39 arrive 0.034 to 0.064 ns after the mean at slow.
 proc eco_stream_tap {report} {
     set mean [::register_mean_arrival]
     set target [expr {$mean - $::env(ECO_STREAM_LEAD)}]
