@@ -24,8 +24,8 @@ every TopMetal1 strap they cross, and sign-off feeds the grid at those
 crossings, which ``flow/scripts/power_sources.tcl`` writes into
 ``signoff/mtd_top.sources.toml`` (one point every 200 um along each strap).
 The limit is 2.5% of the supply on each rail. Fed so, sign-off's static
-analysis reads 0.11% and 0.14% (1.65 mV) on the two rails in run
-``signoff-6``, and the same in the late revision (``signoff-late-1``). A coarser feed pitch raises the drop.
+analysis reads 0.11% and 0.14% (1.64 mV) on the two rails in run
+``signoff-8``, and the same in the late revision (``signoff-late-2``). A coarser feed pitch raises the drop.
 
 Pins
 ----
@@ -151,7 +151,7 @@ Comparison with flat timing
 flat timing of the final database from the same SPEF and SDC, without the
 derates as the model is written, and fails if any arc differs by more than
 20 ps. The figures below are of the base revision's final database
-(``eco-20``, run ``views-20``). Each cell gives the rising and then the
+(``eco-22``, run ``views-22``). Each cell gives the rising and then the
 falling edge of the data, in ns.
 
 .. list-table::
@@ -165,16 +165,16 @@ falling edge of the data, in ns.
      - Flat with derates
    * - ``s_axis_tvalid``
      - setup
-     - -2.292, -2.377
-     - -2.292, -2.377
+     - -2.304, -2.388
+     - -2.304, -2.388
      - 0.0
-     - -2.117, -2.207
+     - -2.128, -2.217
    * - ``s_axis_tvalid``
      - hold
-     - 2.405, 2.506
-     - 2.405, 2.506
+     - 2.406, 2.507
+     - 2.406, 2.507
      - 0.0
-     - 2.580, 2.677
+     - 2.581, 2.678
    * - ``s_axis_tdata[0]``
      - setup
      - -1.852, -1.851
@@ -189,34 +189,34 @@ falling edge of the data, in ns.
      - 2.164, 2.169
    * - ``m_axis_tready``
      - setup
-     - -1.062, -1.219
-     - -1.063, -1.219
+     - -0.983, -1.139
+     - -0.983, -1.139
      - 0.0
-     - -0.824, -0.988
+     - -0.749, -0.913
    * - ``m_axis_tready``
      - hold
-     - 2.137, 2.131
-     - 2.137, 2.131
+     - 2.059, 2.052
+     - 2.059, 2.052
      - 0.0
-     - 2.327, 2.321
+     - 2.245, 2.238
    * - ``s_axis_tready``
      - clock to output
-     - 3.915, 3.867
-     - 3.915, 3.867
+     - 3.916, 3.869
+     - 3.916, 3.869
      - 0.1
-     - 4.111, 4.061
+     - 4.112, 4.062
    * - ``m_axis_tvalid``
      - clock to output
-     - 3.904, 3.834
-     - 3.904, 3.834
+     - 3.993, 3.923
+     - 3.994, 3.923
      - 0.2
-     - 4.099, 4.025
+     - 4.193, 4.120
    * - ``m_axis_tdata[0]``
      - clock to output
-     - 3.728, 3.710
-     - 3.728, 3.710
+     - 3.649, 3.631
+     - 3.649, 3.631
      - 0.5
-     - 3.915, 3.896
+     - 3.832, 3.813
 
 The model agrees with the flat timing within 0.5 ps. With the derates, the
 flat clock-to-output is 5% longer, as the chip's derates make the model's.
@@ -224,12 +224,12 @@ The flat setup and hold values are 0.17 to 0.24 ns larger than the model's,
 so at the slow corner the chip's timing must allow up to 0.24 ns beyond the
 model on both checks of these inputs.
 
-On the late revision (``make views-compare-late``, run ``views-late-13``)
-every arc agrees within 2.0 ps. The sample stream's arcs are the base's.
+On the late revision (``make views-compare-late``, run ``views-late-14``)
+every arc agrees within 2.8 ps. The sample stream's arcs are the base's.
 The decided-bit stream, routed to the east edge, has a clock-to-output of
-4.319 and 4.179 ns on ``m_axis_tvalid`` and 4.148 and 4.079 ns on
-``m_axis_tdata[0]``, and ``m_axis_tready`` a setup of -1.374 and -1.408 ns
-and a hold of 1.883 and 1.795 ns, all at the slow corner without derates.
+4.437 and 4.295 ns on ``m_axis_tvalid`` and 4.081 and 4.010 ns on
+``m_axis_tdata[0]``, and ``m_axis_tready`` a setup of -1.377 and -1.322 ns
+and a hold of 1.866 and 1.741 ns, all at the slow corner without derates.
 
 ``make test-views-compare`` runs the
 comparison on a copy of the slow view with the setup of ``s_axis_tvalid``

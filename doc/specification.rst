@@ -417,7 +417,12 @@ serve none of its pins are moved past the mouth, and the rows are blocked
 again with two free sites beside each channel cell, room for a repair to
 resize it. Before fill these gap blockages are removed, since a gap of one
 site left without fill puts two NWells 0.48 um apart, under the kit's 0.62
-um (rule NW.b). No cell in a
+um (rule NW.b). The ECO on the routed database adds the last drivers of
+SRAM pins: each group of up to eight pins of one net in one channel, and
+each input pin whose extracted slew is over 0.50 ns at slow, gets a buffer
+of its own in the pin rows, since a net whose driver stands on the far
+side of the stack reaches its pin round the stack's inner end, which
+design repair, judging from placement, does not see (run ``eco-22``). No cell in a
 channel drives a signal net that reaches another channel, because such a
 net runs out of one channel and into the next round the stack's inner end,
 up to 1,500 um. A net driven from the core, such as the scan enable, may
@@ -472,7 +477,9 @@ held at mid-height by a region, since the placer rejected one (GPL-0305). On
 the final database of ``drt-12``, timed at the slow corner from the
 parasitics of ``signoff-5``, its recursion has +0.747 ns of setup slack, so
 it needs none. Engine 0's has +0.136 ns, held back by one metric register
-that drives 354 fF.
+that drives 354 fF, mostly the wire of its scan connection to the reversal
+channel; the ECO gives that scan load a buffer of its own, and on
+``eco-22`` the design meets setup with +0.008 ns (run ``signoff-7``).
 
 Channels. A survivor or reversal channel carries the address, data, mask and
 control pins of two macros, by the plan's count about 207 to 251 nets,

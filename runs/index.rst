@@ -988,3 +988,112 @@ macros. Runs with a record have their own page.
      -
      -
      - passes in 26.6 minutes, the mutant check taking 23
+   * - ``eco-21``
+     - ef802a0
+     - ECO on ``drt-12`` with buffers for SRAM pin groups, slow SRAM pins
+       and a far scan branch, and stream leaves moved up; stopped after
+       the ECO round
+     - -0.114 (ECO's view)
+     - -0.783
+     - +0.010
+     -
+     - 20 shorts on Metal4
+     -
+     - :doc:`rebuild`; a design-repair buffer landed above a survivor bank
+   * - ``eco-22``
+     - 68a9662
+     - as ``eco-21``, with the nets into SRAM pins out of design repair,
+       to GDS
+     - -0.089 (ECO's view, scan-enable pins only; data +0.01)
+     - -0.586
+     - +0.019
+     -
+     - 0
+     - 1.189
+     - :doc:`rebuild`; 31 minutes at 8 threads, one antenna round
+   * - ``signoff-7``
+     - 68a9662
+     - whole sign-off of ``eco-22``'s final database, ``--record``
+     - +0.008
+     -
+     - +0.011
+     -
+     - 0
+     - 1.189
+     - :doc:`rebuild`; SIGNOFF FAIL only on the stale pending rows of
+       ``slack`` and ``electrical``, which are removed
+   * - ``own-22``
+     - 68a9662
+     - the project's own checks on ``eco-22``
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`rebuild`; scan shift, reset, TopMetal2 and floorplan pass;
+       clock report fails at slow in ``func`` on the SRAM lead (0.800 ns
+       against the 0.8 edge)
+   * - ``late-14``
+     - 68a9662
+     - ``make late-change`` on ``eco-22``
+     - +0.008
+     -
+     - +0.019
+     -
+     - 0
+     -
+     - :doc:`rebuild`; 0.111% of standard cells changed, clock cells and
+       flops identical, stream ports within the late budgets
+   * - ``own-late-14``
+     - 68a9662
+     - the project's own checks on ``late-14`` but the clock report
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`rebuild`; scan shift, reset, TopMetal2, floorplan and the
+       comparison pass
+   * - ``signoff-8``
+     - d98cb2e
+     - whole sign-off of ``eco-22``'s final database, ``--record``
+     - +0.008
+     -
+     - +0.011
+     -
+     - 0
+     - 1.189
+     - :doc:`rebuild`; SIGNOFF PASS, 29 checks
+   * - ``signoff-late-2``
+     - d98cb2e
+     - whole sign-off of ``late-14``'s final database, ``--record``
+     - +0.008
+     -
+     - +0.011
+     -
+     - 0
+     -
+     - :doc:`rebuild`; SIGNOFF PASS, 30 checks, 0.119% of cells changed
+   * - ``own-late-14`` (clock report)
+     - d98cb2e
+     - the project's clock report on ``late-14`` from ``signoff-late-2``'s extraction
+     -
+     -
+     -
+     -
+     -
+     -
+     - fails at slow in ``func`` on the SRAM lead (0.800 ns), as the base
+   * - ``views-22``, ``views-late-14``
+     - d98cb2e
+     - ``make views views-compare`` on ``eco-22``, ``make views-late views-compare-late`` on ``late-14``
+     -
+     -
+     -
+     -
+     -
+     -
+     - every slow Liberty arc within 0.5 ps (base) and 2.8 ps (late) of
+       flat timing; ``make test-views-compare`` fails on its spoiled view

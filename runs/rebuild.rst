@@ -564,3 +564,204 @@ ports, logic, clock tree or outline, and ``changed_cells_pct`` is 0.117%
 against at most 3%. ``lvs``, ``drc``, ``routing``, ``antenna``, ``equiv``,
 ``clocks`` and the rest pass.
 
+
+``signoff-6``'s misses traced to their causes
+---------------------------------------------
+
+Read on ``eco-20``'s final database with ``signoff-6``'s slow-corner
+extraction, in OpenROAD:
+
+- The slew misses at the sample SRAMs' address pins are on nets whose
+  driver stands on the far side of the stack: ``place36625`` (a
+  ``sg13g2_buf_2`` at x 265, y 1442 um) drives ``A_ADDR[0]`` of
+  ``u_engine0.u_samples.g_ring[0].g_macro[1]``, whose pins face the
+  channel at y 1132 to 1232 um, through 214 fF of wire that runs round the
+  stack's inner end. Design repair flags the pin from the extracted slew
+  (0.961 ns), but builds its repair from a Steiner estimate that goes
+  straight through the SRAM (0.300 ns estimated) and so changes nothing.
+  Run on that database alone, ``repair_design`` left all ten pins as they
+  were.
+- The four fanout misses are nets into 27 or 32 SRAM pins of one channel
+  (``channel_split_122``, ``_134``, ``wire42231``, ``wire42232``), which
+  design repair did not split either.
+- ``u_engine0.u_acs.metric[32]`` drives its ACS logic beside it and, by the
+  scan stitching, the scan input of ``u_engine0.u_reversal.word[58]``
+  623 um away in engine 0's reversal channel, with an antenna diode
+  (``ANTENNA_99``) out there; that wire made the 381 fF and the 8 ps
+  setup miss.
+- The stream tap looked the output flops up by their timing names, which
+  odb spells with escaped brackets, so it found only the three flops
+  without a bus index and skipped the other 36 without a word. On
+  ``drt-12``'s routed database all 39 arrive 0.034 to 0.064 ns after the
+  register mean (3.516 ns at slow with the ECO's extraction), so the miss
+  of ``own-20`` was there before the ECO.
+
+``eco-21``: SRAM pin buffers, scan branch, stream leaves
+--------------------------------------------------------
+
+``make steps`` (fill stage onwards) with ``NUM_CORES=8`` on ``drt-12``'s
+routed database, at commit ef802a0. New steps in the round, ahead of design
+repair: every group of up to 8 SRAM pins of one net and channel gets a
+``sg13g2_buf_4`` in the channel's fifth row from the pins (16 buffers on
+the four nets); every SRAM input pin over 0.50 ns extracted slew gets one
+beside it (53 pins, 43 buffers); a corridor net over 0.21 pF with scan
+loads over 300 um from its driver gets a buffer at the driver for them
+(``metric[32]`` only); and the stream tap, now finding all 39 flops, moves
+the buffers of their 8 clock leaves up one level. The detailed route ended
+with 11 shorts after 30 passes and 20 after the antenna round, all on
+``net41242`` over engine 0's first survivor bank on Metal4; the ECO's
+own view read setup -0.114 ns. Two causes, read from the round's database:
+
+- Design repair buffered ``net41242`` (two ``A_DIN`` pins each of engine
+  0's survivor banks 0 and 1, in the channel between them) along its
+  Steiner estimate, and legalization put the buffer ``wire43512`` above
+  bank 0 (x 685, y 641 um), from where the net can only reach its pins
+  over the SRAM.
+- ``metric[32]`` kept ``ANTENNA_99`` out by the reversal channel, so its
+  rerouted net still went there (397 fF), and its ACS paths missed by
+  0.114 ns.
+
+The run was stopped after the ECO round.
+
+``eco-22``: the ECO with SRAM nets out of design repair
+-------------------------------------------------------
+
+The same command at commit 68a9662. Nets into SRAM input pins, and the
+nets into the buffers that the round puts beside them, are ``dont_touch``
+while design repair runs (3,282 nets), and free again for setup and hold
+repair, which only size and pad; the scan-branch buffer takes the far
+diode along. The round's report (``5_eco.rpt``, lists cut)::
+
+    routed, before the ECO       setup WNS   -0.392 ns  TNS     -2.926 ns  hold WNS   -0.021 ns
+    stream flops: register mean 3.516 ns, 39 flops on 8 leaves, 8 leaves later than 3.486 ns, 8 moved up, 0 still later
+    clock leaves: 7 capture flops moved to a leaf of their own channel with 1 antenna diodes, 7 left
+    stray diodes: 9 antenna diodes moved to a net of their own channel
+    scan branches: u_engine0.u_acs.metric\[32\] (0.354 pF) gets a buffer for u_engine0.u_reversal.word[58]$_DFF_P_/SCD ANTENNA_99/A
+    SRAM pin fanout: 16 buffers on 4 nets
+    SRAM pin slew: 53 pins over 0.50 ns, 43 buffers beside them
+    corridor: 49 signal nets through the edge corridors held, with 138 cells
+    SRAM nets: 3282 nets into SRAM pins and their buffers left out of design repair
+    round 1: 141 cells added, 803 changed, 0 removed, 3929 nets rerouted
+    round 1: 1 antenna repair rounds, 0 nets left over the antenna rule
+    after round 1                setup WNS   -0.089 ns  TNS     -0.586 ns  hold WNS    0.019 ns
+
+The detailed route reached no violation in its fifth pass (4,078, 521,
+332, 1, 0), and the antenna round (8 nets, 12 diodes) routed clean again
+in four. Every endpoint under 0 ns in the ECO's own view is a scan-enable
+pin (``SCE`` of ``u_engine1.u_reversal.word[0..5]`` at -0.09 ns and of four
+capture flops at -0.02 ns), timed there because the flow's SDC leaves
+``scan_en`` free; sign-off's modes hold it by case analysis. The worst data
+endpoint is ``u_engine1.u_traceback.trace_state[2]`` at +0.01 ns. The fill
+stage with the ECO took 31 minutes at 8 threads, the final report 7.7.
+Only a comment of ``eco.tcl`` has changed since (d98cb2e, the stream tap's
+reason).
+
+``signoff-7``: the whole sign-off of ``eco-22``
+-----------------------------------------------
+
+Command: ``signoff run signoff/mtd_top.toml --record -j 8`` at commit
+68a9662, on ``eco-22``'s final database, beside the late change. It took
+45 minutes::
+
+    FAIL  electrical   19 of 20 items passed, 1848 s
+            fail pending/*: nothing fails under the pending row mtd_top:electrical: remove the row
+    FAIL  slack        42 of 43 items passed, 1850 s
+            fail pending/*: nothing fails under the pending row mtd_top:slack: remove the row
+    SIGNOFF FAIL mtd_top (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup is met (+0.008 ns), hold too (+0.011 ns), and every slew,
+capacitance and fanout item passes at every corner in both modes; the two
+checks failed only on their pending rows, which are removed. Standard-cell
+area is 1.189 mm2.
+
+``own-22``: the project's own checks on ``eco-22``
+--------------------------------------------------
+
+Scan shift (7,411 flops through 8 chains), the four-state reset simulation
+and the TopMetal2 check pass, and the floorplan check now passes on the
+final database (4,922 cells in the 8 channels, none a stray). The clock
+report, which now reads sign-off's extraction of each corner, passes at
+every corner of both modes but one: at slow in ``func`` the SRAM clocks
+lead the register mean by 0.514 to 0.800 ns, the earliest at the window's
+0.8 ns edge and over it by less than 1 ps. On ``drt-12``'s database with
+the same reading the lead was 0.515 to 0.813 ns, so the ECO did not make
+it; ``own-20`` read 0.798 with the nominal extraction. The decided-bit
+stream flops are clocked 0.026 ns before the register mean at slow, 0.017
+at typical and 0.001 at fast.
+
+``late-14``: the late change on ``eco-22``
+------------------------------------------
+
+``make late-change LATE_CORES=4`` at commit 68a9662::
+
+    cells: 43 added, 46 resized, 0 moved, 0 removed of 80016 standard cells (0.111%)
+    routing: 286 nets touched, 219 lost their wires
+    routing: 0 antenna rounds, 0 diodes, 0 rerouted nets over the antenna rule
+      m_axis outputs   slow  setup   1.697 ns  hold   0.555 ns
+      m_axis_tready    slow  setup   0.385 ns  hold   1.180 ns
+      s_axis inputs    slow  setup   1.246 ns  hold   0.388 ns
+      s_axis_tready    slow  setup   2.545 ns  hold   0.537 ns
+    design: setup WNS 0.008 ns, hold WNS 0.019 ns
+
+``make late-compare`` passes (2,276 clock cells and 7,411 flops
+identical). The late configuration now divides by the base's 80,016
+standard cells. The late revision's own checks (``own-late-14``): scan
+shift, reset, TopMetal2, floorplan and the comparison pass.
+
+``signoff-8`` and ``signoff-late-2``: both revisions pass
+---------------------------------------------------------
+
+With the pending rows of ``slack``, ``electrical`` and the floorplan check
+removed (d98cb2e), the whole sign-off of each revision ran again with
+``--record``, side by side (8 and 6 threads)::
+
+    signoff run signoff/mtd_top.toml --record -j 8
+    SIGNOFF PASS mtd_top: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+    signoff run signoff/mtd_top-late.toml --record -j 6
+    SIGNOFF PASS mtd_top-late: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff-8`` (``eco-22``)
+     - ``signoff-late-2`` (``late-14``)
+   * - Setup, slow ``func``
+     - +0.008 ns (``u_engine1.u_traceback.trace_state[2]``)
+     - +0.008 ns
+   * - Hold, fast ``func``
+     - +0.011 ns (``s_axis_tvalid`` to ``u_ingest.input_fresh``)
+     - +0.011 ns
+   * - Setup, slow ``shift``
+     - +0.959 ns
+     - 
+   * - Electrical
+     - no miss at any corner in either mode
+     - no miss
+   * - Clock slew, typical
+     - 127.8 ps at most
+     - 
+   * - IR drop
+     - 0.14% (1.64 mV) on VDD
+     - 0.14%
+   * - Change count
+     - 
+     - 0.119% (at most 3%), ``frozen`` passes
+   * - Standard-cell area
+     - 1.189 mm2
+     - 
+
+The project's clock report on the late revision (``own-late-14``, from
+``signoff-late-2``'s extraction) reads the base's SRAM lead (0.514 to
+0.800 ns at slow, failing at the 0.8 edge) and stream flops 0.024 ns
+before the mean at slow, 0.016 at typical and under 1 ps at fast.
+
+``views-22`` and ``views-late-14``
+----------------------------------
+
+``make views views-compare`` on ``eco-22`` and ``make views-late
+views-compare-late`` on ``late-14`` (commit d98cb2e): every slow Liberty
+arc agrees with flat timing within 0.5 ps on the base and 2.8 ps on the
+late revision; ``make test-views-compare`` fails on its spoiled view on
+the new base, as it must. The tables are in ``doc/integration.rst``.
