@@ -1097,3 +1097,23 @@ macros. Runs with a record have their own page.
      -
      - every slow Liberty arc within 0.5 ps (base) and 2.8 ps (late) of
        flat timing; ``make test-views-compare`` fails on its spoiled view
+   * - ``release-8``, ``release-late-2``
+     - 080bba6
+     - ``signoff run --release`` on ``eco-22`` and ``late-14``
+     - +0.008
+     -
+     - +0.011
+     -
+     - 0
+     -
+     - :doc:`rebuild`; SIGNOFF PASS on both (30 and 31 checks)
+   * - ``ci-080bba6``
+     - 080bba6
+     - ``.ci/run`` on a clean clone with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     -
+     - passes in 31.0 minutes, beside a sign-off run

@@ -765,3 +765,18 @@ views-compare-late`` on ``late-14`` (commit d98cb2e): every slow Liberty
 arc agrees with flat timing within 0.5 ps on the base and 2.8 ps on the
 late revision; ``make test-views-compare`` fails on its spoiled view on
 the new base, as it must. The tables are in ``doc/integration.rst``.
+
+``release-8`` and ``release-late-2``: the release bars
+------------------------------------------------------
+
+``signoff run signoff/mtd_top.toml --release -j 8`` and ``signoff run
+signoff/mtd_top-late.toml --release -j 6`` at commit 080bba6, on the
+databases of ``signoff-8`` and ``signoff-late-2``::
+
+    SIGNOFF PASS mtd_top: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS mtd_top-late: 31 passed; not applicable: rebuilt, levels, faults
+
+Both note that the kit's extra DRC rule sets were not run, since the
+design has over 10,000 cells. These runs are not the release run: that one
+is ``make signoff`` from a clean checkout at the release commit, which has
+not been run, so release 1.0 is not recorded.

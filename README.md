@@ -164,8 +164,12 @@ Open:
   runs every stage at `NUM_CORES` (8 by default). The router's result
   depends on the thread count, so a rebuild can differ in detail, and the
   8 ps of setup slack leaves little room for that.
-- `signoff run ... --release` on both revisions: see `runs/rebuild.rst` for
-  the runs `release-8` and `release-late-2`.
+- The release bars were tried on the same databases: `signoff run
+  signoff/mtd_top.toml --release` (run `release-8`) and `signoff run
+  signoff/mtd_top-late.toml --release` (run `release-late-2`), both at
+  080bba6, end with SIGNOFF PASS (30 and 31 checks). The kit's extra DRC
+  rule sets were not run there either, as the command leaves them out of a
+  release above 10,000 cells.
 - The project's clock report fails at one corner: at slow in `func` the
   earliest SRAM clock leads the register mean by 0.800 ns, at the edge of
   the report's 0.3 to 0.8 ns window for the plan's "about 0.5 ns" and over
@@ -188,8 +192,8 @@ Open:
   region is not needed for timing.
 - The design is one flat level, so flat timing across a hierarchy does not
   apply.
-- `make ci` passed on a clean clone with an empty HOME at 299730d in 26.6
-  minutes, at 07d65e7 in 24.7, at 6fd20e0 in 24.8 (beside an ECO run), at
+- `make ci` passed on a clean clone with an empty HOME at 080bba6 in 31.0
+  minutes (beside a sign-off run), at 299730d in 26.6 minutes, at 07d65e7 in 24.7, at 6fd20e0 in 24.8 (beside an ECO run), at
   e71780f in 19.6 and at dbf5539 in 22.5, against an aim of 20. The mutant
   check is the longest part (22 minutes at 07d65e7).
 
