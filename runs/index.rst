@@ -1117,3 +1117,29 @@ macros. Runs with a record have their own page.
      -
      -
      - passes in 31.0 minutes, beside a sign-off run
+   * - ``probe-20``
+     - 2ecacc5
+     - OpenROAD sessions outside the flow on ``eco-20``'s final database
+       (``signoff-6``'s extraction) and ``drt-12``'s routed database (the
+       ECO's extraction)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`rebuild`; causes of ``signoff-6``'s slew, fanout and
+       capacitance misses and of the stream tap's miss; on ``drt-12`` the
+       clock report reads the SRAM lead at 0.515 to 0.813 ns and the
+       stream flops 0.034 to 0.064 ns after the mean
+   * - (stopped) first sign-off of ``late-14``
+     - 9a1c898
+     - whole sign-off of ``late-14``, ``--record``
+     -
+     -
+     -
+     -
+     -
+     -
+     - stopped unfinished after 27 minutes to drop stale rows; run again
+       as ``signoff-late-2``

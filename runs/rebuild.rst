@@ -568,8 +568,10 @@ against at most 3%. ``lvs``, ``drc``, ``routing``, ``antenna``, ``equiv``,
 ``signoff-6``'s misses traced to their causes
 ---------------------------------------------
 
-Read on ``eco-20``'s final database with ``signoff-6``'s slow-corner
-extraction, in OpenROAD:
+Read in OpenROAD sessions kept out of the flow (run ``probe-20``): on
+``eco-20``'s final database with ``signoff-6``'s slow-corner extraction,
+and on ``drt-12``'s routed database with the ECO's own slow-corner
+extraction of it:
 
 - The slew misses at the sample SRAMs' address pins are on nets whose
   driver stands on the far side of the stack: ``place36625`` (a
@@ -577,10 +579,11 @@ extraction, in OpenROAD:
   ``u_engine0.u_samples.g_ring[0].g_macro[1]``, whose pins face the
   channel at y 1132 to 1232 um, through 214 fF of wire that runs round the
   stack's inner end. Design repair flags the pin from the extracted slew
-  (0.961 ns), but builds its repair from a Steiner estimate that goes
-  straight through the SRAM (0.300 ns estimated) and so changes nothing.
-  Run on that database alone, ``repair_design`` left all ten pins as they
-  were.
+  (0.961 ns on ``eco-20``, 0.960 on ``drt-12``), but builds its repair
+  from a Steiner estimate that goes straight through the SRAM (0.300 ns on
+  ``drt-12`` with placement parasitics) and so changes nothing. Run on
+  ``eco-20``'s database alone, ``repair_design`` left ``place36625`` and
+  the four nets below as they were.
 - The four fanout misses are nets into 27 or 32 SRAM pins of one channel
   (``channel_split_122``, ``_134``, ``wire42231``, ``wire42232``), which
   design repair did not split either.
@@ -590,8 +593,8 @@ extraction, in OpenROAD:
   (``ANTENNA_99``) out there; that wire made the 381 fF and the 8 ps
   setup miss.
 - The stream tap looked the output flops up by their timing names, which
-  odb spells with escaped brackets, so it found only the three flops
-  without a bus index and skipped the other 36 without a word. On
+  odb spells with escaped brackets, so it found only the flops without a
+  bus index (it moved three) and skipped the rest without a word. On
   ``drt-12``'s routed database all 39 arrive 0.034 to 0.064 ns after the
   register mean (3.516 ns at slow with the ECO's extraction), so the miss
   of ``own-20`` was there before the ECO.
@@ -656,6 +659,11 @@ stage with the ECO took 31 minutes at 8 threads, the final report 7.7.
 Only a comment of ``eco.tcl`` has changed since (d98cb2e, the stream tap's
 reason).
 
+A first whole sign-off of ``late-14`` (at 9a1c898, 6 threads) was stopped
+after 27 minutes, unfinished, once ``signoff-7`` had shown the pending rows
+of ``slack`` and ``electrical`` to be stale for the base; it was started
+again as ``signoff-late-2`` with the rows removed.
+
 ``signoff-7``: the whole sign-off of ``eco-22``
 -----------------------------------------------
 
@@ -683,9 +691,10 @@ final database (4,922 cells in the 8 channels, none a stray). The clock
 report, which now reads sign-off's extraction of each corner, passes at
 every corner of both modes but one: at slow in ``func`` the SRAM clocks
 lead the register mean by 0.514 to 0.800 ns, the earliest at the window's
-0.8 ns edge and over it by less than 1 ps. On ``drt-12``'s database with
-the same reading the lead was 0.515 to 0.813 ns, so the ECO did not make
-it; ``own-20`` read 0.798 with the nominal extraction. The decided-bit
+0.8 ns edge and over it by less than 1 ps. On ``drt-12``'s database, read
+from the ECO's slow-corner extraction of it, which scales the nominal
+extraction by 1.12 as sign-off's does (run ``probe-20``), the lead was
+0.515 to 0.813 ns, so the ECO did not make it; ``own-20`` read 0.798 with the nominal extraction. The decided-bit
 stream flops are clocked 0.026 ns before the register mean at slow, 0.017
 at typical and 0.001 at fast.
 

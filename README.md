@@ -140,7 +140,7 @@ Endpoint: u_engine1.u_traceback.trace_state[2]$_DFFE_PP_
 ```
 
 The worst path is now logic, engine 1's traceback state update, with 8 ps
-to spare; the 0.114 ns path of `metric[32]` is gone.
+to spare; the paths from `metric[32]` that missed by 8 ps in `signoff-6` now meet.
 
 Closed: the specification, interface and review table (`doc/`), the
 reference model and its cases, the full RTL, the testbench with full
@@ -174,7 +174,8 @@ Open:
   earliest SRAM clock leads the register mean by 0.800 ns, at the edge of
   the report's 0.3 to 0.8 ns window for the plan's "about 0.5 ns" and over
   it by under 1 ps (row `clock-report` in `signoff/pending`). The lead was
-  0.813 ns on `drt-12` before the ECO, read the same way. The report now
+  0.813 ns on `drt-12` before the ECO, read from the ECO's extraction at
+  the same scale (run `probe-20`). The report now
   reads sign-off's extraction of each corner; with the nominal extraction
   at every corner it had read 0.798 ns on `eco-20`. At fast the stream
   flops are less than 1 ps before the mean in the late revision.
