@@ -1143,3 +1143,13 @@ macros. Runs with a record have their own page.
      -
      - stopped unfinished after 27 minutes to drop stale rows; run again
        as ``signoff-late-2``
+   * - ``ci-8b1272b``
+     - 8b1272b
+     - ``.ci/run`` on a clean clone with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     -
+     - passes in 31.0 minutes with no other run, against the aim of 20

@@ -193,8 +193,9 @@ Open:
   region is not needed for timing.
 - The design is one flat level, so flat timing across a hierarchy does not
   apply.
-- `make ci` passed on a clean clone with an empty HOME at 080bba6 in 31.0
-  minutes (beside a sign-off run), at 299730d in 26.6 minutes, at 07d65e7 in 24.7, at 6fd20e0 in 24.8 (beside an ECO run), at
+- `make ci` passed on a clean clone with an empty HOME at 8b1272b in 31.0
+  minutes with the machine to itself, at 080bba6 in 31.0 (beside a sign-off
+  run), at 299730d in 26.6 minutes, at 07d65e7 in 24.7, at 6fd20e0 in 24.8 (beside an ECO run), at
   e71780f in 19.6 and at dbf5539 in 22.5, against an aim of 20. The mutant
   check is the longest part (22 minutes at 07d65e7).
 
