@@ -170,14 +170,26 @@ own-checks-late:
 	  LATE_BASE_DB=$(LATE_BASE_DB)
 
 # Both revisions: the base, then the late change on it, each signed off with
-# its figures recorded and checked by the project's own scripts
+# its figures recorded and checked by the project's own scripts. The late
+# change reads only the base's final database, so the base's sign-off and
+# own checks run beside the change and its sign-off, with 7 sign-off jobs
+# each and the change's 4 threads (LATE_CORES) on the 15 cores. The base's
+# branch writes its own log, shown once both have ended.
+SIGNOFF_JOBS ?= 7
+SIGNOFF_BASE_LOG = $(RUN_LOGS)/$(STAMP)-signoff-base.log
+
 signoff: finish
+	mkdir -p $(RUN_LOGS)
+	( status=0; \
+	  signoff run signoff/mtd_top.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mtd_top || status=1; \
+	  $(MAKE) own-checks || status=1; \
+	  exit $$status ) > $(SIGNOFF_BASE_LOG) 2>&1 & base=$$!; \
 	status=0; \
-	signoff run signoff/mtd_top.toml --record -j 8 --out $(SIGNOFF_OUT)/mtd_top || status=1; \
-	$(MAKE) own-checks || status=1; \
 	$(MAKE) late-change || status=1; \
-	signoff run signoff/mtd_top-late.toml --record -j 8 --out $(SIGNOFF_OUT)/mtd_top-late || status=1; \
+	signoff run signoff/mtd_top-late.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mtd_top-late || status=1; \
 	$(MAKE) own-checks-late || status=1; \
+	wait $$base || { status=1; echo "FAIL: the base's sign-off or own checks (see $(SIGNOFF_BASE_LOG))"; }; \
+	cat $(SIGNOFF_BASE_LOG); \
 	exit $$status
 
 # Four-state reset check in Icarus, and its test on copies with a port flop's
