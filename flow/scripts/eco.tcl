@@ -670,6 +670,27 @@ proc eco_sram_nets_hold {report} {
     return $held
 }
 
+# No signal wires over the SRAMs below Metal5
+# The macros leave Metal2 to Metal4 partly open between their supply
+# stripes. The routing stage takes no net across them, but the ECO's global
+# route put three rerouted nets there, and the router left them shorted to
+# the stripes on Metal4 (run rel-1). Each SRAM's interior gets no capacity
+# on those layers, with a 10 um strip along its edges left for the pins.
+proc eco_block_srams {} {
+    set inset 10.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} continue
+        set box [$inst getBBox]
+        set region [list [expr {[ord::dbu_to_microns [$box xMin]] + $inset}] \
+            [expr {[ord::dbu_to_microns [$box yMin]] + $inset}] \
+            [expr {[ord::dbu_to_microns [$box xMax]] - $inset}] \
+            [expr {[ord::dbu_to_microns [$box yMax]] - $inset}]]
+        foreach layer {Metal2 Metal3 Metal4} {
+            set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+        }
+    }
+}
+
 proc eco_round {round report} {
     set block [ord::get_db_block]
     set before [eco_snapshot]
@@ -709,6 +730,7 @@ proc eco_round {round report} {
     eco_legalize $before
     set_routing_layers -signal Metal2-Metal5
     source $::eco_scripts/route_adjust.tcl
+    eco_block_srams
     global_route -congestion_iterations 30 -allow_congestion \
         -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full_$round.rpt
 
