@@ -672,23 +672,29 @@ proc eco_sram_nets_hold {report} {
 
 # No signal wires over the SRAMs below Metal5
 # The macros leave Metal2 to Metal4 partly open between their supply
-# stripes. The routing stage takes no net across them, but the ECO's global
-# route put three rerouted nets there, and the router left them shorted to
-# the stripes on Metal4 (run rel-1). Each SRAM's interior gets no capacity
-# on those layers, with a 10 um strip along its edges left for the pins.
+# stripes. The routing stage takes no net across them, but in the clean
+# rebuild the ECO's detailed route took three rerouted nets up to 80 um
+# into two SRAMs on Metal4 and left them shorted to the stripes (runs rel-1
+# and rel-2). A global-route capacity of zero there changed nothing, as the
+# router treats its guides as a cost only. Each SRAM's interior, 1 um in
+# from its edges, is blocked on those layers while the ECO routes, and the
+# blockages are taken out again before the database is written. The pins
+# lie on Metal2 within 0.26 um of the edge and are reached from outside.
 proc eco_block_srams {} {
-    set inset 10.0
-    foreach inst [[ord::get_db_block] getInsts] {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set inset [ord::microns_to_dbu 1.0]
+    set blockages {}
+    foreach inst [$block getInsts] {
         if {[[$inst getMaster] getType] ne "BLOCK"} continue
         set box [$inst getBBox]
-        set region [list [expr {[ord::dbu_to_microns [$box xMin]] + $inset}] \
-            [expr {[ord::dbu_to_microns [$box yMin]] + $inset}] \
-            [expr {[ord::dbu_to_microns [$box xMax]] - $inset}] \
-            [expr {[ord::dbu_to_microns [$box yMax]] - $inset}]]
         foreach layer {Metal2 Metal3 Metal4} {
-            set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+            lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
+                [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+                [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]]
         }
     }
+    return $blockages
 }
 
 proc eco_round {round report} {
@@ -730,7 +736,7 @@ proc eco_round {round report} {
     eco_legalize $before
     set_routing_layers -signal Metal2-Metal5
     source $::eco_scripts/route_adjust.tcl
-    eco_block_srams
+    set blockages [eco_block_srams]
     global_route -congestion_iterations 30 -allow_congestion \
         -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full_$round.rpt
 
@@ -819,6 +825,7 @@ proc eco_round {round report} {
     }
     puts $report "round $round: $antenna_rounds antenna repair rounds, $left nets left over the antenna rule"
     check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$round.log
+    foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
     if {![design_is_routed -verbose]} {
         write_db $::env(RESULTS_DIR)/5_eco_failed.odb
         error "ECO round $round left unrouted nets"
