@@ -528,6 +528,52 @@ proc eco_scan_branches {report} {
     puts $report "scan branches: $added corridor nets get a buffer for their far scan loads"
 }
 
+# Pin-row gaps of every channel, unblocked
+proc eco_open_pin_rows {} {
+    set block [ord::get_db_block]
+    set height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+    set opened 0
+    foreach engine {0 1} {
+        foreach channel [engine_channels $engine] {
+            lassign $channel x1 y1 x2 y2 lower upper
+            foreach macro [list $lower $upper] {
+                foreach y [lrange [channel_rows $channel $macro] 0 [expr {$::env(CHANNEL_PIN_ROWS) - 1}]] {
+                    foreach blockage [$block getBlockages] {
+                        set box [$blockage getBBox]
+                        if {abs([microns [$box yMin]] - $y) < 0.001 && abs([microns [$box yMax]] - $y - $height) < 0.001
+                            && [microns [$box xMin]] >= $x1 - 0.001 && [microns [$box xMax]] <= $x2 + 0.001} {
+                            odb::dbBlockage_destroy $blockage
+                            incr opened
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return $opened
+}
+
+# New and changed cells first take the free sites of the pin rows, with
+# every other cell locked where it stands. The pin rows' gaps are blocked
+# after the tree, so legalizing the new cells among them pushed rows of
+# channel cells along: in the clean rebuild 42 antenna diodes moved over 10
+# um and eight ended up to 1,000 um away, past an SRAM, with their nets
+# (runs rel-1 to rel-3, probe-21).
+proc eco_place_new {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {![dict exists $before $name]} continue
+        if {[dict get $before $name] ne [eco_cell_state $inst]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    puts "channel cells: [eco_open_pin_rows] pin-row gaps opened for new cells"
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
 # Cells that the round has not changed are locked while it legalizes, so
 # that only new, resized and stray cells move: legalizing everything moved
 # the drivers of 5,678 nets by a few sites, all of which lost their wires,
@@ -538,6 +584,7 @@ proc eco_scan_branches {report} {
 # site (DPL-0036 on 13 cells in the next try), and cells straddling a mouth
 # stayed under the gaps' blockages (DPL-0004 on 37 cells in the try after).
 proc eco_legalize {before} {
+    eco_place_new $before
     set channels [concat [engine_channels 0] [engine_channels 1]]
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -670,31 +717,30 @@ proc eco_sram_nets_hold {report} {
     return $held
 }
 
-# No signal wires over the SRAMs below Metal5
-# The macros leave Metal2 to Metal4 partly open between their supply
-# stripes. The routing stage takes no net across them, but in the clean
-# rebuild the ECO's detailed route took three rerouted nets up to 80 um
-# into two SRAMs on Metal4 and left them shorted to the stripes (runs rel-1
-# and rel-2). A global-route capacity of zero there changed nothing, as the
-# router treats its guides as a cost only. Each SRAM's interior, 1 um in
-# from its edges, is blocked on those layers while the ECO routes, and the
-# blockages are taken out again before the database is written. The pins
-# lie on Metal2 within 0.26 um of the edge and are reached from outside.
-proc eco_block_srams {} {
+# Nets of the cells that the round added, resized, moved or pin-swapped,
+# with the nets that such a cell left, and the count of changed cells
+proc eco_touched {before} {
     set block [ord::get_db_block]
-    set tech [ord::get_db_tech]
-    set inset [ord::microns_to_dbu 1.0]
-    set blockages {}
+    set touched {}
+    set changed 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] ne "BLOCK"} continue
-        set box [$inst getBBox]
-        foreach layer {Metal2 Metal3 Metal4} {
-            lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
-                [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
-                [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]]
+        set name [$inst getName]
+        if {[dict exists $before $name]} {
+            if {[dict get $before $name] eq [eco_cell_state $inst]} continue
+            incr changed
+            # the nets it was on before, which lost a pin
+            foreach {mterm old} [lindex [dict get $before $name] end] {
+                set net [$block findNet $old]
+                if {$old ne "" && $net ne "NULL" && ![$net isSpecial]} { dict set touched $old $net }
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            dict set touched [$net getName] $net
         }
     }
-    return $blockages
+    return [list $touched $changed]
 }
 
 proc eco_round {round report} {
@@ -736,7 +782,19 @@ proc eco_round {round report} {
     eco_legalize $before
     set_routing_layers -signal Metal2-Metal5
     source $::eco_scripts/route_adjust.tcl
-    set blockages [eco_block_srams]
+    # The global route keeps the old route of any net that still has its
+    # wires, even where a pin has moved, so the nets touched so far lose
+    # theirs first. A stray buffer that legalization took 573 um out of its
+    # channel kept a route to its old place, and the detailed router left
+    # that net shorted across an SRAM (runs eco-23 and probe-22).
+    set rewired 0
+    dict for {name net} [lindex [eco_touched $before] 0] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rewired
+        }
+    }
     global_route -congestion_iterations 30 -allow_congestion \
         -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full_$round.rpt
 
@@ -749,25 +807,7 @@ proc eco_round {round report} {
     eco_corridor_release $held
 
     # Nets of each added, resized, moved or pin-swapped cell lose their wires
-    set touched {}
-    set changed 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name]} {
-            if {[dict get $before $name] eq [eco_cell_state $inst]} continue
-            incr changed
-            # the nets it was on before, which lost a pin
-            foreach {mterm old} [lindex [dict get $before $name] end] {
-                set net [$block findNet $old]
-                if {$old ne "" && $net ne "NULL" && ![$net isSpecial]} { dict set touched $old $net }
-            }
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            dict set touched [$net getName] $net
-        }
-    }
+    lassign [eco_touched $before] touched changed
     # The router cannot read back its own jogs at the block's pins
     # (DRT-1010, non-orthogonal wire), so the nets on the pins are routed
     # again in every round
@@ -780,7 +820,6 @@ proc eco_round {round report} {
         if {[$block findInst $name] eq "NULL"} { incr removed }
     }
     mark_for_reroute $touched
-    set rewired 0
     set listing [open $::env(REPORTS_DIR)/5_eco_nets_$round.txt w]
     puts $listing [join [lsort [dict keys $touched]] "\n"]
     close $listing
@@ -825,7 +864,6 @@ proc eco_round {round report} {
     }
     puts $report "round $round: $antenna_rounds antenna repair rounds, $left nets left over the antenna rule"
     check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$round.log
-    foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
     if {![design_is_routed -verbose]} {
         write_db $::env(RESULTS_DIR)/5_eco_failed.odb
         error "ECO round $round left unrouted nets"
