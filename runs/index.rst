@@ -1153,3 +1153,96 @@ macros. Runs with a record have their own page.
      -
      -
      - passes in 31.0 minutes with no other run, against the aim of 20
+   * - ``ci-d779b17``
+     - d779b17
+     - ``.ci/run`` on a clean clone with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     -
+     - passes in 31.3 minutes, beside the clock tree and global route of
+       ``rel-1``
+   * - ``rel-1``
+     - d779b17
+     - ``make signoff`` in a fresh clone: synthesis to the ECO's detailed
+       route, stopped
+     - -0.063 (ECO's view, routed)
+     - -0.063
+     - -0.231
+     - 0
+     - 34 router markers after the ECO
+     -
+     - :doc:`release`; global route -0.397 ns, hold +0.003 ns, no
+       overflow; detailed route 46 minutes at 8 threads with no marker;
+       the ECO left Metal4 shorts on three nets across SRAMs
+   * - ``rel-2``
+     - ca8c373
+     - the same build from the ECO stage, no global-route capacity over
+       the SRAMs
+     -
+     -
+     -
+     -
+     - 34 router markers
+     -
+     - :doc:`release`; the route unchanged, pass for pass; stopped
+   * - ``rel-3``
+     - 6c877cd
+     - the same build from the ECO stage, routing obstructions over the
+       SRAMs
+     -
+     -
+     -
+     -
+     - 36 router markers, 66 after the antenna round began
+     -
+     - :doc:`release`; the router crossed the obstructions too; stopped
+   * - ``probe-21``
+     - 6c877cd
+     - the ECO of ``rel-3`` on a copy of ``rel-1``'s routed database, up to
+       its incremental global route
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release`; 495 cells moved, 166 by more than 10 um, among them
+       42 antenna diodes, eight of them out of their channel
+   * - ``eco-23``
+     - working tree of 6c877cd with the ECO of d779b17 and new cells
+       placed first
+     - ECO stage on a copy of ``rel-1``'s routed database, first detailed
+       route
+     -
+     -
+     -
+     -
+     - 10 router markers, all on ``net36541``
+     -
+     - :doc:`release`; 13 unchanged cells moved, 3 by more than 10 um;
+       stopped in the antenna round
+   * - ``probe-22``
+     - 6c877cd
+     - full global route of ``rel-1``'s routed database with the stray
+       buffer moved, with and without its nets' wires
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release`; the global route keeps a wired net's old route
+   * - ``eco-24``
+     - 63fabed
+     - ECO stage on a copy of ``rel-1``'s routed database
+     - -0.063 (ECO's view, routed)
+     - -0.063
+     - -0.231
+     -
+     - 0 router markers after the first detailed route; 86 antenna nets
+     -
+     - :doc:`release`; new cells placed first, touched nets unwired before
+       the global route

@@ -1,0 +1,181 @@
+Release 1.0: ``make signoff`` from a clean checkout
+===================================================
+
+Release 1.0 is built by one command from a fresh clone with an empty
+``build/`` folder and a HOME of its own. The earlier figures came from
+databases built stage by stage at several thread counts (``drt-12`` at
+10 threads, ``eco-22`` at 8), so this run is the first in which the flow,
+both sign-offs and the project's own checks run end to end at the
+default ``NUM_CORES`` of 8.
+
+``rel-1``: the rebuild at d779b17, stopped in the ECO
+-----------------------------------------------------
+
+Command: ``make signoff`` in a fresh clone at d779b17, started at 22:54.
+Synthesis to detailed routing took 1 h 53 min, with the stage times below
+(OpenROAD's and Yosys's own elapsed times):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis
+     - 2 min
+     - as before (same cell count)
+   * - floorplan, macros, taps, grid
+     - 3 min
+     -
+   * - global placement, repair, detailed placement
+     - 17 min
+     - 75,920 instances at global placement, 35 more than ``place-12``
+   * - clock tree
+     - 7 min
+     - SRAM tap target 3.352 ns (register mean 3.852 ns)
+   * - global route
+     - 34 min
+     - no overflow; setup WNS -0.397 ns, hold +0.003 ns (``grt-12``:
+       -0.420 and -0.027)
+   * - detailed route
+     - 46 min at 8 threads
+     - 0 markers, no antenna violation
+
+The ECO stage read setup WNS -0.063 ns and hold WNS -0.231 ns on the routed
+database (``drt-12``: -0.392 and -0.021), added its SRAM pin buffers and 38
+hold buffers, and its detailed route ended after 30 passes with 34
+markers, all on Metal4::
+
+    [INFO DRT-0199]   Number of violations = 34.
+    Viol/Layer      Metal4
+    Metal Spacing        3
+    Short               31
+
+The markers lie on three rerouted nets, each shorted to the VDD or VSS
+stripes of an SRAM. ``net41244`` and ``channel_split_96_net`` drive
+``A_DIN`` pins of engine 0's survivor banks 0 and 1 from the channel's
+mouth, and ran up to 80 um into bank 0 on Metal4; ``net36541`` (from
+``place36548`` to ``wire42166``) ran across engine 1's first sample SRAM.
+The antenna round that followed raised the count to 59, and the run was
+stopped there, at 01:35.
+
+The routing stage takes no net over an SRAM: on the routed database
+(``5_2_route.odb``), no wire of any of its 80,658 nets runs on Metal2,
+Metal3 or Metal4 more than 1 um inside an SRAM's outline. That was read by
+an OpenROAD probe that walks each net's wire; with the outline widened by
+20 um instead, it finds the channel wires along the edges, as it should.
+The macros' Metal4 obstructions leave gaps between their supply stripes,
+and the ECO, which reroutes about 4,800 touched nets, sent three of them
+through those gaps.
+
+``rel-2``: zero global-route capacity over the SRAMs (ca8c373)
+--------------------------------------------------------------
+
+The first fix gave each SRAM's interior, 10 um in from its edges, no
+global-route capacity on Metal2 to Metal4 before the ECO's global route.
+It changes only ``flow/scripts/eco.tcl``, which no stage before the ECO
+reads, so the clone was brought to ca8c373 and ``make signoff`` run again
+in it; the flow's make rules found every stage up to detailed routing
+built and started at the ECO stage. The detailed route ended exactly as
+in ``rel-1``, pass for pass, with the same 34 markers on the same three
+nets. The detailed router takes the global route's guides as a cost, not
+a bound, so the capacity did not reach it. The run was stopped at 02:09.
+
+``rel-3``: the SRAM interiors blocked while the ECO routes (6c877cd)
+--------------------------------------------------------------------
+
+The second fix put a routing obstruction on Metal2, Metal3 and Metal4 over
+each SRAM, 1 um in from its edges, before the ECO's global route, and took
+the 48 obstructions out again after its last detailed route. The SRAM
+pins lie on Metal2 within 0.26 um of the edge, and the routing stage has
+no wire inside that outline, so nothing that is kept was blocked. The
+clone was brought to 6c877cd and ``make signoff`` started again at 02:10
+from the ECO stage. The router still took the same three nets into the
+same SRAMs, now across the obstructions as well, and ended its first
+detailed route with 36 markers (28 shorts on Metal4 after 15 passes);
+the antenna round raised them to 66 or more. The run was stopped at 03:17.
+
+Cause: the ECO's legalization
+-----------------------------
+
+An OpenROAD session (run ``probe-21``) ran the ECO stage of ``rel-3`` on a
+copy of ``rel-1``'s routed database up to the end of its incremental
+global route, wrote the guides and the database, and stopped. Against the
+routed database, 495 cells had moved, 166 by more than 10 um: 86
+``sg13g2_tielo``, 35 ``sg13g2_tiehi``, 42 antenna diodes, a buffer and a
+gate. The diodes of the two survivor-bank nets had left their channel::
+
+    ANTENNA_36   (102.2, 430.9) -> (833.3,  90.7)   net41244
+    ANTENNA_34   ( 79.7, 499.0) -> (631.7, 759.8)   net41244
+    ANTENNA_26   (152.2, 430.9) -> (630.2, 767.3)   channel_split_96_net
+    ANTENNA_22   (157.9, 427.1) -> (817.0, 155.0)   channel_split_96_net
+    wire42166    (2682.7, 1213.4) -> (2110.1, 1205.8)  net36541
+
+So each of those nets now had a pin past an SRAM, and the global route's
+guides for ``net41244`` and ``channel_split_96_net`` had nothing over the
+SRAMs; the detailed router went there by itself to reach the moved
+diodes. Many diodes took the places of others (``ANTENNA_44`` moved onto
+``ANTENNA_106``'s site, which moved onto ``ANTENNA_18``'s, which went 938
+um away): the pin rows' gaps are blocked after the clock tree, so the
+ECO's new buffers, legalized among them, pushed whole rows of channel
+cells along, and the last cell of a row went wherever there was room.
+``wire42166`` is a different case: a repair buffer of the routing stage in
+engine 1's top channel with no pin on either SRAM, which the ECO's channel
+rule takes out past the channel's mouth, 573 um west; its net's guides then
+ran down the 10 um strip between the stack and the die's east edge, which
+the router could not use.
+
+Neither fix touched that cause, so both are taken out again.
+
+``eco-23``: new cells placed first, on ``rel-1``'s routed database
+------------------------------------------------------------------
+
+Since this run the ECO first places its new and changed cells with every
+other cell locked and the pin rows' gap blockages taken out, and only
+then takes strays out of the channels and blocks the gaps again. It ran
+as ``make steps STEPS=do-5_3_fillcell NUM_CORES=8`` on a copy of
+``rel-1``'s routed database. The new cells moved at most 63.7 um, and of
+the cells that the ECO did not change only 13 moved, three by more than
+10 um: the two strays ``wire42166`` (573 um) and ``_143350_`` (42 um), and
+``place39979`` (16 um). No antenna diode left its channel. The first
+detailed route ended with 10 markers, all Metal4 shorts on ``net36541``,
+the net of ``wire42166``::
+
+    4387 405 227 6 5 5 5 5 5 5 5 20 20 6 6 6 6 6 15 15 10 10 10 10
+    Viol/Layer      Metal4
+    Short               10
+
+The run was stopped in its antenna round.
+
+``probe-22``: the global route keeps a wired net's old route
+------------------------------------------------------------
+
+The guides written after the ECO's incremental global route still took
+``net36541`` to ``wire42166``'s old place, down the strip between engine
+1's stack and the east edge, as the routing stage had. Two OpenROAD
+sessions on ``rel-1``'s routed database moved ``wire42166`` to where the
+ECO put it and ran a full ``global_route``. With the net's wires left in
+place, its guides were the old ones, to the old pin. With the wires of its
+two nets destroyed first, the net went round the stack's inner end and
+over its top, as it must::
+
+    Metal2 2109.6 1202.4 2116.8 1360.8
+    Metal3 2109.6 1353.6 2404.8 1360.8
+    Metal2 2397.6 1353.6 2404.8 1425.6
+
+So the ECO now destroys the wires of the nets touched so far before its
+full global route, not only before the detailed route.
+
+``eco-24``: touched nets lose their wires before the global route (63fabed)
+---------------------------------------------------------------------------
+
+The ECO of 63fabed, run as ``eco-23`` was on a copy of ``rel-1``'s routed
+database, now destroys the wires of the nets touched so far before its
+full global route. Its first detailed route reached no marker after five
+passes::
+
+    6014 527 327 4 0
+
+The antenna check that follows found 86 nets over the rule, against 17 in
+``rel-1``: the touched nets now follow fresh global routes rather than
+their old ones.

@@ -47,8 +47,10 @@ failing test. Three changes have been made since:
   decision entries, and synthesized cell area falls from 0.965 to 0.824
   mm2.
 
-Both revisions pass the sign-off, each from its own database as `make
-signoff` builds it now, but release 1.0 has not been made (see Open):
+Both revisions pass the sign-off on databases built stage by stage, but
+release 1.0 has not been made: the one clean rebuild by `make signoff` so
+far stopped in its ECO stage with routing markers (runs `rel-1` to
+`rel-3`, see Open and `runs/release.rst`). The signed-off databases are:
 
 - The base: `signoff-8` (`signoff run signoff/mtd_top.toml --record`, at
   commit d98cb2e) ends with SIGNOFF PASS, 29 checks passing, on the
@@ -157,13 +159,25 @@ Open:
 
 - Release 1.0 has not been made. A release is recorded only after one run
   of `make signoff` from a clean checkout at the release commit has been
-  compared with this README, and that rebuild (synthesis to both
-  sign-offs) has not been run. The figures
-  above come from databases built step by step: routed at 10 threads
-  (`drt-12`) and finished by the ECO at 8 (`eco-22`), while `make signoff`
-  runs every stage at `NUM_CORES` (8 by default). The router's result
-  depends on the thread count, so a rebuild can differ in detail, and the
-  8 ps of setup slack leaves little room for that.
+  compared with this README. The figures above come from databases built
+  stage by stage: routed at 10 threads (`drt-12`) and finished by the ECO
+  at 8 (`eco-22`). The first clean rebuild (`rel-1`, at d779b17) routed
+  with no marker and setup -0.063 ns before its ECO, and its ECO then left
+  34 Metal4 shorts on three nets that ran across SRAMs. The cause was the
+  ECO's own legalization: with the pin rows' gaps blocked, placing the new
+  buffers pushed rows of channel cells along, and eight antenna diodes
+  landed up to 1,000 um away, past an SRAM. A stray repair buffer taken
+  out of its channel also kept its old global route, because the global
+  route keeps the route of a net that still has its wires. Two earlier
+  fixes (no global-route capacity over the SRAMs in `rel-2`, routing
+  obstructions over them in `rel-3`) changed nothing and are taken out.
+  The ECO now places its new cells first with the other cells locked
+  (`eco-23`: 10 markers left, all on the stray buffer's net) and destroys
+  the wires of the nets that it has touched before its global route
+  (`eco-24`: no marker after the first detailed route, then 86 nets over
+  the antenna rule for its diode rounds). A full clean rebuild with these
+  changes has not been run, so the ECO at the head of `main` differs from
+  the one that made `eco-22`.
 - The release bars were tried on the same databases: `signoff run
   signoff/mtd_top.toml --release` (run `release-8`) and `signoff run
   signoff/mtd_top-late.toml --release` (run `release-late-2`), both at
@@ -193,7 +207,8 @@ Open:
   region is not needed for timing.
 - The design is one flat level, so flat timing across a hierarchy does not
   apply.
-- `make ci` passed on a clean clone with an empty HOME at 8b1272b in 31.0
+- `make ci` passed on a clean clone with an empty HOME at d779b17 in 31.3
+  minutes (beside the rebuild `rel-1`), at 8b1272b in 31.0
   minutes with the machine to itself, at 080bba6 in 31.0 (beside a sign-off
   run), at 299730d in 26.6 minutes, at 07d65e7 in 24.7, at 6fd20e0 in 24.8 (beside an ECO run), at
   e71780f in 19.6 and at dbf5539 in 22.5, against an aim of 20. The mutant
@@ -214,7 +229,7 @@ Yosys with `read_slang`, Verilator, KLayout, and Python 3 with pytest.
 | `make ci` | `make test` and, side by side with it, the flow through global placement with the floorplan check and its bad-input test, then `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place`, `make finish` | the flow's stages, into `build/flow`; `finish` runs it to the GDS |
 | `make steps STEPS=do-5_1_grt` | one stage of the flow on the database already built, without remaking earlier stages |
-| `make signoff` | the flow to GDS, the whole `signoff run --record` and `make own-checks` on the base, then the late change, its whole `signoff run --record` and `make own-checks-late` |
+| `make signoff` | the flow to GDS, then side by side the whole `signoff run --record` and `make own-checks` on the base, and the late change with its whole `signoff run --record` and `make own-checks-late` (7 sign-off jobs each) |
 | `make own-checks` | the project's checks of the final layout: scan shift through every chain, the four-state reset simulation, clock arrival at every corner of both modes (from sign-off's extraction of each corner, so after `signoff run`), the floorplan check and the TopMetal2 check |
 | `make late-change` | the late change as an ECO on the routed base, into `build/late`, with its GDS and the comparison of the two databases (`make late-compare`) |
 | `make own-checks-late` | the project's checks on the late revision, with the floorplan check patched for the stream on the east edge and the comparison with the base |
