@@ -144,6 +144,11 @@ export ECO_MACRO_PIN_SLEW ?= 0.50
 # buffer for those scan loads (u_engine0.u_acs.metric[32], run signoff-6)
 export ECO_SCAN_BRANCH_CAP ?= 0.21
 export ECO_SCAN_BRANCH_REACH ?= 300
+# Cells that the ECO's legalization moves farther than this (um), the
+# strays taken out of the channels among them, have their nets unwired
+# before its global route (run eco-23: 573 and 42 um for the two strays,
+# 16 um at most for any other cell)
+export ECO_FAR_MOVE ?= 20
 export ECO_CAP_MARGIN ?= 30
 export ECO_SLEW_MARGIN ?= 30
 

@@ -1244,5 +1244,5 @@ macros. Runs with a record have their own page.
      -
      - 0 router markers after the first detailed route; 86 antenna nets
      -
-     - :doc:`release`; new cells placed first, touched nets unwired before
-       the global route
+     - :doc:`release`; new cells placed first, every touched net unwired
+       before the global route; stopped by the diode repair (DPL-0036)

@@ -177,5 +177,17 @@ passes::
     6014 527 327 4 0
 
 The antenna check that follows found 86 nets over the rule, against 17 in
-``rel-1``: the touched nets now follow fresh global routes rather than
-their old ones.
+``rel-1``: all 4,800 touched nets now follow fresh global routes rather
+than their old ones. The diode repair then stopped the stage, since 25 of
+its diodes found no site::
+
+    [INFO ANT-0002] Found 86 net violations.
+    [ERROR DPL-0036] Detailed placement failed.
+    Error: fillcell.tcl, 16 DPL-0036
+
+``eco-25``: only the far-moved cells' nets unwired first
+--------------------------------------------------------
+
+The early unwiring is narrowed to the nets of cells that legalization
+moved farther than ``ECO_FAR_MOVE`` (20 um). In ``eco-23`` only the two
+strays moved that far (573 and 42 um); no other cell moved more than 16 um.

@@ -743,6 +743,29 @@ proc eco_touched {before} {
     return [list $touched $changed]
 }
 
+# Nets of the cells that the round moved by more than a distance in um,
+# before and after the move
+proc eco_far_moved_nets {before limit} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} continue
+        lassign [dict get $before $name] master x y
+        lassign [$inst getLocation] newx newy
+        if {abs($newx - $x) + abs($newy - $y) <= [ord::microns_to_dbu $limit]} continue
+        foreach {mterm old} [lindex [dict get $before $name] end] {
+            set net [$block findNet $old]
+            if {$old ne "" && $net ne "NULL" && ![$net isSpecial]} { dict set nets $old $net }
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+        }
+    }
+    return [dict values $nets]
+}
+
 proc eco_round {round report} {
     set block [ord::get_db_block]
     set before [eco_snapshot]
@@ -783,12 +806,14 @@ proc eco_round {round report} {
     set_routing_layers -signal Metal2-Metal5
     source $::eco_scripts/route_adjust.tcl
     # The global route keeps the old route of any net that still has its
-    # wires, even where a pin has moved, so the nets touched so far lose
-    # theirs first. A stray buffer that legalization took 573 um out of its
-    # channel kept a route to its old place, and the detailed router left
-    # that net shorted across an SRAM (runs eco-23 and probe-22).
+    # wires, even where a pin has moved. A stray buffer that legalization
+    # took 573 um out of its channel kept a route to its old place, and the
+    # detailed router left that net shorted across an SRAM (runs eco-23 and
+    # probe-22). The nets of cells moved over ECO_FAR_MOVE um lose their
+    # wires first. Unwiring every touched net instead gave 86 nets over the
+    # antenna rule, whose diodes found no site (DPL-0036, run eco-24).
     set rewired 0
-    dict for {name net} [lindex [eco_touched $before] 0] {
+    foreach net [eco_far_moved_nets $before $::env(ECO_FAR_MOVE)] {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
