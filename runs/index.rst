@@ -1246,3 +1246,15 @@ macros. Runs with a record have their own page.
      -
      - :doc:`release`; new cells placed first, every touched net unwired
        before the global route; stopped by the diode repair (DPL-0036)
+   * - ``eco-25``
+     - a521b10
+     - ECO stage on a copy of ``rel-1``'s routed database, round 1
+     - -0.176 (ECO's view)
+     - -1.350
+     - +0.034
+     -
+     - 0 router markers, no antenna net left
+     -
+     - :doc:`release`; only the far-moved cells' nets unwired first; 202
+       cells added, 4,445 nets rerouted; setup endpoints not read
+

@@ -191,3 +191,24 @@ its diodes found no site::
 The early unwiring is narrowed to the nets of cells that legalization
 moved farther than ``ECO_FAR_MOVE`` (20 um). In ``eco-23`` only the two
 strays moved that far (573 and 42 um); no other cell moved more than 16 um.
+It ran at a521b10 on the same copy. Its first detailed route reached no
+marker after five passes, the antenna check found 11 nets over the rule,
+and one round of 21 diodes and rerouting cleared them with no marker::
+
+    4442 392 224 1 0
+    Found 11 antenna violations.  Inserted 21 diodes.
+    476 12 4 0
+
+The round's report (``5_eco.rpt``)::
+
+    routed, before the ECO       setup WNS   -0.063 ns  TNS     -0.063 ns  hold WNS   -0.231 ns
+    round 1: 202 cells added, 317 changed, 0 removed, 4445 nets rerouted
+    round 1: 1 antenna repair rounds, 0 nets left over the antenna rule
+    after round 1                setup WNS   -0.176 ns  TNS     -1.350 ns  hold WNS    0.034 ns
+
+So the ECO now routes clean on the rebuild, but its own extracted view
+reads setup -0.176 ns after the round, against -0.089 ns in ``eco-22``
+(where sign-off then read +0.008 ns). The failing endpoints were not read
+before the session ended, and the rest of the stage (fill, the final
+report) and the sign-offs were not run on this database.
+

@@ -173,11 +173,13 @@ Open:
   obstructions over them in `rel-3`) changed nothing and are taken out.
   The ECO now places its new cells first with the other cells locked
   (`eco-23`: 10 markers left, all on the stray buffer's net) and destroys
-  the wires of the nets that it has touched before its global route
-  (`eco-24`: no marker after the first detailed route, then 86 nets over
-  the antenna rule for its diode rounds). A full clean rebuild with these
-  changes has not been run, so the ECO at the head of `main` differs from
-  the one that made `eco-22`.
+  the wires of the nets of cells that it moved over 20 um before its
+  global route. On the rebuild's routed database (`eco-25`) that ECO
+  routes with no marker and no antenna net left, but its own extracted
+  view reads setup -0.176 ns after the round (`eco-22`'s read -0.089 ns,
+  and sign-off then +0.008 ns), so setup is the next thing to close. A
+  full clean rebuild with these changes has not been run, so the ECO at
+  the head of `main` differs from the one that made `eco-22`.
 - The release bars were tried on the same databases: `signoff run
   signoff/mtd_top.toml --release` (run `release-8`) and `signoff run
   signoff/mtd_top-late.toml --release` (run `release-late-2`), both at
