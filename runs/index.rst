@@ -1257,4 +1257,15 @@ macros. Runs with a record have their own page.
      -
      - :doc:`release`; only the far-moved cells' nets unwired first; 202
        cells added, 4,445 nets rerouted; setup endpoints not read
+   * - ``probe-23``
+     - a521b10
+     - OpenROAD timing of ``eco-25``'s round database at slow, flow SDC,
+       the round's extraction
+     - -0.18 (scan enable), -0.13 (data)
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release`; the data miss is ``u_engine1.u_traceback.rfifo_entry[14]``
 

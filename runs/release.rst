@@ -208,7 +208,18 @@ The round's report (``5_eco.rpt``)::
 
 So the ECO now routes clean on the rebuild, but its own extracted view
 reads setup -0.176 ns after the round, against -0.089 ns in ``eco-22``
-(where sign-off then read +0.008 ns). The failing endpoints were not read
-before the session ended, and the rest of the stage (fill, the final
+(where sign-off then read +0.008 ns). An OpenROAD session on the round's
+database, with the flow's SDC and the round's slow-corner extraction
+(run ``probe-23``), lists the misses of ``clk``::
+
+    u_engine0.u_reversal.word[25]$_DFF_P_/SCE        9.06    9.23   -0.18 (VIOLATED)
+    ... six more scan-enable pins of u_engine0.u_reversal.word[20:26]
+    u_engine1.u_traceback.rfifo_entry[14]$_DFF_P_/D  9.17    9.30   -0.13 (VIOLATED)
+    u_engine0.u_traceback.trace_state[0]$_DFFE_PP_/D 9.80    9.74    0.06 (MET)
+
+The scan-enable pins are timed only in the flow's SDC, which leaves
+``scan_en`` free; sign-off holds it by case analysis in ``func``, as for
+``eco-22``. The read-FIFO entry of engine 1's traceback is a real data
+path, 0.13 ns short in this view. The rest of the stage (fill, the final
 report) and the sign-offs were not run on this database.
 

@@ -177,7 +177,10 @@ Open:
   global route. On the rebuild's routed database (`eco-25`) that ECO
   routes with no marker and no antenna net left, but its own extracted
   view reads setup -0.176 ns after the round (`eco-22`'s read -0.089 ns,
-  and sign-off then +0.008 ns), so setup is the next thing to close. A
+  and sign-off then +0.008 ns). The worst of those are scan-enable pins,
+  which sign-off does not time in `func`, but one data path, into engine
+  1's traceback read FIFO, is 0.13 ns short (`probe-23`), so setup is the
+  next thing to close. A
   full clean rebuild with these changes has not been run, so the ECO at
   the head of `main` differs from the one that made `eco-22`.
 - The release bars were tried on the same databases: `signoff run
