@@ -4,9 +4,9 @@ Release 1.0: ``make signoff`` from a clean checkout
 Release 1.0 is built by one command from a fresh clone with an empty
 ``build/`` folder and a HOME of its own. The earlier figures came from
 databases built stage by stage at several thread counts (``drt-12`` at
-10 threads, ``eco-22`` at 8), so this run is the first in which the flow,
-both sign-offs and the project's own checks run end to end at the
-default ``NUM_CORES`` of 8.
+10 threads, ``eco-22`` at 8). The release run is to be the first in which
+the flow, both sign-offs and the project's own checks run end to end at
+the default ``NUM_CORES`` of 8. It has not yet done so.
 
 ``rel-1``: the rebuild at d779b17, stopped in the ECO
 -----------------------------------------------------
@@ -29,7 +29,8 @@ Synthesis to detailed routing took 1 h 53 min, with the stage times below
      -
    * - global placement, repair, detailed placement
      - 17 min
-     - 75,920 instances at global placement, 35 more than ``place-12``
+     - 75,920 instances at global placement, 35 more than in the
+       stage-by-stage build
    * - clock tree
      - 7 min
      - SRAM tap target 3.352 ns (register mean 3.852 ns)
@@ -66,7 +67,8 @@ an OpenROAD probe that walks each net's wire; with the outline widened by
 20 um instead, it finds the channel wires along the edges, as it should.
 The macros' Metal4 obstructions leave gaps between their supply stripes,
 and the ECO, which reroutes about 4,800 touched nets, sent three of them
-through those gaps.
+through those gaps. The two fixes below took that for the cause; the
+section after them gives the real one.
 
 ``rel-2``: zero global-route capacity over the SRAMs (ca8c373)
 --------------------------------------------------------------
@@ -78,8 +80,8 @@ reads, so the clone was brought to ca8c373 and ``make signoff`` run again
 in it; the flow's make rules found every stage up to detailed routing
 built and started at the ECO stage. The detailed route ended exactly as
 in ``rel-1``, pass for pass, with the same 34 markers on the same three
-nets. The detailed router takes the global route's guides as a cost, not
-a bound, so the capacity did not reach it. The run was stopped at 02:09.
+nets, because the cause lay elsewhere (below). The run was stopped at
+02:09.
 
 ``rel-3``: the SRAM interiors blocked while the ECO routes (6c877cd)
 --------------------------------------------------------------------
@@ -121,9 +123,10 @@ ECO's new buffers, legalized among them, pushed whole rows of channel
 cells along, and the last cell of a row went wherever there was room.
 ``wire42166`` is a different case: a repair buffer of the routing stage in
 engine 1's top channel with no pin on either SRAM, which the ECO's channel
-rule takes out past the channel's mouth, 573 um west; its net's guides then
-ran down the 10 um strip between the stack and the die's east edge, which
-the router could not use.
+rule takes out past the channel's mouth, 573 um west. Its net's guides
+still led to the buffer's old place, down the 10 um strip between the
+stack and the die's east edge, so the router left them to reach the new
+one (``probe-22``).
 
 Neither fix touched that cause, so both are taken out again.
 
@@ -134,7 +137,8 @@ Since this run the ECO first places its new and changed cells with every
 other cell locked and the pin rows' gap blockages taken out, and only
 then takes strays out of the channels and blocks the gaps again. It ran
 as ``make steps STEPS=do-5_3_fillcell NUM_CORES=8`` on a copy of
-``rel-1``'s routed database. The new cells moved at most 63.7 um, and of
+``rel-1``'s routed database, from a work tree with that change and two
+lines that write the guides and the database before the detailed route. The new cells moved at most 63.7 um, and of
 the cells that the ECO did not change only 13 moved, three by more than
 10 um: the two strays ``wire42166`` (573 um) and ``_143350_`` (42 um), and
 ``place39979`` (16 um). No antenna diode left its channel. The first
