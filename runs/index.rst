@@ -1268,4 +1268,13 @@ macros. Runs with a record have their own page.
      -
      -
      - :doc:`release`; the data miss is ``u_engine1.u_traceback.rfifo_entry[14]``
-
+   * - ``ci-7a2ac42``
+     - 7a2ac42
+     - ``.ci/run`` on a clean clone with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     -
+     - passes in 29.9 minutes with no other run, against the aim of 20

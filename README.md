@@ -212,7 +212,8 @@ Open:
   region is not needed for timing.
 - The design is one flat level, so flat timing across a hierarchy does not
   apply.
-- `make ci` passed on a clean clone with an empty HOME at d779b17 in 31.3
+- `make ci` passed on a clean clone with an empty HOME at 7a2ac42 in 29.9
+  minutes with the machine to itself, at d779b17 in 31.3
   minutes (beside the rebuild `rel-1`), at 8b1272b in 31.0
   minutes with the machine to itself, at 080bba6 in 31.0 (beside a sign-off
   run), at 299730d in 26.6 minutes, at 07d65e7 in 24.7, at 6fd20e0 in 24.8 (beside an ECO run), at
