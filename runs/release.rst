@@ -194,7 +194,7 @@ its diodes found no site::
 
 The early unwiring is narrowed to the nets of cells that legalization
 moved farther than ``ECO_FAR_MOVE`` (20 um). In ``eco-23`` only the two
-strays moved that far (573 and 42 um); no other cell moved more than 16 um.
+strays moved that far (573 and 42 um); no other cell moved more than 16.3 um.
 It ran at a521b10 on the same copy. Its first detailed route reached no
 marker after five passes, the antenna check found 11 nets over the rule,
 and one round of 21 diodes and rerouting cleared them with no marker::
@@ -227,3 +227,9 @@ The scan-enable pins are timed only in the flow's SDC, which leaves
 path, 0.13 ns short in this view. The rest of the stage (fill, the final
 report) and the sign-offs were not run on this database.
 
+
+The placed cells of ``eco-25``'s round database (``5_eco_1.odb``), drawn
+by ``make picture PICTURE_DB=... PICTURE_PNG=doc/images/layout_eco25.png``
+(a generated file):
+
+.. image:: ../doc/images/layout_eco25.png

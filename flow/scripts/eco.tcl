@@ -557,7 +557,7 @@ proc eco_open_pin_rows {} {
 # every other cell locked where it stands. The pin rows' gaps are blocked
 # after the tree, so legalizing the new cells among them pushed rows of
 # channel cells along: in the clean rebuild 42 antenna diodes moved over 10
-# um and eight ended up to 1,000 um away, past an SRAM, with their nets
+# um and eight ended up to 1,070 um away, past an SRAM, with their nets
 # (runs rel-1 to rel-3, probe-21).
 proc eco_place_new {before} {
     set locked {}

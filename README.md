@@ -166,7 +166,7 @@ Open:
   34 Metal4 shorts on three nets that ran across SRAMs. The cause was the
   ECO's own legalization: with the pin rows' gaps blocked, placing the new
   buffers pushed rows of channel cells along, and eight antenna diodes
-  landed up to 1,000 um away, past an SRAM. A stray repair buffer taken
+  landed up to 1,070 um away, past an SRAM. A stray repair buffer taken
   out of its channel also kept its old global route, because the global
   route keeps the route of a net that still has its wires. Two earlier
   fixes (no global-route capacity over the SRAMs in `rel-2`, routing
