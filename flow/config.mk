@@ -124,7 +124,11 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # signoff-1). After it the channels' gap blockages go, so that fill reaches
 # every gap between channel cells.
 export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/pre_fill.tcl
-export ECO_ROUNDS ?= 1
+# A second round repairs on the first round's routed parasitics: in the
+# clean rebuild, coupling to rerouted neighbours took a read-FIFO path from
+# +0.263 to -0.130 ns, a net that the first round never touched (runs eco-25
+# and so-eco25)
+export ECO_ROUNDS ?= 2
 export ECO_SETUP_MARGIN ?= 0.0
 export ECO_HOLD_MARGIN ?= 0.05
 export ECO_STREAM_LEAD ?= 0.03

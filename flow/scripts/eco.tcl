@@ -553,6 +553,13 @@ proc eco_open_pin_rows {} {
     return $opened
 }
 
+# A placed cell that the round has left as it was
+proc eco_unchanged {before inst} {
+    set name [$inst getName]
+    return [expr {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [dict get $before $name] eq [eco_cell_state $inst]}]
+}
+
 # New and changed cells first take the free sites of the pin rows, with
 # every other cell locked where it stands. The pin rows' gaps are blocked
 # after the tree, so legalizing the new cells among them pushed rows of
@@ -562,10 +569,7 @@ proc eco_open_pin_rows {} {
 proc eco_place_new {before} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
-        set name [$inst getName]
-        if {![dict exists $before $name]} continue
-        if {[dict get $before $name] ne [eco_cell_state $inst]} continue
+        if {![eco_unchanged $before $inst]} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -588,10 +592,7 @@ proc eco_legalize {before} {
     set channels [concat [engine_channels 0] [engine_channels 1]]
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
-        set name [$inst getName]
-        if {![dict exists $before $name]} continue
-        if {[dict get $before $name] ne [eco_cell_state $inst]} continue
+        if {![eco_unchanged $before $inst]} continue
         set box [$inst getBBox]
         set free 0
         foreach channel $channels {
@@ -622,6 +623,12 @@ proc eco_legalize {before} {
 # their cells are dont_touch while setup repair sizes, and cells that design
 # repair resized get their masters back, since design repair stops on a
 # dont_touch load that it would buffer (RSZ-3006 in run eco-15).
+# A held net's driver keeps the size that design repair gave it, since the
+# net cannot be buffered: u_engine0.u_reversal.word[1] drives 1,170 um of
+# corridor wire, 303 fF at sign-off's slow corner against the 300 fF of
+# sg13g2_sdfrbpq_1 (run so-eco25). Its net then keeps the global route it
+# had, through the corridor, and loses its wires only after the global
+# route, so that the detailed router follows the old guides.
 proc eco_corridor_outside {wire core} {
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
@@ -666,14 +673,27 @@ proc eco_corridor_cells {held state} {
 }
 
 proc eco_corridor_masters {held report} {
-    set restored 0
-    dict for {inst master} [lindex $held 1] {
-        if {[$inst getMaster] ne $master} {
-            $inst swapMaster $master
-            incr restored
+    set drivers {}
+    foreach net [lindex $held 0] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { dict set drivers [$iterm getInst] $net }
         }
     }
+    set restored 0
+    set kept {}
+    dict for {inst master} [lindex $held 1] {
+        if {[$inst getMaster] eq $master} continue
+        if {[dict exists $drivers $inst]} {
+            set net [dict get $drivers $inst]
+            lappend kept $net
+            puts $report "corridor: [$inst getName] keeps [[$inst getMaster] getName] for [$net getName]"
+            continue
+        }
+        $inst swapMaster $master
+        incr restored
+    }
     puts $report "corridor: $restored cells resized by design repair put back"
+    return $kept
 }
 
 proc eco_corridor_release {held} {
@@ -717,28 +737,37 @@ proc eco_sram_nets_hold {report} {
     return $held
 }
 
+# Signal nets of a cell, with those that it was on before the round, which
+# lost a pin
+proc eco_cell_nets {before inst} {
+    set block [ord::get_db_block]
+    set nets {}
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        foreach {mterm old} [lindex [dict get $before $name] end] {
+            set net [$block findNet $old]
+            if {$old ne "" && $net ne "NULL" && ![$net isSpecial]} { dict set nets $old $net }
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+    }
+    return $nets
+}
+
 # Nets of the cells that the round added, resized, moved or pin-swapped,
 # with the nets that such a cell left, and the count of changed cells
 proc eco_touched {before} {
-    set block [ord::get_db_block]
     set touched {}
     set changed 0
-    foreach inst [$block getInsts] {
+    foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name]} {
             if {[dict get $before $name] eq [eco_cell_state $inst]} continue
             incr changed
-            # the nets it was on before, which lost a pin
-            foreach {mterm old} [lindex [dict get $before $name] end] {
-                set net [$block findNet $old]
-                if {$old ne "" && $net ne "NULL" && ![$net isSpecial]} { dict set touched $old $net }
-            }
         }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            dict set touched [$net getName] $net
-        }
+        dict for {net_name net} [eco_cell_nets $before $inst] { dict set touched $net_name $net }
     }
     return [list $touched $changed]
 }
@@ -754,14 +783,7 @@ proc eco_far_moved_nets {before limit} {
         lassign [dict get $before $name] master x y
         lassign [$inst getLocation] newx newy
         if {abs($newx - $x) + abs($newy - $y) <= [ord::microns_to_dbu $limit]} continue
-        foreach {mterm old} [lindex [dict get $before $name] end] {
-            set net [$block findNet $old]
-            if {$old ne "" && $net ne "NULL" && ![$net isSpecial]} { dict set nets $old $net }
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
-        }
+        dict for {net_name net} [eco_cell_nets $before $inst] { dict set nets $net_name $net }
     }
     return [dict values $nets]
 }
@@ -782,8 +804,11 @@ proc eco_round {round report} {
         eco_read_spef
         eco_scan_branches $report
         eco_macro_fanout $report
-        eco_macro_pin_slew $report
     }
+    # A reroute can slow an SRAM pin that was under the limit: bank 2's
+    # A_DIN[20] went from under 0.50 ns to 0.61 ns in round 1 (run so-eco25),
+    # so every round reads the pins again from its extracted parasitics.
+    eco_macro_pin_slew $report
     # Slew and capacitance by buffering and sizing, setup by sizing and pin
     # swaps. The fill stage has no SETUP_SLACK_MARGIN or HOLD_SLACK_MARGIN,
     # so the margins have names of their own. The resizer judges each net
@@ -797,7 +822,7 @@ proc eco_round {round report} {
     set_max_fanout 8 [current_design]
     repair_design -verbose -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
     foreach net $sram_nets { $net setDoNotTouch 0 }
-    eco_corridor_masters $held $report
+    set kept_routes [eco_corridor_masters $held $report]
     eco_corridor_cells $held 1
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap" \
         -repair_tns 100 -verbose
@@ -833,6 +858,7 @@ proc eco_round {round report} {
 
     # Nets of each added, resized, moved or pin-swapped cell lose their wires
     lassign [eco_touched $before] touched changed
+    foreach net $kept_routes { dict unset touched [$net getName] }
     # The router cannot read back its own jogs at the block's pins
     # (DRT-1010, non-orthogonal wire), so the nets on the pins are routed
     # again in every round
@@ -862,6 +888,11 @@ proc eco_round {round report} {
         $round [expr {[llength [$block getInsts]] - [dict size $before] + $removed}] $changed $removed $rewired]
 
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+    foreach net $kept_routes {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts $report "round $round: [llength $kept_routes] held nets rerouted on their old guides"
 
     set args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc_$round.rpt -verbose 1]
     if {[env_var_exists_and_non_empty OR_SEED]} { lappend args -or_seed $::env(OR_SEED) }
