@@ -672,6 +672,35 @@ proc eco_corridor_cells {held state} {
     }
 }
 
+# Design repair leaves a dont_touch net alone, so a held net's driver that
+# misses its capacitance limit gets the next size of its cell here
+proc eco_corridor_drivers {held report} {
+    set held_nets {}
+    foreach net [lindex $held 0] { dict set held_nets $net 1 }
+    sta::with_output_to_variable checks { report_check_types -max_capacitance -violators }
+    set sized {}
+    foreach line [split $checks "\n"] {
+        if {![regexp {^(\S+/\S+)\s.*\(VIOLATED\)} $line -> name]} continue
+        set iterm [sta::sta_to_db_pin [get_pins $name]]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+        if {![dict exists $held_nets [$iterm getNet]]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $sized $inst]} continue
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_(\d+)$} $master -> base size]} continue
+        set next 0
+        foreach cell [get_lib_cells ${base}_*] {
+            if {[regexp "^${base}_(\\d+)\$" [get_name $cell] -> other] && $other > $size
+                && ($next == 0 || $other < $next)} { set next $other }
+        }
+        if {!$next} continue
+        $inst swapMaster [[ord::get_db] findMaster ${base}_$next]
+        dict set sized $inst 1
+        puts $report "corridor: $name over its capacitance limit, [$inst getName] now ${base}_$next"
+    }
+    puts $report "corridor: [dict size $sized] drivers of held nets sized up for their capacitance"
+}
+
 proc eco_corridor_masters {held report} {
     set drivers {}
     foreach net [lindex $held 0] {
@@ -822,6 +851,7 @@ proc eco_round {round report} {
     set_max_fanout 8 [current_design]
     repair_design -verbose -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
     foreach net $sram_nets { $net setDoNotTouch 0 }
+    eco_corridor_drivers $held $report
     set kept_routes [eco_corridor_masters $held $report]
     eco_corridor_cells $held 1
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap" \
