@@ -233,3 +233,64 @@ by ``make picture PICTURE_DB=... PICTURE_PNG=doc/images/layout_eco25.png``
 (a generated file):
 
 .. image:: ../doc/images/layout_eco25.png
+
+``so-eco25``: sign-off's timing checks on ``eco-25``
+----------------------------------------------------
+
+The rest of ``eco-25``'s stage (fill, the final report, the GDS) was then
+run on the same copy, and ``signoff run signoff/mtd_top.toml --only
+timing`` on its final database. Sign-off found the same data path and two
+electrical misses, all three in ``func`` and ``shift`` at the slow corner::
+
+    fail setup/func/slow_1p08V_125C: -0.13042 ns (at least 0), u_engine1.u_traceback.read_tag2[0]$_DFF_P_/Q
+         to u_engine1.u_traceback.rfifo_entry[14]$_DFF_P_/D; 1 of 16347 endpoints miss
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_engine0.u_traceback.g_bank[2].u_bank.u_macro/A_DIN[20]
+         0.6097 ns (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_engine0.u_reversal.word[1]$_DFF_P_/Q
+         303.2 fF (at most 300)
+
+The setup figure equals the ECO's own view of the round (-0.130 ns), so
+the two agree on this database. Hold and the other timing checks
+(``corners``, ``parasitics``, ``clocks``, ``sdc``, ``constrained``,
+``exceptions``) pass. Each miss has its own cause:
+
+- The read-FIFO path read +0.263 ns on the routed database and -0.130 ns
+  after the ECO, though the ECO neither moved its cells nor rerouted its
+  nets. The net ``_059305_``, 512 um from ``_143286_`` (``sg13g2_o21ai_1``)
+  to ``place36688``, kept its wire, but two rerouted neighbours now run
+  beside it, and its extracted capacitance rose from 0.098 to 0.124 pF
+  (nominal). The first round repairs only what misses before its
+  reroute, so nothing looked at this path again.
+- ``A_DIN[20]`` of engine 0's survivor bank 2 was under the ECO's 0.50 ns
+  pin-slew threshold before the round and 0.61 ns after it. The pin
+  buffers are placed in round 1 only.
+- ``u_engine0.u_reversal.word[1]`` stands in the channel under bank 2 and
+  drives a buffer 830 um away, east of the stack. Its net leaves the
+  channel to the west and runs round the reversal SRAM in the corridors
+  along the west and south edges, about 1,170 um: 0.266 pF at nominal
+  before and after the ECO, 0.303 pF with sign-off's 1.12 at the slow
+  corner, against 0.3 pF for ``sg13g2_sdfrbpq_1``. The net runs outside
+  the core, so the ECO holds it as routed (dont_touch), and design repair
+  leaves a dont_touch net and its driver alone.
+
+So the ECO now runs a second round on the first round's extracted
+parasitics (``ECO_ROUNDS`` = 2) and reads the SRAM pins' slews in every
+round (42f9715). A held corridor net whose driver misses its capacitance
+limit gets the next size of that cell (0fdcc27), and the net keeps its
+global route through the corridor and loses its wires only after the
+global route, so that the detailed router follows its old guides
+(42f9715). On ``eco-25``'s final database, with sign-off's slow-corner
+parasitics, that step sizes ``word[1]`` to ``sg13g2_sdfrbpq_2`` (0.6 pF)
+and leaves no capacitance miss.
+
+The same commit makes the test for an unchanged cell (in
+``eco_place_new`` and ``eco_legalize``) and a cell's old and new nets (in
+``eco_touched`` and ``eco_far_moved_nets``) procs of their own. An
+OpenROAD session (``probe-24``) loaded ``rel-1``'s routed database, moved
+five cells (three by 30 um), resized one, swapped two pins, added a buffer
+and moved one inverter's input onto its net, and then ran the four procs
+of the old and the new ``eco.tcl`` with the placer stubbed. The touched
+nets (19), far-moved nets (8), changed cells (6) and the cells locked at
+each legalization (79,953 and 75,135) were the same. With the new proc
+spoiled to drop the nets that a cell left, the touched nets fell to 18 and
+the comparison failed.

@@ -623,9 +623,9 @@ proc eco_legalize {before} {
 # their cells are dont_touch while setup repair sizes, and cells that design
 # repair resized get their masters back, since design repair stops on a
 # dont_touch load that it would buffer (RSZ-3006 in run eco-15).
-# A held net's driver keeps the size that design repair gave it, since the
-# net cannot be buffered: u_engine0.u_reversal.word[1] drives 1,170 um of
-# corridor wire, 303 fF at sign-off's slow corner against the 300 fF of
+# A held net's driver over its capacitance limit is sized up instead, since
+# the net cannot be buffered: u_engine0.u_reversal.word[1] drives 1,170 um
+# of corridor wire, 303 fF at sign-off's slow corner against the 300 fF of
 # sg13g2_sdfrbpq_1 (run so-eco25). Its net then keeps the global route it
 # had, through the corridor, and loses its wires only after the global
 # route, so that the detailed router follows the old guides.
