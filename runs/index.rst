@@ -1278,3 +1278,70 @@ macros. Runs with a record have their own page.
      -
      -
      - passes in 29.9 minutes with no other run, against the aim of 20
+   * - ``so-eco25``
+     - a521b10 (stage), 765bd81 (sign-off)
+     - the rest of ``eco-25``'s stage to GDS, then ``signoff run --only
+       timing`` on its final database
+     - -0.130
+     -
+     - +0.034
+     -
+     -
+     -
+     - :doc:`release`; ``slack`` and ``electrical`` fail: the read-FIFO
+       path, one SRAM pin slew (0.610 ns) and ``word[1]`` at 303 fF
+   * - ``probe-24``
+     - 42f9715
+     - the ECO's old and new cell procs on edited copies of ``rel-1``'s
+       routed database
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release`; equal results, and unequal with the new proc spoiled
+   * - ``ci-42f9715``
+     - 42f9715
+     - ``.ci/run`` on a clean clone with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     -
+     - passes in 30.2 minutes, beside the clock tree and global route of
+       ``rel-4``
+   * - ``eco-26``, ``eco-27``
+     - 765bd81, 42f9715
+     - ECO stage on copies of ``rel-1``'s routed database, stopped in
+       round 1
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release`; ``eco-27``'s first round routed as ``eco-25``'s
+   * - ``eco-28``
+     - 0fdcc27
+     - ECO stage, two rounds, on a copy of ``rel-1``'s routed database,
+       to GDS
+     - -0.189 (ECO's view, scan-enable pins only)
+     - -1.311
+     - +0.034
+     -
+     - 0 router markers, no antenna net left
+     -
+     - :doc:`release`; 89 minutes at 6 threads; 224 cells added over two
+       rounds
+   * - ``so-eco28``
+     - c6c1a8c
+     - ``signoff run --only timing`` on ``eco-28``'s final database
+     - +0.063
+     -
+     - +0.034
+     -
+     -
+     -
+     - :doc:`release`; every timing check passes

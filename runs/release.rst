@@ -294,3 +294,74 @@ nets (19), far-moved nets (8), changed cells (6) and the cells locked at
 each legalization (79,953 and 75,135) were the same. With the new proc
 spoiled to drop the nets that a cell left, the touched nets fell to 18 and
 the comparison failed.
+
+``eco-26`` and ``eco-27``: stopped in their first round
+-------------------------------------------------------
+
+Both ran the ECO stage on copies of ``rel-1``'s routed database at 6
+threads and were stopped in their first round once the next change was
+ready: ``eco-26`` at 765bd81 with ``ECO_ROUNDS=2`` on the command line,
+``eco-27`` at 42f9715. The first round of ``eco-27`` routed exactly as
+``eco-25``'s, pass for pass (4,442, 392, 224, 1 and 0 markers), because
+design repair had not sized ``word[1]``: it leaves a dont_touch net and
+its driver alone. So 0fdcc27 sizes such a driver itself.
+
+``eco-28``: two rounds (0fdcc27)
+--------------------------------
+
+The ECO of 0fdcc27 on a copy of ``rel-1``'s routed database at 6 threads,
+then the rest of the stage, the GDS and sign-off's timing checks
+(``so-eco28``). The stage took 89 minutes. Its report (``5_eco.rpt``,
+per-pin lines left out)::
+
+    routed, before the ECO       setup WNS   -0.063 ns  TNS     -0.063 ns  hold WNS   -0.231 ns
+    corridor: place40029/X over its capacitance limit, place40029 now sg13g2_buf_2
+    corridor: u_engine0.u_reversal.word[1]$_DFF_P_/Q over its capacitance limit, u_engine0.u_reversal.word\[1\]$_DFF_P_ now sg13g2_sdfrbpq_2
+    round 1: 202 cells added, 319 changed, 0 removed, 4450 nets rerouted
+    round 1: 2 held nets rerouted on their old guides
+    round 1: 1 antenna repair rounds, 0 nets left over the antenna rule
+    after round 1                setup WNS   -0.202 ns  TNS     -1.530 ns  hold WNS    0.034 ns
+    SRAM pin slew: 15 pins over 0.50 ns, 5 buffers beside them
+    round 2: 22 cells added, 31 changed, 0 removed, 1256 nets rerouted
+    round 2: 2 antenna repair rounds, 0 nets left over the antenna rule
+    after round 2                setup WNS   -0.189 ns  TNS     -1.311 ns  hold WNS    0.034 ns
+
+The two held nets routed on their old guides with the rest of round 1,
+which reached no marker after five passes (4,439, 390, 227, 1, 0). In
+round 2 design repair found 2 slew, 1 fanout and 20 capacitance misses on
+the first round's extraction and inserted 7 buffers. One of them,
+``wire43205`` (``sg13g2_buf_8``), splits the read-FIFO path's 512 um net
+``_059305_`` 150 um from its driver. Setup repair
+then found no miss, and hold repair added 8 buffers. The round's detailed
+route reached no marker after four passes (1,409, 152, 89, 0), and two
+rounds of diodes (8, then 7) cleared its 5 antenna nets.
+
+The ECO's view still reads -0.189 ns, on the scan-enable pins of the
+reversal's word register, which only the flow's SDC times at the core
+clock. Sign-off's timing checks on the final database::
+
+    PASS  electrical   19 of 19 items passed, 219 s
+    PASS  slack        42 of 42 items passed, 221 s
+    figures: period_ns=6.944 setup_slack_ns=0.06344 hold_slack_ns=0.033824 timed_endpoints=34376
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off, slow corner
+     - ``eco-25`` (one round)
+     - ``eco-28`` (two rounds)
+   * - setup WNS
+     - -0.130 ns
+     - +0.063 ns
+   * - hold WNS (fast)
+     - +0.034 ns
+     - +0.034 ns
+   * - slew misses
+     - 1 (``A_DIN[20]``, 0.610 ns)
+     - 0
+   * - capacitance misses
+     - 1 (``word[1]``, 303 fF)
+     - 0
+
+The other sign-off checks were not run on this database, since the
+release run builds the same one.
