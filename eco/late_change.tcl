@@ -203,21 +203,32 @@ set route_args [list -output_drc $reports/late_drc.rpt -verbose 1 \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 detailed_route {*}$route_args
 
-# Antenna repair of the rerouted nets alone
-# repair_antennas puts diodes on every net over the rule, the base's own
-# misses and clock nets included, so the rerouted nets are checked one by one
-# and each gate of a failing net gets a diode beside it here.
-proc antenna_failures {touched} {
+# Antenna repair of every net over the rule
+# The detailed router also reroutes nets that the change did not touch,
+# where it clears its markers: on the release base it took
+# u_engine1.u_reversal.start_a1[1]'s 1,120 um net, which had no diode, up
+# to Metal5 and left a ratio of 739 on Metal4 (run rel-4). So the whole
+# design is checked after each route. repair_antennas is not used, since it
+# puts diodes on clock nets too; here each gate of a failing net gets a
+# diode beside it.
+proc antenna_failures {file} {
+    set block [ord::get_db_block]
+    check_antennas -report_file $file
     set failing {}
-    dict for {name net} $touched {
-        if {[check_antennas -net $name] > 0} { lappend failing $net }
+    set in [open $file]
+    while {[gets $in line] >= 0} {
+        if {![regexp {^Net: (\S+)} $line -> name]} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "antenna report names an unknown net $name" }
+        lappend failing $net
     }
+    close $in
     return $failing
 }
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 set antenna_rounds 0
-set failing [antenna_failures $touched]
+set failing [antenna_failures $reports/late_antennas_0.log]
 while {[llength $failing] && $antenna_rounds < 3} {
     foreach net $failing {
         foreach iterm [$net getITerms] {
@@ -241,9 +252,9 @@ while {[llength $failing] && $antenna_rounds < 3} {
     global_route -end_incremental
     detailed_route {*}$route_args
     incr antenna_rounds
-    set failing [antenna_failures $touched]
+    set failing [antenna_failures $reports/late_antennas_$antenna_rounds.log]
 }
-puts $report "routing: $antenna_rounds antenna rounds, $diodes diodes, [llength $failing] rerouted nets over the antenna rule"
+puts $report "routing: $antenna_rounds antenna rounds, $diodes diodes, [llength $failing] nets over the antenna rule"
 check_antennas -report_file $reports/late_antennas.log
 if {![design_is_routed -verbose]} {
     write_db $results/late_failed.odb
