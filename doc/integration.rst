@@ -24,8 +24,8 @@ every TopMetal1 strap they cross, and sign-off feeds the grid at those
 crossings, which ``flow/scripts/power_sources.tcl`` writes into
 ``signoff/mtd_top.sources.toml`` (one point every 200 um along each strap).
 The limit is 2.5% of the supply on each rail. Fed so, sign-off's static
-analysis reads 0.11% and 0.14% (1.64 mV) on the two rails in run
-``signoff-8``, and the same in the late revision (``signoff-late-2``). A coarser feed pitch raises the drop.
+analysis reads 0.11% on VSS and 0.14% (1.71 mV) on VDD in the release run
+``rel-4``, and the same in its late revision. A coarser feed pitch raises the drop.
 
 Pins
 ----
@@ -150,8 +150,8 @@ Comparison with flat timing
 ``make views-compare`` holds the slow Liberty view's port arcs against the
 flat timing of the final database from the same SPEF and SDC, without the
 derates as the model is written, and fails if any arc differs by more than
-20 ps. The figures below are of the base revision's final database
-(``eco-22``, run ``views-22``). Each cell gives the rising and then the
+20 ps. The figures below are of the release base's final database (run
+``rel-4``, views ``views-rel4``). Each cell gives the rising and then the
 falling edge of the data, in ns.
 
 .. list-table::
@@ -165,71 +165,71 @@ falling edge of the data, in ns.
      - Flat with derates
    * - ``s_axis_tvalid``
      - setup
-     - -2.304, -2.388
-     - -2.304, -2.388
+     - -1.675, -1.674
+     - -1.675, -1.674
      - 0.0
-     - -2.128, -2.217
+     - -1.477, -1.477
    * - ``s_axis_tvalid``
      - hold
-     - 2.406, 2.507
-     - 2.406, 2.507
+     - 1.809, 1.844
+     - 1.809, 1.844
      - 0.0
-     - 2.581, 2.678
+     - 2.006, 2.040
    * - ``s_axis_tdata[0]``
      - setup
-     - -1.852, -1.851
-     - -1.852, -1.851
+     - -1.663, -1.666
+     - -1.663, -1.666
      - 0.0
-     - -1.654, -1.652
+     - -1.464, -1.467
    * - ``s_axis_tdata[0]``
      - hold
-     - 1.967, 1.971
-     - 1.967, 1.971
+     - 1.771, 1.788
+     - 1.771, 1.788
      - 0.0
-     - 2.164, 2.169
+     - 1.969, 1.986
    * - ``m_axis_tready``
      - setup
-     - -0.983, -1.139
-     - -0.983, -1.139
+     - -0.777, -0.682
+     - -0.777, -0.682
      - 0.0
-     - -0.749, -0.913
+     - -0.551, -0.450
    * - ``m_axis_tready``
      - hold
-     - 2.059, 2.052
-     - 2.059, 2.052
+     - 1.851, 1.601
+     - 1.851, 1.601
      - 0.0
-     - 2.245, 2.238
+     - 2.039, 1.802
    * - ``s_axis_tready``
      - clock to output
-     - 3.916, 3.869
-     - 3.916, 3.869
-     - 0.1
-     - 4.112, 4.062
+     - 3.918, 3.862
+     - 3.918, 3.863
+     - 0.2
+     - 4.114, 4.056
    * - ``m_axis_tvalid``
      - clock to output
-     - 3.993, 3.923
-     - 3.994, 3.923
+     - 3.907, 3.835
+     - 3.907, 3.835
      - 0.2
-     - 4.193, 4.120
+     - 4.102, 4.027
    * - ``m_axis_tdata[0]``
      - clock to output
-     - 3.649, 3.631
-     - 3.649, 3.631
-     - 0.5
-     - 3.832, 3.813
+     - 3.608, 3.585
+     - 3.609, 3.585
+     - 0.4
+     - 3.789, 3.764
 
-The model agrees with the flat timing within 0.5 ps. With the derates, the
+The model agrees with the flat timing within 0.4 ps. With the derates, the
 flat clock-to-output is 5% longer, as the chip's derates make the model's.
-The flat setup and hold values are 0.17 to 0.24 ns larger than the model's,
-so at the slow corner the chip's timing must allow up to 0.24 ns beyond the
+The flat setup and hold values are 0.19 to 0.23 ns larger than the model's,
+so at the slow corner the chip's timing must allow up to 0.23 ns beyond the
 model on both checks of these inputs.
 
-On the late revision (``make views-compare-late``, run ``views-late-14``)
-every arc agrees within 2.8 ps. The sample stream's arcs are the base's.
+On the late revision (``make views-compare-late``, run ``views-late-rel4``)
+every arc agrees within 2.9 ps. The sample stream's arcs are the base's.
 The decided-bit stream, routed to the east edge, has a clock-to-output of
-4.437 and 4.295 ns on ``m_axis_tvalid`` and 4.081 and 4.010 ns on
-``m_axis_tdata[0]``, and ``m_axis_tready`` a setup of -1.377 and -1.322 ns
-and a hold of 1.866 and 1.741 ns, all at the slow corner without derates.
+4.488 and 4.320 ns on ``m_axis_tvalid`` and 4.115 and 4.029 ns on
+``m_axis_tdata[0]``, and ``m_axis_tready`` a setup of -1.139 and -1.171 ns
+and a hold of 1.797 and 1.746 ns, all at the slow corner without derates.
 
 ``make test-views-compare`` runs the
 comparison on a copy of the slow view with the setup of ``s_axis_tvalid``

@@ -422,7 +422,9 @@ SRAM pins: each group of up to eight pins of one net in one channel, and
 each input pin whose extracted slew is over 0.50 ns at slow, gets a buffer
 of its own in the pin rows, since a net whose driver stands on the far
 side of the stack reaches its pin round the stack's inner end, which
-design repair, judging from placement, does not see (run ``eco-22``). No cell in a
+design repair, judging from placement, does not see (run ``eco-22``). The ECO
+runs a second round on the first round's extracted parasitics, which
+reads those slews again (run ``eco-28``). No cell in a
 channel drives a signal net that reaches another channel, because such a
 net runs out of one channel and into the next round the stack's inner end,
 up to 1,500 um. A net driven from the core, such as the scan enable, may
@@ -479,7 +481,8 @@ parasitics of ``signoff-5``, its recursion has +0.747 ns of setup slack, so
 it needs none. Engine 0's has +0.136 ns, held back by one metric register
 that drives 354 fF, mostly the wire of its scan connection to the reversal
 channel; the ECO gives that scan load a buffer of its own, and on
-``eco-22`` the design meets setup with +0.008 ns (run ``signoff-7``).
+``eco-22`` the design meets setup with +0.008 ns (run ``signoff-7``), and
+in the release run ``rel-4`` with +0.063 ns.
 
 Channels. A survivor or reversal channel carries the address, data, mask and
 control pins of two macros, by the plan's count about 207 to 251 nets,

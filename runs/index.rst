@@ -1345,3 +1345,39 @@ macros. Runs with a record have their own page.
      -
      -
      - :doc:`release`; every timing check passes
+   * - ``rel-4``
+     - 765bd81 to detailed route, c6c1a8c from the ECO
+     - ``make signoff`` in a fresh clone: both revisions to GDS, both
+       sign-offs with ``--record`` and the project's own checks
+     - +0.063
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 1.189
+     - :doc:`release`; release 1.0. Base SIGNOFF PASS (28 checks), late
+       revision SIGNOFF FAIL on ``antenna`` alone (28 checks passing); the
+       clock report fails on both
+   * - ``lock-rel4``
+     - 4dfaf73
+     - ``signoff run --only lock`` on both configurations in the main
+       checkout
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release`; passes for both
+   * - ``views-rel4``, ``views-late-rel4``
+     - c6c1a8c
+     - ``make views views-compare test-views-compare`` and ``make
+       views-late views-compare-late`` on ``rel-4``'s databases
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release`; slow Liberty arcs within 0.4 ps and 2.9 ps of flat
+       timing

@@ -365,3 +365,132 @@ clock. Sign-off's timing checks on the final database::
 
 The other sign-off checks were not run on this database, since the
 release run builds the same one.
+
+``rel-4``: the release run (c6c1a8c)
+------------------------------------
+
+A fresh clone of 765bd81 with an empty ``build/`` folder and a HOME of its
+own built the stages through detailed routing at 8 threads, with OpenROAD's
+and Yosys's own times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - synthesis
+     - 2 min
+   * - floorplan, macros, taps, grid
+     - 3 min
+   * - global placement, repair, detailed placement
+     - 16 min
+   * - clock tree
+     - 7 min
+   * - global route
+     - 34 min
+   * - detailed route
+     - 41 min
+
+That took 1 h 48 min in all. The global route's guides and the routed
+database (``5_2_route.odb``, SHA-1 b31b97da) are byte for byte those of
+``rel-1``, so the flow repeats exactly at 8 threads. The clone was then
+brought to c6c1a8c and ``make signoff`` run in it. From 765bd81 that
+commit changes ``flow/scripts/eco.tcl``, which only the ECO stage reads,
+the default of ``ECO_ROUNDS`` in ``flow/config.mk``, read by that stage
+alone, and records. The flow's make rules found every stage up to detailed
+routing built and started at the ECO stage, as in ``rel-2``. From there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - ECO stage, two rounds
+     - 73 min at 8 threads
+     - the same report, and the same database (SHA-1 f78f1796), as
+       ``eco-28`` at 6 threads
+   * - fill, final report, GDS
+     - 10 min
+     -
+   * - base sign-off, ``--record``, 7 jobs
+     - 49 min
+     - SIGNOFF PASS, 28 checks passing
+   * - base's own checks
+     - 10 min
+     - scan shift, reset, floorplan and TopMetal2 pass; the clock
+       report fails
+   * - late change, with its GDS and comparison
+     - 45 min at 4 threads
+     - 65 cells added and 47 resized of 80,033 (0.140%), clock cells
+       and flops identical
+   * - late sign-off, ``--record``, 7 jobs
+     - 51 min
+     - SIGNOFF FAIL, 28 checks passing, ``antenna`` failing on one net
+   * - late revision's own checks
+     - 12 min
+     - scan shift, reset, floorplan, TopMetal2 and the comparison pass; the clock report fails
+
+The whole ``make signoff`` took 3 h 12 min from the ECO stage, so a clean
+checkout takes about 5 h at 8 threads.
+
+The base's verdict::
+
+    SIGNOFF PASS mtd_top: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+``lock`` found no ``../shared`` beside the clone, which lives outside the
+work area, so it compared nothing. The same command with ``--only lock``
+in this checkout, whose ``signoff/`` folder equals the release commit's,
+passes for both revisions (run ``lock-rel4``, at 4dfaf73). ``record`` wrote
+the run's figures to ``runs/signoff.csv``, which is committed from the
+clone.
+
+The project's clock report fails at two corners of the base::
+
+    corner slow mode func
+    clk      registers   7368  min  2.990  mean  3.398  max  3.740  skew  0.750 ns
+    clk      SRAMs         16  min  2.483  mean  2.767  max  2.974  lead on the register mean  0.424 to  0.916 ns
+    clk      stream        39  min  3.268  mean  3.357  max  3.387  latest against the register mean -0.011 ns
+    FAIL clk SRAM clocks lead the register mean by 0.424 to 0.916 ns, outside 0.3 to 0.8
+    corner fast mode func
+    clk      stream        39  min  1.434  mean  1.476  max  1.491  latest against the register mean +0.005 ns
+    FAIL clk decided-bit stream flops are clocked up to 0.005 ns after the register mean
+
+The earliest SRAM clock is again engine 0's survivor bank 2 (2.483 ns at
+slow), whose clock buffer ``sram_clock_buffer_8`` stands in its channel
+and is fed through ``delaybuf_115_clk`` about 610 um away; engine 1's first
+sample SRAM follows at 2.492 ns. On ``eco-22`` the lead was 0.514 to
+0.800 ns, and at fast the stream flops were 0.001 ns before the mean. The
+clock tree's scripts and the ECO's stream tap are those of ``eco-22``
+(68a9662); the rebuild's tree differs because its placement does. The row
+``clock-report`` in ``signoff/pending`` holds the figures.
+
+The late revision's verdict::
+
+    SIGNOFF FAIL mtd_top-late (not signed off): 28 passed; failed: antenna; not applicable: lock, rebuilt, levels, faults, record
+    fail nets: 1 nets break an antenna rule: net35526 on Metal4 at u_engine1.u_reversal.start_a1[1]$_DFF_P_/D
+         (ratio 738.69, at most 200.00)
+
+``net35526`` runs 1,120 um from ``place35533`` in the north down to the
+reversal's flop, with no diode. The late change did not touch it: its
+cells and pins are those of the base, where the net passes. But its wire
+differs. In the base it runs on Metal2 to Metal4, and in the late revision
+it also climbs to Metal5, so the change's detailed route rerouted it
+while clearing markers near it. The change then
+checked the antenna rule on its own rerouted nets alone, so this net kept
+its violation. Since 8a23670 the change checks every net after each route
+and gives each gate of a failing net a diode.
+
+The late revision's clock report fails at every corner: at slow in
+``func`` the SRAM lead reads 0.424 to 0.919 ns, and the stream flops are
+clocked up to 0.002 ns (slow), 0.001 ns (typical) and 0.010 ns (fast)
+after the register mean. The change keeps every clock cell and flop in
+place, yet the stream flops' mean arrival moved from 3.357 to 3.370 ns at
+slow; the cause was not read.
+
+The hand-off views were built from the release databases in the same
+clone (``make views views-compare test-views-compare``, run
+``views-rel4``, 5.5 minutes, and ``make views-late views-compare-late``,
+run ``views-late-rel4``, 3.1 minutes). Every slow Liberty arc agrees with
+flat timing within 0.4 ps on the base and 2.9 ps on the late revision, and
+the comparison fails on its spoiled view as it must.
