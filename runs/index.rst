@@ -1381,3 +1381,13 @@ macros. Runs with a record have their own page.
      -
      - :doc:`release`; slow Liberty arcs within 0.4 ps and 2.9 ps of flat
        timing
+   * - ``ci-6e54728``
+     - 6e54728
+     - ``.ci/run`` on a clean clone with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     -
+     - passes in 28.4 minutes, beside the late change of ``late-15``

@@ -216,8 +216,9 @@ Open:
   would change an input of those stages after the release run.
 - The design is one flat level, so flat timing across a hierarchy does not
   apply.
-- `make ci` passed on a clean clone with an empty HOME at 42f9715 in 30.2
-  minutes (beside the rebuild `rel-4`), at 7a2ac42 in 29.9 minutes with the
+- `make ci` passed on a clean clone with an empty HOME at 6e54728 in 28.4
+  minutes (beside a late-change run), at 42f9715 in 30.2 minutes (beside
+  the rebuild `rel-4`), at 7a2ac42 in 29.9 minutes with the
   machine to itself, at d779b17 in 31.3 minutes, at 8b1272b in 31.0, at
   080bba6 in 31.0, at 299730d in 26.6, at 07d65e7 in 24.7, at 6fd20e0 in
   24.8, at e71780f in 19.6 and at dbf5539 in 22.5, against an aim of 20.
