@@ -1391,3 +1391,15 @@ macros. Runs with a record have their own page.
      -
      -
      - passes in 28.4 minutes, beside the late change of ``late-15``
+   * - ``late-15``
+     - 8a23670
+     - ``make late-change`` on ``rel-4``'s base database, in a clone of
+       its own
+     -
+     -
+     -
+     -
+     - 0 router markers, no antenna net after two diode rounds
+     -
+     - :doc:`release`; 7 nets over the rule after the first route,
+       ``net35526`` among them; sign-off's checks not read

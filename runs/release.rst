@@ -481,6 +481,22 @@ checked the antenna rule on its own rerouted nets alone, so this net kept
 its violation. Since 8a23670 the change checks every net after each route
 and gives each gate of a failing net a diode.
 
+``late-15`` ran ``make late-change`` at 8a23670 on the release base in a
+clone of its own, at 4 threads. After its first detailed route the whole
+design had 7 nets over the rule: ``net35526`` and 6 of the change's own
+new nets, which the old check would also have caught. After one round of
+diodes and rerouting only ``net43302``, one of the change's nets, was left
+(a cumulative ratio of 522). A second round cleared it, and the whole
+design's check reads no net over the rule::
+
+    routing: 2 antenna rounds, 8 diodes, 0 nets over the antenna rule
+    [INFO ANT-0002] Found 0 net violations.
+
+The rest of that run (GDS, comparison) and sign-off's ``antenna`` and
+``routing`` checks on it were still running when this record was written,
+and the whole late sign-off has not been run on a late revision made with
+the fix.
+
 The late revision's clock report fails at every corner: at slow in
 ``func`` the SRAM lead reads 0.424 to 0.919 ns, and the stream flops are
 clocked up to 0.002 ns (slow), 0.001 ns (typical) and 0.010 ns (fast)
