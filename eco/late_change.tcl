@@ -208,9 +208,8 @@ detailed_route {*}$route_args
 # where it clears its markers: on the release base it took
 # u_engine1.u_reversal.start_a1[1]'s 1,120 um net, which had no diode, up
 # to Metal5 and left a ratio of 739 on Metal4 (run rel-4). So the whole
-# design is checked after each route. repair_antennas is not used, since it
-# puts diodes on clock nets too; here each gate of a failing net gets a
-# diode beside it.
+# design is checked after each route, and each gate of a failing net gets a
+# diode beside it, as the change did for its own nets before.
 proc antenna_failures {file} {
     set block [ord::get_db_block]
     check_antennas -report_file $file

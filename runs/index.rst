@@ -1403,3 +1403,25 @@ macros. Runs with a record have their own page.
      -
      - :doc:`release`; 7 nets over the rule after the first route,
        ``net35526`` among them; sign-off's checks not read
+   * - ``probe-25``
+     - 765bd81
+     - OpenROAD timing of ``rel-1``'s routed database and ``eco-25``'s
+       round database at slow, ``func.sdc``, each one's extraction
+     - +0.263 and -0.130 (read-FIFO path)
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release`; the path's net kept its wire and gained coupling
+   * - ``probe-26``
+     - c6c1a8c
+     - clock arrival at each SRAM of ``rel-4``'s base at slow, sign-off's
+       extraction
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release`; earliest engine 0's survivor bank 2 at 2.483 ns

@@ -255,7 +255,8 @@ the two agree on this database. Hold and the other timing checks
 ``exceptions``) pass. Each miss has its own cause:
 
 - The read-FIFO path read +0.263 ns on the routed database and -0.130 ns
-  after the ECO, though the ECO neither moved its cells nor rerouted its
+  after the ECO (OpenROAD sessions with ``func.sdc``, its derates and each
+  database's slow-corner extraction, run ``probe-25``), though the ECO neither moved its cells nor rerouted its
   nets. The net ``_059305_``, 512 um from ``_143286_`` (``sg13g2_o21ai_1``)
   to ``place36688``, kept its wire, but two rerouted neighbours now run
   beside it, and its extracted capacitance rose from 0.098 to 0.124 pF
@@ -438,8 +439,8 @@ The base's verdict::
 
     SIGNOFF PASS mtd_top: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-``lock`` found no ``../shared`` beside the clone, which lives outside the
-work area, so it compared nothing. The same command with ``--only lock``
+``lock`` found no copy of the locked limits beside the clone, which lives
+outside the work area, so it compared nothing. The same command with ``--only lock``
 in this checkout, whose ``signoff/`` folder equals the release commit's,
 passes for both revisions (run ``lock-rel4``, at 4dfaf73). ``record`` wrote
 the run's figures to ``runs/signoff.csv``, which is committed from the
@@ -457,7 +458,8 @@ The project's clock report fails at two corners of the base::
     FAIL clk decided-bit stream flops are clocked up to 0.005 ns after the register mean
 
 The earliest SRAM clock is again engine 0's survivor bank 2 (2.483 ns at
-slow), whose clock buffer ``sram_clock_buffer_8`` stands in its channel
+slow, read by an OpenROAD session that walks each SRAM's clock path with
+sign-off's slow extraction, run ``probe-26``), whose clock buffer ``sram_clock_buffer_8`` stands in its channel
 and is fed through ``delaybuf_115_clk`` about 610 um away; engine 1's first
 sample SRAM follows at 2.492 ns. On ``eco-22`` the lead was 0.514 to
 0.800 ns, and at fast the stream flops were 0.001 ns before the mean. The

@@ -64,7 +64,7 @@ which release 1.0 does not contain.
 
 - The base: the run's `signoff run signoff/mtd_top.toml --record` ends with
   SIGNOFF PASS, 28 checks passing. `lock` was not applicable in the clone,
-  which has no `../shared` beside it; `signoff run --only lock` in this
+  which had no copy of the locked limits to compare with; `signoff run --only lock` in this
   checkout, whose `signoff/` equals the release commit's, passes for both
   revisions (run `lock-rel4`).
 - The late revision: the run's `signoff run signoff/mtd_top-late.toml
