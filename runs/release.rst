@@ -512,3 +512,10 @@ clone (``make views views-compare test-views-compare``, run
 run ``views-late-rel4``, 3.1 minutes). Every slow Liberty arc agrees with
 flat timing within 0.4 ps on the base and 2.9 ps on the late revision, and
 the comparison fails on its spoiled view as it must.
+
+The placed cells of ``late-15``'s final database, the newest routed run,
+drawn by ``make picture PICTURE_DB=... PICTURE_PNG=doc/images/layout_late15.png``
+(a generated file); it differs from the release's late revision only by
+the antenna diodes:
+
+.. image:: ../doc/images/layout_late15.png
