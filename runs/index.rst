@@ -1402,7 +1402,8 @@ macros. Runs with a record have their own page.
      - 0 router markers, no antenna net after two diode rounds
      -
      - :doc:`release`; 7 nets over the rule after the first route,
-       ``net35526`` among them; sign-off's checks not read
+       ``net35526`` among them; sign-off's ``antenna`` passes,
+       ``routing`` not read
    * - ``probe-25``
      - 765bd81
      - OpenROAD timing of ``rel-1``'s routed database and ``eco-25``'s

@@ -494,10 +494,14 @@ design's check reads no net over the rule::
     routing: 2 antenna rounds, 8 diodes, 0 nets over the antenna rule
     [INFO ANT-0002] Found 0 net violations.
 
-The rest of that run (GDS, comparison) and sign-off's ``antenna`` and
-``routing`` checks on it were still running when this record was written,
-and the whole late sign-off has not been run on a late revision made with
-the fix.
+Sign-off's ``antenna`` check on that database then passed (``signoff run
+signoff/mtd_top-late.toml --only antenna,routing``)::
+
+    PASS  antenna      1 of 1 items passed, 137 s
+
+Its ``routing`` check was still running when this record was written, and
+the whole late sign-off has not been run on a late revision made with the
+fix.
 
 The late revision's clock report fails at every corner: at slow in
 ``func`` the SRAM lead reads 0.424 to 0.919 ns, and the stream flops are

@@ -175,11 +175,11 @@ Open:
 
 - The late revision of release 1.0 fails sign-off's `antenna` check on one
   net that the late change's detailed router rerouted without touching it
-  (row `mtd_top-late:antenna` in `signoff/pending`). The change's antenna
-  repair now checks every net (8a23670); rerun on the release base
-  (`late-15`), it leaves no net over the rule in OpenROAD's check after two
-  rounds of diodes. The whole late sign-off has not been run again on a
-  late revision made with it.
+  (`rel-4`). The change's antenna repair now checks every net (8a23670);
+  rerun on the release base (`late-15`), it leaves no net over the rule
+  after two rounds of diodes, and sign-off's `antenna` check passes on that
+  database, so the row is out of `signoff/pending`. The whole late
+  sign-off has not been run again on a late revision made with the fix.
 - The project's clock report fails on the release base at two corners
   (row `clock-report` in `signoff/pending`). At slow in `func` the SRAM
   clocks lead the register mean by 0.424 to 0.916 ns, outside the report's
