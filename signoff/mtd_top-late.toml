@@ -20,11 +20,11 @@ start = "build/flow/results/ihp-sg13g2/mtd_top/base/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "outline"]
 reason = "the ECO moves the decided-bit stream's pins and buffers their nets, and nothing else"
 
-# At most 3% of the base's 80,016 standard cells added, resized or moved
-# (taps, fill, decap and antenna diodes left out; run eco-22, commit 68a9662)
+# At most 3% of the base's 80,033 standard cells added, resized or moved
+# (taps, fill, decap and antenna diodes left out; release run rel-4, commit c6c1a8c)
 [[goal]]
 figure = "changed_cells_pct"
-value = "100.0 * (cells_added + cells_resized + cells_moved) / 80016"
+value = "100.0 * (cells_added + cells_resized + cells_moved) / 80033"
 max = 3.0
 
 # Extra rule sets left out, as for the base (signoff/mtd_top.toml)

@@ -210,9 +210,6 @@ Open:
   not built. On `drt-12`'s final database, timed at slow with `signoff-5`'s
   parasitics, engine 1's ACS recursion has +0.747 ns of setup slack, so the
   region is not needed for timing.
-- The late revision's change goal (`signoff/mtd_top-late.toml`) divides by
-  80,016, the standard-cell count of `eco-22`'s base, where the release
-  base has 80,033, which changes the figure by less than 0.001 points.
 - `eco_open_pin_rows` in the ECO repeats the blockage match of
   `block_channel_gaps`, which the stages before routing run; merging them
   would change an input of those stages after the release run.
