@@ -131,7 +131,18 @@ export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/pre_fill.tcl
 export ECO_ROUNDS ?= 2
 export ECO_SETUP_MARGIN ?= 0.0
 export ECO_HOLD_MARGIN ?= 0.05
-export ECO_STREAM_LEAD ?= 0.03
+# The stream tap judges its lead on its own slow-corner estimate, which read
+# 0.026 ns early against sign-off's slow extraction, and at fast the stream
+# flops stood 0.016 ns later against the mean than at slow: with a lead of
+# 0.03 they were clocked 0.005 ns after the mean at fast (run rel-4), so the
+# lead covers both with 0.04 ns to spare
+export ECO_STREAM_LEAD ?= 0.08
+# SRAM clocks that lead the register mean by more than ECO_SRAM_LEAD_MAX at
+# slow get a delay cell before their clock buffer, the one of
+# ECO_SRAM_DELAY_CELLS that brings the lead nearest ECO_SRAM_LEAD
+export ECO_SRAM_LEAD_MAX ?= 0.70
+export ECO_SRAM_LEAD ?= 0.60
+export ECO_SRAM_DELAY_CELLS ?= sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 # A capture flop moves only to a clock leaf whose arrival lies within this
 # of its own, so that its paths change by no more
 export ECO_CLOCK_MOVE_SKEW ?= 0.06

@@ -139,6 +139,80 @@ proc eco_stream_tap {report} {
         $mean [dict size $flops] [dict size $leaves] $late $target $moved $left]
 }
 
+# SRAM clocks no further ahead of the register mean than ECO_SRAM_LEAD_MAX
+# The tree stage's SRAM clock tap moves each SRAM clock pin up its chain to
+# about 0.5 ns ahead of the register mean, judged on placement estimates,
+# and never moves one down. Two SRAM clock buffers hang on a 600 um wire
+# from a buffer high in the tree, and on the routed and extracted database
+# engine 0's survivor bank 2 read 0.916 ns and engine 1's first sample
+# macro 0.907 ns ahead of the mean at slow, against the plan's 0.5 and the
+# clock report's 0.8 (run rel-4, probe-27), while their read paths had over
+# 1.0 ns of setup slack. Each SRAM whose clock leads by more than
+# ECO_SRAM_LEAD_MAX gets a delay stage in front of its clock pin: its own
+# clock buffer becomes a delay cell, so that the long wire and its
+# extracted parasitics still end at the same pin, and a copy of the buffer
+# beside it drives the SRAM. Of ECO_SRAM_DELAY_CELLS the one whose lead lies
+# nearest ECO_SRAM_LEAD is kept. The SRAM's input hold, which the later
+# clock shortens, is left to the round's hold repair.
+proc eco_sram_clock_lead {report} {
+    set block [ord::get_db_block]
+    set mean [::register_mean_arrival]
+    set added {}
+    foreach inst [$block getInsts] {
+        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+        set pin [$inst findITerm A_CLK]
+        set arrival [::clock_arrival_at $pin]
+        if {$mean - $arrival <= $::env(ECO_SRAM_LEAD_MAX)} continue
+        set driver [::clock_driver [$pin getNet]]
+        if {$driver eq ""} { error "[$inst getName] has no clock driver" }
+        set buffer [$driver getInst]
+        set master [$buffer getMaster]
+        if {![string match sg13g2_buf_* [$master getName]] || [llength [[$driver getNet] getITerms]] != 2} {
+            error "[$inst getName] has no clock buffer of its own"
+        }
+        set count [expr {[llength $added] / 4 + 1}]
+        set copy [odb::dbInst_create $block $master "sram_clock_lead_$count"]
+        lassign [$buffer getLocation] x y
+        $copy setLocation [expr {$x + [$master getWidth]}] $y
+        $copy setOrient [$buffer getOrient]
+        $copy setPlacementStatus PLACED
+        set net [odb::dbNet_create $block "sram_clock_lead_${count}_net"]
+        $net setSigType CLOCK
+        set middle [$driver getNet]
+        $pin disconnect
+        [$copy findITerm A] connect $middle
+        [$copy findITerm X] connect $net
+        $pin connect $net
+        lappend added $inst $buffer $copy $arrival
+    }
+    if {![llength $added]} {
+        puts $report [format "SRAM clock lead: register mean %.3f ns, no SRAM clock more than %.3f ns ahead" \
+            $mean $::env(ECO_SRAM_LEAD_MAX)]
+        return
+    }
+    global_connect
+    eco_read_spef
+    foreach {inst buffer copy arrival} $added {
+        set pin [$inst findITerm A_CLK]
+        set best ""
+        set tried {}
+        foreach name $::env(ECO_SRAM_DELAY_CELLS) {
+            $buffer swapMaster [[ord::get_db] findMaster $name]
+            set lead [expr {$mean - [::clock_arrival_at $pin]}]
+            lappend tried [format "%s %.3f" $name $lead]
+            if {$best eq "" || abs($lead - $::env(ECO_SRAM_LEAD)) < abs($best_lead - $::env(ECO_SRAM_LEAD))} {
+                set best $name
+                set best_lead $lead
+            }
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $best]
+        puts $report [format "SRAM clock lead: %s led by %.3f ns, now by %.3f ns: %s is %s, %s drives the SRAM (tried %s)" \
+            [$inst getName] [expr {$mean - $arrival}] $best_lead [$buffer getName] $best [$copy getName] [join $tried ", "]]
+    }
+    puts $report [format "SRAM clock lead: register mean %.3f ns, %d SRAM clocks more than %.3f ns ahead, a delay stage before each" \
+        $mean [expr {[llength $added] / 4}] $::env(ECO_SRAM_LEAD_MAX)]
+}
+
 # Capture flops back on a clock leaf of their own channel
 # The clock split after the tree groups a leaf net's sinks within a reach of
 # 300 um half-perimeter, which two neighbouring survivor channels fall
@@ -827,6 +901,7 @@ proc eco_round {round report} {
     # know the nets that they add, so a full global route follows them.
     if {$round == 1} {
         eco_stream_tap $report
+        eco_sram_clock_lead $report
         eco_clock_channel_sinks $report
         eco_stray_diodes $report
         # the moved clock pins leave the estimates behind (EST-0104)
