@@ -1426,3 +1426,64 @@ macros. Runs with a record have their own page.
      -
      -
      - :doc:`release`; earliest engine 0's survivor bank 2 at 2.483 ns
+   * - ``probe-27``
+     - 74c0aff
+     - OpenROAD sessions on ``rel-4``'s final database: SRAM clock
+       arrival, chain and worst paths at slow and fast with sign-off's
+       extraction, then the ECO's SRAM clock-lead step on the ECO's own
+       extraction
+     - read paths +1.036 or more at slow
+     -
+     - SRAM inputs +0.053 or more at fast; after the step down to -0.053
+       at one SRAM
+     -
+     -
+     -
+     - :doc:`clock-lead`; four SRAMs over 0.70 ns of lead, 0.577 to
+       0.614 ns after the step
+   * - ``eco-29``
+     - 74c0aff
+     - ECO stage, fill, final report and GDS on a copy of ``rel-4``'s
+       routed database, 6 threads, 97 minutes for the ECO
+     - -0.171 (ECO's own view)
+     - -1.184
+     - +0.033
+     -
+     - no antenna net after each round
+     - 1.190
+     - :doc:`clock-lead`; six SRAM clocks get a delay stage, the stream
+       leaves move one stage further up
+   * - ``so-eco29``
+     - 74c0aff
+     - ``signoff run signoff/mtd_top.toml --record`` on ``eco-29``, 7 jobs,
+       55 minutes
+     - +0.067
+     -
+     - +0.033 (fast)
+     - 0
+     - 0
+     - 1.190
+     - :doc:`clock-lead`; SIGNOFF PASS, 29 checks passing
+   * - ``own-eco29``
+     - 74c0aff
+     - ``make own-checks`` on ``eco-29``, from ``so-eco29``'s extraction
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`clock-lead`; scan shift, reset, floorplan, TopMetal2 and the
+       clock report pass (SRAM lead 0.401 to 0.655 ns at slow, stream
+       flops 0.044 ns or more before the mean at every corner)
+   * - ``ci-74c0aff``
+     - 74c0aff
+     - ``.ci/run`` on a clean clone with an empty HOME, beside the sign-off
+       of ``rel-5`` and the late change of ``late-16``
+     -
+     -
+     -
+     -
+     -
+     -
+     - passes in 29.8 minutes
