@@ -468,7 +468,15 @@ buffer of its own in the pin rows under its clock pin, whose input is moved
 up the chain in the same way. In run
 ``cts-tap`` the SRAM clocks lead the mean by 0.46 to 0.58 ns at the slow
 corner, the worst SRAM read has 0.46 ns of slack and the worst SRAM input
-0.05 ns of hold slack after repair, with placement parasitics.
+0.05 ns of hold slack after repair, with placement parasitics. The tap
+moves pins up only, and on the routed and extracted database of the
+release run ``rel-4`` four SRAMs led by 0.77 to 0.92 ns. So the ECO stage
+reads each SRAM's lead on its own extraction and gives each SRAM over
+0.70 ns a delay stage: its clock buffer becomes the delay cell that brings
+the lead nearest 0.60 ns, and a copy of the buffer beside it drives the
+SRAM (``eco_sram_clock_lead`` in ``flow/scripts/eco.tcl``). In run
+``eco-29`` the SRAM clocks lead the mean by 0.40 to 0.66 ns at the slow
+corner, with sign-off's extraction.
 
 ACS. The recursion holds one PM_WIDTH-bit add, six parallel modulo
 comparisons and a four-way select. In a trial placement of the unit alone at

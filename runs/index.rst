@@ -1487,3 +1487,38 @@ macros. Runs with a record have their own page.
      -
      -
      - passes in 29.8 minutes
+   * - ``rel-5``
+     - 04d7446
+     - ``make signoff`` in a fresh clone with an empty ``build/``, 8
+       threads, from synthesis to both revisions' sign-off and own checks
+     - +0.063
+     -
+     - +0.034 (fast)
+     - 0
+     - 0
+     - 1.189
+     - :doc:`release`; routed, ECO and final databases byte for byte
+       ``rel-4``'s; GDS after 2 h 56 min
+   * - ``so-rel5``
+     - 04d7446
+     - the base's ``signoff run signoff/mtd_top.toml --record`` within
+       ``rel-5``, 7 jobs, 62 minutes
+     - +0.063
+     -
+     - +0.034 (fast)
+     - 0
+     - 0
+     - 1.189
+     - :doc:`release`; SIGNOFF PASS, 29 checks passing, ``lock`` among
+       them
+   * - ``own-rel5``
+     - 04d7446
+     - the base's ``make own-checks`` within ``rel-5``
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release`; scan shift, reset, floorplan and TopMetal2 pass;
+       the clock report fails as on ``rel-4``

@@ -523,3 +523,57 @@ drawn by ``make picture PICTURE_DB=... PICTURE_PNG=doc/images/layout_late15.png`
 the antenna diodes:
 
 .. image:: ../doc/images/layout_late15.png
+
+``rel-5``: ``make signoff`` end to end at one commit (04d7446)
+--------------------------------------------------------------
+
+A fresh clone of 04d7446 under the work area, with an empty ``build/``
+folder (a link to a folder of its own under ``/var/cache``), ran ``make
+signoff`` at the default 8 threads from synthesis on, beside the runs of
+``eco-29`` and ``late-16`` and a CI run, so its times run longer than
+``rel-4``'s. From ``rel-4``'s commit, 04d7446 adds the late change's
+whole-design antenna check (8a23670), the late goal's divisor of 80,033
+and records. The stages, with OpenROAD's and Yosys's own times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis
+     - 2 min
+     -
+   * - floorplan, macros, taps, grid
+     - 2 min
+     -
+   * - global placement, repair, detailed placement
+     - 13 min
+     -
+   * - clock tree
+     - 6 min
+     -
+   * - global route
+     - 27 min
+     -
+   * - detailed route
+     - 40 min
+     - ``5_2_route.odb`` byte for byte ``rel-4``'s (SHA-1 b31b97da)
+   * - ECO stage, two rounds
+     - 70 min
+     - ``5_3_fillcell.odb`` byte for byte ``rel-4``'s (SHA-1 f78f1796)
+   * - fill, final report, GDS
+     - 10 min
+     - ``6_final.odb`` byte for byte ``rel-4``'s (SHA-1 bd20fa4d)
+   * - base sign-off, ``--record``, 7 jobs
+     - 62 min
+     - SIGNOFF PASS, 29 checks passing
+
+The GDS was written 2 h 56 min after the start. The base's verdict::
+
+    SIGNOFF PASS mtd_top: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``lock`` passed in the clone, which lies in the work area, and every
+figure that ``record`` wrote equals ``rel-4``'s (setup +0.063 ns, hold
++0.034 ns, cell area 1.189 mm2), so ``runs/signoff.csv`` keeps its values
+for the base.
