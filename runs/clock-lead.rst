@@ -184,3 +184,41 @@ PICTURE_DB=... PICTURE_PNG=doc/images/layout_eco29.png`` (a generated
 file):
 
 .. image:: ../doc/images/layout_eco29.png
+
+``late-16``: the late change on ``eco-29``'s base
+--------------------------------------------------
+
+``make late-change`` of 74c0aff on ``eco-29``'s final database, in the
+same clone at 4 threads, beside the sign-off of ``rel-5``. Its first
+detailed route left 11 nets over the antenna rule, the first round of
+diodes 2 and the second 1; the third round, the last that the change
+allows, left none in the whole-design check. The comparison with the
+base::
+
+    clock cells: 2290 in the base, 2290 in the change, 0 differ in master, place or orientation
+    standard cells: 80070 in the base, 71 added, 46 resized, 0 moved, 0 removed, 0.146% changed (limit 3.0%)
+
+The chained whole late sign-off was stopped in its first minute, since it
+would not have ended within the session. In its place ``signoff run
+signoff/mtd_top-late.toml --only timing,antenna`` ran (7.5 minutes,
+``so-late16``), and the project's clock report on the late revision from
+that run's extraction (``own-late16``)::
+
+    PASS  antenna      1 of 1 items passed, 138 s
+    PASS  parasitics   3 of 3 items passed, 284 s
+    PASS  electrical   19 of 19 items passed, 285 s
+    PASS  slack        42 of 42 items passed, 287 s
+    PASS  corners      12 of 12 items passed, 289 s
+    PASS  constrained  19 of 19 items passed, 448 s
+    PASS  clocks       16 of 16 items passed, 449 s
+    PASS  exceptions   3 of 3 items passed, 449 s
+    PASS  sdc          21 of 21 items passed, 449 s
+    SIGNOFF PARTIAL mtd_top-late (not signed off): 9 passed; not run: lock, design, ...
+
+Setup reads +0.067 ns and hold +0.033 ns, as on the base, and the
+output stream's worst port path at slow +1.499 ns (``m_axis_tvalid``).
+The clock report passes at every corner of both modes: the SRAM clocks
+lead the mean by 0.400 to 0.657 ns at slow, and the stream flops are
+clocked 0.109 ns (slow), 0.071 ns (typical) and 0.041 ns (fast) before it.
+The other sign-off checks (DRC, LVS, routing, equivalence, the function
+checks and the rest) were not run on this late revision.

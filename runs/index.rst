@@ -1522,3 +1522,37 @@ macros. Runs with a record have their own page.
      -
      - :doc:`release`; scan shift, reset, floorplan and TopMetal2 pass;
        the clock report fails as on ``rel-4``
+   * - ``late-16``
+     - 74c0aff
+     - ``make late-change`` on ``eco-29``'s final database, 4 threads
+     -
+     -
+     -
+     -
+     - no antenna net after three diode rounds
+     -
+     - :doc:`clock-lead`; 71 added and 46 resized of 80,070 (0.146%),
+       clock cells identical
+   * - ``so-late16``
+     - 74c0aff
+     - ``signoff run signoff/mtd_top-late.toml --only timing,antenna`` on
+       ``late-16``, 7 jobs, 7.5 minutes (the whole late sign-off, chained
+       after the change, was stopped in its first minute)
+     - +0.067
+     -
+     - +0.033 (fast)
+     -
+     - 0 antenna nets
+     -
+     - :doc:`clock-lead`; SIGNOFF PARTIAL, 9 checks passing, the others
+       not run
+   * - ``own-late16``
+     - 74c0aff
+     - the clock report on ``late-16`` from ``so-late16``'s extraction
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`clock-lead`; passes at every corner of both modes
