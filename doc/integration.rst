@@ -25,7 +25,7 @@ crossings, which ``flow/scripts/power_sources.tcl`` writes into
 ``signoff/mtd_top.sources.toml`` (one point every 200 um along each strap).
 The limit is 2.5% of the supply on each rail. Fed so, sign-off's static
 analysis reads 0.11% on VSS and 0.14% (1.71 mV) on VDD in the release run
-``rel-4``, and the same in its late revision. A coarser feed pitch raises the drop.
+``rel-5`` (as in ``rel-4``), and the same in its late revision. A coarser feed pitch raises the drop.
 
 Pins
 ----
@@ -151,7 +151,8 @@ Comparison with flat timing
 flat timing of the final database from the same SPEF and SDC, without the
 derates as the model is written, and fails if any arc differs by more than
 20 ps. The figures below are of the release base's final database (run
-``rel-4``, views ``views-rel4``). Each cell gives the rising and then the
+``rel-4``, views ``views-rel4``; ``rel-5`` rebuilt that database byte for
+byte). Each cell gives the rising and then the
 falling edge of the data, in ns.
 
 .. list-table::
@@ -224,12 +225,15 @@ The flat setup and hold values are 0.19 to 0.23 ns larger than the model's,
 so at the slow corner the chip's timing must allow up to 0.23 ns beyond the
 model on both checks of these inputs.
 
-On the late revision (``make views-compare-late``, run ``views-late-rel4``)
-every arc agrees within 2.9 ps. The sample stream's arcs are the base's.
-The decided-bit stream, routed to the east edge, has a clock-to-output of
-4.488 and 4.320 ns on ``m_axis_tvalid`` and 4.115 and 4.029 ns on
-``m_axis_tdata[0]``, and ``m_axis_tready`` a setup of -1.139 and -1.171 ns
-and a hold of 1.797 and 1.746 ns, all at the slow corner without derates.
+On the late revision of release 1.1 (``make views-late
+views-compare-late``, run ``views-late-rel5``, from ``rel-5``'s late
+database) every arc agrees within 2.9 ps. The sample stream's arcs are the
+base's. The decided-bit stream, routed to the east edge, has a
+clock-to-output of 4.487 and 4.319 ns on ``m_axis_tvalid`` and 4.117 and
+4.031 ns on ``m_axis_tdata[0]``, and ``m_axis_tready`` a setup of -1.139
+and -1.171 ns and a hold of 1.796 and 1.745 ns, all at the slow corner
+without derates; release 1.0's late revision (``views-late-rel4``) differed
+by at most 2 ps.
 
 ``make test-views-compare`` runs the
 comparison on a copy of the slow view with the setup of ``s_axis_tvalid``

@@ -1556,3 +1556,37 @@ macros. Runs with a record have their own page.
      -
      -
      - :doc:`clock-lead`; passes at every corner of both modes
+   * - ``so-late-rel5``
+     - 04d7446
+     - the late revision's ``signoff run signoff/mtd_top-late.toml
+       --record`` within ``rel-5``, 7 jobs, 61 minutes
+     - +0.063
+     -
+     - +0.034 (fast)
+     - 0
+     - 0
+     - 1.191
+     - :doc:`release`; SIGNOFF PASS, 30 checks passing, ``antenna``
+       among them
+   * - ``own-late-rel5``
+     - 04d7446
+     - the late revision's ``make own-checks-late`` within ``rel-5``
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release`; scan shift, reset, floorplan, TopMetal2 and the
+       comparison pass; the clock report fails at every corner
+   * - ``views-late-rel5``
+     - 04d7446
+     - ``make views-late views-compare-late`` on ``rel-5``'s late
+       database, 3.7 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - every slow Liberty arc within 2.9 ps of flat timing

@@ -577,3 +577,40 @@ The GDS was written 2 h 56 min after the start. The base's verdict::
 figure that ``record`` wrote equals ``rel-4``'s (setup +0.063 ns, hold
 +0.034 ns, cell area 1.189 mm2), so ``runs/signoff.csv`` keeps its values
 for the base.
+
+Beside the base's sign-off, ``make signoff`` ran the late change (4
+threads). Its whole-design antenna check found 7 nets over the rule after
+the first route, 1 after the first round of diodes and none after the
+second (8 diodes), as in ``late-15``, which ran the same change on the same
+base, and its final database gives the same picture. The comparison::
+
+    clock cells: 2284 in the base, 2284 in the change, 0 differ in master, place or orientation
+    standard cells: 80033 in the base, 65 added, 47 resized, 0 moved, 0 removed, 0.140% changed (limit 3.0%)
+
+The late sign-off (``so-late-rel5``, 7 jobs, 61 minutes)::
+
+    SIGNOFF PASS mtd_top-late: 30 passed; not applicable: rebuilt, levels, faults, record
+    antenna nets: 0 nets break an antenna rule
+    goals changed_cells_pct: 0.15119 (at most 3)
+    setup/func/slow_1p08V_125C: 0.06344 ns, u_engine0.u_traceback.trace_bank[1]$_DFFE_PN0P_/Q to ...trace_state[0]$_DFFE_PP_/D
+    setup/func/typ_1p20V_25C: 1.3733 ns, m_axis_tready to u_output.m_axis_tdata[31]$_DFFE_PP_/D
+    output_setup/func/slow_1p08V_125C: 1.3158 ns, u_output.m_axis_tvalid$_DFFE_PN0P_/Q to m_axis_tvalid
+
+So both revisions of 04d7446 pass the sign-off command from one ``make
+signoff`` of a fresh clone. The late figures that ``record`` wrote differ
+from ``rel-4``'s only where the diodes count (cell area 1.19149 against
+1.19148 mm2, ``changed_cells_pct`` 0.151188 against 0.15122), and
+``runs/signoff.csv`` is committed from the clone.
+
+The late revision's own checks pass but for the clock report: scan shift
+through all 8 chains, the four-state reset, the floorplan check (4,936
+cells in the channels), the TopMetal2 check and the comparison. The clock
+report fails on both revisions as on ``rel-4``: on the base at slow in
+``func`` (SRAM lead 0.424 to 0.916 ns) and at fast (stream flops 0.005 ns
+after the mean), on the late revision at every corner (SRAM lead 0.424 to
+0.918 ns at slow; stream flops 0.002, 0.001 and 0.010 ns after the mean at
+slow, typical and fast). So ``make signoff`` exits with an error, as it
+must while an own check fails. It took 5 h 28 min in all, beside the other
+runs; the hand-off views of the late revision were then rebuilt
+(``views-late-rel5``, every slow arc within 2.9 ps of flat timing). The
+fix of the clock report is recorded in :doc:`clock-lead`.

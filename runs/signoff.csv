@@ -18,8 +18,8 @@ mtd_top,wire_length_um,4.65403e+06
 mtd_top-late,bench_decided_bits_per_cycle,4
 mtd_top-late,bench_skew_bits_per_cycle,3.59
 mtd_top-late,bench_skew_bound_bits_per_cycle,3.61
-mtd_top-late,cell_area_um2,1.19148e+06
-mtd_top-late,changed_cells_pct,0.15122
+mtd_top-late,cell_area_um2,1.19149e+06
+mtd_top-late,changed_cells_pct,0.151188
 mtd_top-late,core_area_um2,4.66724e+06
 mtd_top-late,die_area_um2,4.7641e+06
 mtd_top-late,excepted_endpoints,1460
@@ -27,7 +27,7 @@ mtd_top-late,exceptions,16
 mtd_top-late,hold_slack_ns,0.033824
 mtd_top-late,max_delays_ns,21
 mtd_top-late,period_ns,6.944
-mtd_top-late,power_mw,144.969
+mtd_top-late,power_mw,144.97
 mtd_top-late,setup_slack_ns,0.06344
 mtd_top-late,synth_cells,116935
 mtd_top-late,timed_endpoints,34376

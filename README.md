@@ -19,13 +19,13 @@ the unit of the nearest register or SRAM that it drives. The SRAM channels
 hold only the cells of the SRAM pins along their edges, with the middle
 blocked.
 
-![The late revision (run rel-4): the same layout with the decided-bit stream's pins on the east edge, in engine 1's corridor between its sample SRAMs](doc/images/layout_late.png)
+![The late revision (run rel-5): the same layout with the decided-bit stream's pins on the east edge, in engine 1's corridor between its sample SRAMs](doc/images/layout_late.png)
 
 The late revision's picture comes from the same run by `make picture
 PICTURE_DB=build/late/results/ihp-sg13g2/mtd_top/late/6_final.odb
 PICTURE_PNG=doc/images/layout_late.png`. It differs from the base's only in
-the stream's pins (black, middle of the east edge) and the buffers of its
-nets.
+the stream's pins (black, middle of the east edge), the buffers of its
+nets and the diodes of the change's antenna repair.
 
 ## Status
 
@@ -60,11 +60,19 @@ check (8a23670) and the late goal's divisor of 80,033.
 
 - The base: `signoff run signoff/mtd_top.toml --record` ends with SIGNOFF
   PASS, 29 checks passing, `lock` among them.
-LATE_BULLET
+- The late revision: `signoff run signoff/mtd_top-late.toml --record`
+  ends with SIGNOFF PASS, 30 checks passing. The change's whole-design
+  antenna check found 7 nets over the rule after its first route and none
+  after two rounds of diodes (8 diodes), as in `late-15`. `frozen` finds
+  no change to ports, logic, clock tree or outline, and `changed_cells_pct`
+  reads 0.151% against at most 3% (65 added and 47 resized of 80,033,
+  0.140%, in `make late-compare`, which leaves taps, fill, decap and diodes
+  out).
 - The project's own checks: scan shift through all 8 chains, the
   four-state reset simulation, the floorplan check and the TopMetal2 check
   pass on both revisions, and so does the comparison of the two databases;
-  the clock report fails on both (see Open).
+  the clock report fails on both (see Open), so `make signoff` ends with
+  an error. It took 5 h 28 min beside other runs.
 
 After the release, 74c0aff gives the ECO stage an SRAM clock-lead step and
 raises the stream tap's lead from 0.03 to 0.08 ns (`runs/clock-lead.rst`).
@@ -76,7 +84,10 @@ and the rest of the flow give SIGNOFF PASS on the base, 29 checks, with
 setup +0.067 ns and hold +0.033 ns (`so-eco29`), and every own check passes,
 the clock report among them: the SRAM clocks lead by 0.401 to 0.655 ns at
 slow, and the stream flops are clocked at least 0.044 ns before the mean
-at every corner (`own-eco29`). LATE16_SENTENCE No `make signoff` of a clean
+at every corner (`own-eco29`). The late change on that base (`late-16`)
+changes 0.146% of the cells; sign-off's timing and antenna checks pass on
+it, and so does the clock report, at every corner (`so-late16`,
+`own-late16`), while its other sign-off checks were not run. No `make signoff` of a clean
 checkout has run at 74c0aff, so the release's figures stand below and the
 clock report stays open.
 
@@ -123,15 +134,15 @@ as in the base's table.
 
 | Target | Specification | Measured | State | Run (commit) |
 |---|---|---|---|---|
-| Change | at most 3% of standard cells added, resized or moved; clock cells and flops kept | 0.151% (`changed_cells_pct`, 9 moved cells counted); 65 added and 47 resized of 80,033, 0.140%; 2,284 clock cells and 7,411 flops identical (`make late-compare`); `frozen` passes | met | `rel-4` (c6c1a8c) |
-| Stream budgets | 3.5 ns on `s_axis_*`, 3.8 ns on `m_axis_*` | worst `m_axis_tready` +0.240 ns setup at slow, extracted | met | `rel-4` (c6c1a8c) |
-| Core clock, setup | 6.944 ns at every corner | WNS +0.063 ns at slow (func), +1.374 at typical | met | `rel-4` (c6c1a8c) |
-| Hold | not negative | +0.034 ns at fast, +0.066 at slow, +0.072 at typical | met | `rel-4` (c6c1a8c) |
-| Electrical | Liberty and SDC limits | no miss | met | `rel-4` (c6c1a8c) |
-| DRC, LVS, routing | clean | clean | met | `rel-4` (c6c1a8c) |
-| Antennas | no violation | one net, `net35526`, ratio 739 on Metal4 against 200 | missed; the change's repair is mended in 8a23670 | `rel-4` (c6c1a8c) |
-| Equivalence to the frozen RTL | proved | 6 of 6 items | met | `rel-4` (c6c1a8c) |
-| Clock tree (own check) | as the base | at slow SRAM lead 0.424 to 0.919 ns, as the base; stream flops up to 0.002 ns (slow), 0.001 (typical) and 0.010 (fast) after the mean | open (own check) | `rel-4` (c6c1a8c) |
+| Change | at most 3% of standard cells added, resized or moved; clock cells and flops kept | 0.151% (`changed_cells_pct`, 9 moved cells counted); 65 added and 47 resized of 80,033, 0.140%; 2,284 clock cells identical (`make late-compare`); `frozen` passes | met | `rel-5` (04d7446) |
+| Stream budgets | 3.5 ns on `s_axis_*`, 3.8 ns on `m_axis_*` | every port path within its budget (`slack` passes at every corner); worst output path +1.316 ns at slow (`m_axis_tvalid`), worst typical setup path +1.373 ns from `m_axis_tready`; the slow figure of `m_axis_tready` was not read on this run (`rel-4`'s late revision, without the 8 diodes: +0.240 ns) | met | `rel-5` (04d7446) |
+| Core clock, setup | 6.944 ns at every corner | WNS +0.063 ns at slow (func), +1.373 at typical | met | `rel-5` (04d7446) |
+| Hold | not negative | +0.034 ns at fast, +0.066 at slow, +0.072 at typical | met | `rel-5` (04d7446) |
+| Electrical | Liberty and SDC limits | no miss | met | `rel-5` (04d7446) |
+| DRC, LVS, routing | clean | clean | met | `rel-5` (04d7446) |
+| Antennas | no violation | none (7 nets after the change's first route, none after two diode rounds) | met | `rel-5` (04d7446) |
+| Equivalence to the frozen RTL | proved | 6 of 6 items | met | `rel-5` (04d7446) |
+| Clock tree (own check) | as the base | at slow SRAM lead 0.424 to 0.918 ns, as the base; stream flops up to 0.002 ns (slow), 0.001 (typical) and 0.010 (fast) after the mean. After the release, on `eco-29`'s base: SRAM lead 0.400 to 0.657 ns, stream flops 0.041 ns or more before the mean at every corner (`own-late16`) | open (own check); met at 74c0aff on a side run | `rel-5` (04d7446), `late-16` (74c0aff) |
 
 Worst setup path of the release base at the slow corner in `func` (excerpt
 of sign-off's `setup.rpt`, clock tree and most of the logic left out;
@@ -158,11 +169,13 @@ It passes through a hold buffer (`hold43143`, 0.648 ns).
 Closed: the specification, interface and review table (`doc/`), the
 reference model and its cases, the full RTL, the testbench with full
 coverage, the constraints of both modes, routing with no global-route
-overflow and no router marker, every check of the sign-off on the release
-base and all but `antenna` on the release's late revision, among them
-setup and hold at every corner, the electrical limits, clock slew, DRC,
-LVS, IR drop and equivalence; the hand-off views of both revisions (`views-rel4`,
-`views-late-rel4`, `doc/integration.rst`); a GDS with nothing on
+overflow and no router marker, every check of the sign-off on both
+revisions of the release, among them setup and hold at every corner, the
+electrical limits, clock slew, antennas, DRC, LVS, IR drop and
+equivalence; one `make signoff` end to end at one commit (`rel-5`); the
+hand-off views (`views-rel4`, from the base database that `rel-5` rebuilt
+byte for byte, and `views-late-rel5`, `doc/integration.rst`); a GDS with
+nothing on
 TopMetal2, and the project's own scan shift, four-state reset, floorplan
 and comparison checks, each seen to fail on a bad input.
 
@@ -179,7 +192,9 @@ Open:
   (`eco-29`, `own-eco29`), but the fix counts only once `make signoff` of a
   clean checkout at that commit or later passes; that takes about 5 h at 8
   threads.
-LATE_OPEN
+- The late change used all three of its antenna rounds on `late-16`
+  (11, 2, 1 and then no nets over the rule), so on a base that differs it
+  may have no round to spare.
 - The release bars (`signoff run ... --release`) have not been run on the
   release databases; on `eco-22` and `late-14` both ended with SIGNOFF
   PASS (runs `release-8`, `release-late-2`, at 080bba6).
