@@ -139,7 +139,12 @@ export ECO_HOLD_MARGIN ?= 0.05
 export ECO_STREAM_LEAD ?= 0.08
 # SRAM clocks that lead the register mean by more than ECO_SRAM_LEAD_MAX at
 # slow get a delay cell before their clock buffer, the one of
-# ECO_SRAM_DELAY_CELLS that brings the lead nearest ECO_SRAM_LEAD
+# ECO_SRAM_DELAY_CELLS that brings the lead nearest ECO_SRAM_LEAD. The
+# trigger stays 0.10 ns inside the clock report's 0.8 ns edge for the
+# difference between the ECO's extraction and sign-off's. The target lies
+# 0.10 ns above the plan's "about 0.5 ns" because the later SRAM clock
+# costs input hold at fast: at 0.60 ns engine 1's first sample macro
+# already read -0.053 ns before repair (probe-27)
 export ECO_SRAM_LEAD_MAX ?= 0.70
 export ECO_SRAM_LEAD ?= 0.60
 export ECO_SRAM_DELAY_CELLS ?= sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1

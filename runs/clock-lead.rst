@@ -222,3 +222,9 @@ lead the mean by 0.400 to 0.657 ns at slow, and the stream flops are
 clocked 0.109 ns (slow), 0.071 ns (typical) and 0.041 ns (fast) before it.
 The other sign-off checks (DRC, LVS, routing, equivalence, the function
 checks and the rest) were not run on this late revision.
+
+The placed cells of ``late-16``'s final database, the newest routed run,
+drawn by ``make picture PICTURE_DB=... PICTURE_PNG=doc/images/layout_late16.png``
+(a generated file):
+
+.. image:: ../doc/images/layout_late16.png
