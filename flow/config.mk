@@ -138,8 +138,9 @@ export ECO_HOLD_MARGIN ?= 0.05
 # lead covers both with 0.04 ns to spare
 export ECO_STREAM_LEAD ?= 0.08
 # SRAM clocks that lead the register mean by more than ECO_SRAM_LEAD_MAX at
-# slow get a delay cell before their clock buffer, the one of
-# ECO_SRAM_DELAY_CELLS that brings the lead nearest ECO_SRAM_LEAD. The
+# slow get a delay stage: the clock buffer becomes the one of
+# ECO_SRAM_DELAY_CELLS that brings the lead nearest ECO_SRAM_LEAD, and a
+# copy of the buffer drives the SRAM. The
 # trigger stays 0.10 ns inside the clock report's 0.8 ns edge for the
 # difference between the ECO's extraction and sign-off's. The target lies
 # 0.10 ns above the plan's "about 0.5 ns" because the later SRAM clock

@@ -1,5 +1,5 @@
 # Clock arrivals on the built tree, shared by the SRAM clock tap (tree stage)
-# and the stream-flop tap of the ECO
+# and the ECO's stream-flop tap and SRAM clock-lead step
 
 # Latest rising arrival at a pin given as an odb iterm
 proc ::clock_arrival_at {iterm} {
@@ -26,4 +26,13 @@ proc ::register_mean_arrival {} {
         incr count
     }
     return [expr {$sum / $count}]
+}
+
+# The SRAM macros of the block
+proc ::srams {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} { lappend found $inst }
+    }
+    return $found
 }

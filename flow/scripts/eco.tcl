@@ -158,8 +158,7 @@ proc eco_sram_clock_lead {report} {
     set block [ord::get_db_block]
     set mean [::register_mean_arrival]
     set added {}
-    foreach inst [$block getInsts] {
-        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach inst [::srams] {
         set pin [$inst findITerm A_CLK]
         set arrival [::clock_arrival_at $pin]
         if {$mean - $arrival <= $::env(ECO_SRAM_LEAD_MAX)} continue

@@ -45,14 +45,6 @@ proc ::clock_tap_walk {pin target} {
     return $stages
 }
 
-proc ::srams {} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} { lappend found $inst }
-    }
-    return $found
-}
-
 set register_mean [::register_mean_arrival]
 set target [expr {$register_mean - $::sram_clock_lead}]
 puts [format "SRAM clock tap: register mean %.3f ns, SRAM target %.3f ns" $register_mean $target]
