@@ -195,6 +195,10 @@ Open:
 - The late change used all three of its antenna rounds on `late-16`
   (11, 2, 1 and then no nets over the rule), so on a base that differs it
   may have no round to spare.
+- 01a4164 moves the SRAM list that the tree stage's clock tap uses into
+  `flow/scripts/clock_arrival.tcl`, unchanged, so that the ECO uses the same
+  one; an OpenROAD session found the 16 SRAMs with it on `eco-29`'s
+  database, but no flow run has yet built the tree with that commit.
 - The release bars (`signoff run ... --release`) have not been run on the
   release databases; on `eco-22` and `late-14` both ended with SIGNOFF
   PASS (runs `release-8`, `release-late-2`, at 080bba6).
