@@ -1590,3 +1590,14 @@ macros. Runs with a record have their own page.
      -
      -
      - every slow Liberty arc within 2.9 ps of flat timing
+   * - ``ci-ce1643c``
+     - ce1643c
+     - ``.ci/run`` on a clean clone with an empty HOME, the machine to
+       itself
+     -
+     -
+     -
+     -
+     -
+     -
+     - passes in 30.6 minutes

@@ -226,8 +226,8 @@ Open:
   the rebuild `rel-4`), at 7a2ac42 in 29.9 minutes with the
   machine to itself, at d779b17 in 31.3 minutes, at 8b1272b in 31.0, at
   080bba6 in 31.0, at 299730d in 26.6, at 07d65e7 in 24.7, at 6fd20e0 in
-  24.8, at e71780f in 19.6 and at dbf5539 in 22.5, and at 74c0aff in 29.8
-  minutes (beside the sign-off of `rel-5`), against an aim of 20.
+  24.8, at e71780f in 19.6 and at dbf5539 in 22.5, at 74c0aff in 29.8
+  minutes (beside the sign-off of `rel-5`) and at ce1643c in 30.6, against an aim of 20.
   The mutant check is the longest part (22 minutes at 07d65e7).
 
 ## Tools
