@@ -1683,25 +1683,32 @@ module mtd_tb;
   endtask
 
   // Main
+  // Each test runs in a fork branch of its own, which Verilator compiles as a
+  // separate C++ function. With every test's tasks inlined into this one process,
+  // its function took over seven minutes to compile. The flag stands in for
+  // wait fork, whose generated C++ does not compile in Verilator 5.046.
+  bit test_done;
+
   initial begin
     #0.1;
     case (test_name)
-      "workload":   test_workload();
-      "registers":  test_registers();
-      "reset_core": test_reset_core();
-      "reset_reg":  test_reset_reg();
-      "reset_both": test_reset_both();
-      "r1":         test_r1();
-      "r2":         test_r2();
-      "r3":         test_r3();
-      "r4":         test_r4();
-      "stalls":     test_stalls();
-      "short":      test_short();
-      "merge_order": test_merge_order();
-      "reset_blocked": test_reset_blocked();
-      "offset_capture": test_offset_capture();
-      default:      `FAIL(("unknown test %s", test_name))
+      "workload":       fork begin test_workload(); test_done = 1; end join_none
+      "registers":      fork begin test_registers(); test_done = 1; end join_none
+      "reset_core":     fork begin test_reset_core(); test_done = 1; end join_none
+      "reset_reg":      fork begin test_reset_reg(); test_done = 1; end join_none
+      "reset_both":     fork begin test_reset_both(); test_done = 1; end join_none
+      "r1":             fork begin test_r1(); test_done = 1; end join_none
+      "r2":             fork begin test_r2(); test_done = 1; end join_none
+      "r3":             fork begin test_r3(); test_done = 1; end join_none
+      "r4":             fork begin test_r4(); test_done = 1; end join_none
+      "stalls":         fork begin test_stalls(); test_done = 1; end join_none
+      "short":          fork begin test_short(); test_done = 1; end join_none
+      "merge_order":    fork begin test_merge_order(); test_done = 1; end join_none
+      "reset_blocked":  fork begin test_reset_blocked(); test_done = 1; end join_none
+      "offset_capture": fork begin test_offset_capture(); test_done = 1; end join_none
+      default:          `FAIL(("unknown test %s", test_name))
     endcase
+    wait (test_done);
     $display("test %s: %0d cycles, %0d beats in, %0d beats checked, %0d register accesses",
              test_name, cycle, beats_accepted, beats_checked, accesses);
     $display("BENCH PASS");
