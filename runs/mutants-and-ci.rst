@@ -51,3 +51,42 @@ CI
      - b67cca9
      - passed in 27 minutes
      -
+
+Bench compile time
+------------------
+
+CI took about 30 minutes against an aim of 20, and most of it went into
+compiling the bench. Every build of the bench (the bench runs, coverage,
+each mutant bench and the gate-level runs) compiles one C++ file of 6.9 MB,
+which holds the bench's main process as a single 100,000-line function:
+Verilator inlined every test task, and the tasks they call, into it.
+Compiled alone with the sign-off's flags (``-O1``), that file took 7 min 17
+s on rel-5's bench objects.
+
+Commit a4996e2 starts each test in a fork branch of its own, which Verilator
+emits as a separate function, and waits on a flag for it to end. A plain
+``wait fork`` gave C++ that does not compile in Verilator 5.046. The bench
+now compiles in 50 s at 4 jobs, and each of the 12 bench runs prints
+exactly what it printed in rel-5 but for the source line of ``$finish``.
+
+Run ``fn-a4996e2`` is ``make check-function`` on a clean clone at a4996e2,
+beside the flow of ``rel-6``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``ci-ce1643c`` (ce1643c)
+     - ``fn-a4996e2`` (a4996e2)
+   * - bench and coverage
+     - 1,020 s and 1,024 s
+     - 175 s and 175 s
+   * - mutants
+     - 1,635 s
+     - 326 s
+   * - verdicts
+     - 5 checks pass, 29 of 30 and 18 of 20 caught by the bench alone
+     - the same, with the same two survivors
+   * - whole command
+     - 30.6 minutes (``make ci``)
+     - 5 min 28 s (``make check-function`` alone)
