@@ -85,7 +85,8 @@ beside the flow of ``rel-6``:
      - 1,635 s
      - 326 s
    * - verdicts
-     - 5 checks pass, 29 of 30 and 18 of 20 caught by the bench alone
+     - 5 checks pass; mutants 29 of 30, and 19 of 20 in control (18 by
+       the own bench alone)
      - the same, with the same two survivors
    * - whole command
      - 30.6 minutes (``make ci``)
