@@ -1601,3 +1601,26 @@ macros. Runs with a record have their own page.
      -
      -
      - passes in 30.6 minutes
+   * - ``fn-a4996e2``
+     - a4996e2
+     - ``make check-function`` on a clean clone, beside ``rel-6``
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`mutants-and-ci`; 5 checks pass in 5.5 minutes, bench and
+       coverage in 175 s and mutants in 326 s
+   * - ``ci-66a13c6``
+     - 66a13c6
+     - ``.ci/run`` on a clean clone with an empty HOME, beside ``rel-6``
+     -
+     -
+     -
+     -
+     -
+     -
+     - passes in 26.5 minutes; the function checks end after about 9
+       minutes, and the flow through global placement, 20 minutes from the
+       start, is now the longest part
