@@ -25,7 +25,7 @@ crossings, which ``flow/scripts/power_sources.tcl`` writes into
 ``signoff/mtd_top.sources.toml`` (one point every 200 um along each strap).
 The limit is 2.5% of the supply on each rail. Fed so, sign-off's static
 analysis reads 0.11% on VSS and 0.14% (1.71 mV) on VDD in the release run
-``rel-5`` (as in ``rel-4``), and the same in its late revision. A coarser feed pitch raises the drop.
+``rel-6``, as in the earlier releases. A coarser feed pitch raises the drop.
 
 Pins
 ----
@@ -151,8 +151,7 @@ Comparison with flat timing
 flat timing of the final database from the same SPEF and SDC, without the
 derates as the model is written, and fails if any arc differs by more than
 20 ps. The figures below are of the release base's final database (run
-``rel-4``, views ``views-rel4``; ``rel-5`` rebuilt that database byte for
-byte). Each cell gives the rising and then the
+``rel-6``, views ``views-rel6``). Each cell gives the rising and then the
 falling edge of the data, in ns.
 
 .. list-table::
@@ -166,64 +165,67 @@ falling edge of the data, in ns.
      - Flat with derates
    * - ``s_axis_tvalid``
      - setup
-     - -1.675, -1.674
-     - -1.675, -1.674
+     - -1.683, -1.682
+     - -1.683, -1.682
      - 0.0
-     - -1.477, -1.477
+     - -1.486, -1.485
    * - ``s_axis_tvalid``
      - hold
-     - 1.809, 1.844
-     - 1.809, 1.844
+     - 1.817, 1.852
+     - 1.817, 1.852
      - 0.0
-     - 2.006, 2.040
+     - 2.014, 2.048
    * - ``s_axis_tdata[0]``
      - setup
-     - -1.663, -1.666
-     - -1.663, -1.666
+     - -1.667, -1.670
+     - -1.667, -1.670
      - 0.0
-     - -1.464, -1.467
+     - -1.468, -1.471
    * - ``s_axis_tdata[0]``
      - hold
-     - 1.771, 1.788
-     - 1.771, 1.788
+     - 1.775, 1.792
+     - 1.775, 1.792
      - 0.0
-     - 1.969, 1.986
+     - 1.973, 1.990
    * - ``m_axis_tready``
      - setup
-     - -0.777, -0.682
-     - -0.777, -0.682
+     - -0.761, -0.667
+     - -0.761, -0.667
      - 0.0
-     - -0.551, -0.450
+     - -0.535, -0.437
    * - ``m_axis_tready``
      - hold
-     - 1.851, 1.601
-     - 1.851, 1.601
+     - 1.749, 1.500
+     - 1.749, 1.500
      - 0.0
-     - 2.039, 1.802
+     - 1.932, 1.695
    * - ``s_axis_tready``
      - clock to output
-     - 3.918, 3.862
-     - 3.918, 3.863
+     - 3.916, 3.861
+     - 3.917, 3.861
      - 0.2
-     - 4.114, 4.056
+     - 4.113, 4.055
    * - ``m_axis_tvalid``
      - clock to output
-     - 3.907, 3.835
-     - 3.907, 3.835
+     - 3.807, 3.735
+     - 3.807, 3.735
      - 0.2
-     - 4.102, 4.027
+     - 3.997, 3.922
    * - ``m_axis_tdata[0]``
      - clock to output
-     - 3.608, 3.585
-     - 3.609, 3.585
+     - 3.489, 3.468
+     - 3.489, 3.469
      - 0.4
-     - 3.789, 3.764
+     - 3.664, 3.642
 
 The model agrees with the flat timing within 0.4 ps. With the derates, the
 flat clock-to-output is 5% longer, as the chip's derates make the model's.
-The flat setup and hold values are 0.19 to 0.23 ns larger than the model's,
+The flat setup and hold values are 0.18 to 0.23 ns larger than the model's,
 so at the slow corner the chip's timing must allow up to 0.23 ns beyond the
-model on both checks of these inputs.
+model on both checks of these inputs. Against release 1.1's base
+(``views-rel4``) the decided-bit stream's clock-to-output and
+``m_axis_tready``'s hold are both about 0.1 ns shorter, since the ECO now
+clocks the stream flops further before the register mean.
 
 On the late revision of release 1.1 (``make views-late
 views-compare-late``, run ``views-late-rel5``, from ``rel-5``'s late

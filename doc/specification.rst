@@ -475,7 +475,8 @@ reads each SRAM's lead on its own extraction and gives each SRAM over
 0.70 ns a delay stage: its clock buffer becomes the delay cell that brings
 the lead nearest 0.60 ns, and a copy of the buffer beside it drives the
 SRAM (``eco_sram_clock_lead`` in ``flow/scripts/eco.tcl``). In run
-``eco-29`` the SRAM clocks lead the mean by 0.40 to 0.66 ns at the slow
+``eco-29`` and in the release run ``rel-6``, which rebuilt that database
+byte for byte, the SRAM clocks lead the mean by 0.40 to 0.66 ns at the slow
 corner, with sign-off's extraction.
 
 ACS. The recursion holds one PM_WIDTH-bit add, six parallel modulo
@@ -490,7 +491,7 @@ it needs none. Engine 0's has +0.136 ns, held back by one metric register
 that drives 354 fF, mostly the wire of its scan connection to the reversal
 channel; the ECO gives that scan load a buffer of its own, and on
 ``eco-22`` the design meets setup with +0.008 ns (run ``signoff-7``), and
-in the release run ``rel-4`` with +0.063 ns.
+in the release run ``rel-6`` with +0.067 ns.
 
 Channels. A survivor or reversal channel carries the address, data, mask and
 control pins of two macros, by the plan's count about 207 to 251 nets,

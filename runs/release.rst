@@ -614,3 +614,80 @@ must while an own check fails. It took 5 h 28 min in all, beside the other
 runs; the hand-off views of the late revision were then rebuilt
 (``views-late-rel5``, every slow arc within 2.9 ps of flat timing). The
 fix of the clock report is recorded in :doc:`clock-lead`.
+
+``rel-6``: ``make signoff`` end to end at 75fc142
+-------------------------------------------------
+
+A fresh clone of 75fc142 under the work area, with an empty ``build/``
+folder of its own, ran ``make signoff`` at the default 8 threads from
+synthesis on, beside a CI run during global routing and the release bars
+of both revisions after the GDS. From ``rel-5``'s commit, 75fc142 adds the
+ECO's SRAM clock-lead step and the stream lead of 0.08 ns (74c0aff), the
+SRAM list shared by the tree stage and the ECO (01a4164) and records. The
+stages, with OpenROAD's and Yosys's own times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis
+     - 2 min
+     -
+   * - floorplan, macros, taps, grid
+     - 2.5 min
+     -
+   * - global placement, repair, detailed placement
+     - 14 min
+     - ``3_place.odb`` byte for byte ``rel-5``'s
+   * - clock tree
+     - 8 min
+     - ``4_cts.odb`` byte for byte ``rel-5``'s, so the SRAM list's move
+       changed nothing
+   * - global route
+     - 32 min, beside CI
+     -
+   * - detailed route
+     - 39 min
+     - ``5_2_route.odb`` byte for byte ``rel-4``'s (SHA-1 b31b97da)
+   * - ECO stage, two rounds
+     - 83 min
+     - ``5_3_fillcell.odb`` byte for byte ``eco-29``'s (SHA-1 8dbac1ca),
+       which ran at 6 threads
+   * - fill, final report, GDS
+     - 10 min
+     - ``6_final.odb`` byte for byte ``eco-29``'s (SHA-1 96764a33)
+   * - base sign-off, ``--record``, 7 jobs
+     - 62 min
+     - SIGNOFF PASS, 29 checks passing
+
+The GDS was written 3 h 17 min after the start. The ECO's log matches
+``eco-29``'s line for line but for paths and times. The base's verdict and
+main figures::
+
+    SIGNOFF PASS mtd_top: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    setup/func/slow_1p08V_125C: 0.067319 ns (at least 0), u_engine0.u_traceback.trace_bank[1]$_DFFE_PN0P_/Q to u_engine0.u_traceback.trace_state[0]$_DFFE_PP_/D
+    hold/func/fast_1p32V_m40C: 0.033499 ns (at least 0), u_engine0.u_branch_metric.tm[355]$_DFF_P_/Q to u_engine0.u_branch_metric.distance[0][5]$_SDFF_PN0_/SCD
+    slew/func/typ_1p20V_25C: 115.99 ps (at most 150), u_engine1.u_traceback.bank_capture[102]$_DFF_P_/CLK; 0 of 7411 pins over
+    capacitance/func/slow_1p08V_125C: 0 pins over; worst u_engine1.u_reversal.word[6]$_DFF_P_/Q 299.2 fF (at most 300)
+    drop/VDD: 0.14233 % (at most 2.5), 1.71 mV at ANTENNA_52 (2191.92, 430.92)
+
+Every figure equals ``so-eco29``'s. The project's own checks all pass on
+the base: scan shift through all 8 chains, the four-state reset, the
+floorplan check, the TopMetal2 check, and the clock report at every corner
+of both modes (``shift`` reads the same arrivals as ``func``)::
+
+    corner slow mode func
+    clk      registers   7368  min  2.980  mean  3.398  max  3.751  skew  0.772 ns
+    clk      SRAMs         16  min  2.744  mean  2.867  max  2.997  lead on the register mean  0.401 to  0.655 ns
+    clk      stream        39  min  3.228  mean  3.265  max  3.278  latest against the register mean -0.121 ns
+    corner typ mode func
+    clk      SRAMs         16  min  1.758  mean  1.827  max  1.905  lead on the register mean  0.258 to  0.404 ns
+    clk      stream        39  min  2.053  mean  2.077  max  2.086  latest against the register mean -0.077 ns
+    corner fast mode func
+    clk      SRAMs         16  min  1.187  mean  1.249  max  1.298  lead on the register mean  0.188 to  0.299 ns
+    clk      stream        39  min  1.418  mean  1.435  max  1.442  latest against the register mean -0.044 ns
+
+So the base database that ``make signoff`` builds from a clean checkout
+passes the sign-off command and every own check.
