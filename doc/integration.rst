@@ -227,15 +227,15 @@ model on both checks of these inputs. Against release 1.1's base
 ``m_axis_tready``'s hold are both about 0.1 ns shorter, since the ECO now
 clocks the stream flops further before the register mean.
 
-On the late revision of release 1.1 (``make views-late
-views-compare-late``, run ``views-late-rel5``, from ``rel-5``'s late
-database) every arc agrees within 2.9 ps. The sample stream's arcs are the
+On the late revision of release 1.2 (``make views-late
+views-compare-late``, run ``views-late-rel6``, from ``rel-6``'s late
+database) every arc agrees within 2.2 ps. The sample stream's arcs are the
 base's. The decided-bit stream, routed to the east edge, has a
-clock-to-output of 4.487 and 4.319 ns on ``m_axis_tvalid`` and 4.117 and
-4.031 ns on ``m_axis_tdata[0]``, and ``m_axis_tready`` a setup of -1.139
-and -1.171 ns and a hold of 1.796 and 1.745 ns, all at the slow corner
-without derates; release 1.0's late revision (``views-late-rel4``) differed
-by at most 2 ps.
+clock-to-output of 4.312 and 4.152 ns on ``m_axis_tvalid`` and 3.998 and
+3.913 ns on ``m_axis_tdata[0]``, and ``m_axis_tready`` a setup of -1.034
+and -1.039 ns and a hold of 1.599 and 1.472 ns, all at the slow corner
+without derates. Release 1.1's late revision (``views-late-rel5``) read
+0.12 to 0.18 ns more clock-to-output on the stream.
 
 ``make test-views-compare`` runs the
 comparison on a copy of the slow view with the setup of ``s_axis_tvalid``
