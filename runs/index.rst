@@ -1624,3 +1624,62 @@ macros. Runs with a record have their own page.
      - passes in 26.5 minutes; the function checks end after about 9
        minutes, and the flow through global placement, 20 minutes from the
        start, is now the longest part
+   * - ``rel-6``
+     - 75fc142
+     - ``make signoff`` in a fresh clone, 8 threads: flow to GDS in 3 h 17
+       min, then both revisions' sign-off and own checks
+     - +0.067
+     -
+     - +0.033
+     - 0
+     - 0
+     - 1.190
+     - :doc:`release`; routed database byte for byte ``rel-4``'s, ECO and
+       final databases byte for byte ``eco-29``'s
+   * - ``so-rel6``, ``own-rel6``
+     - 75fc142
+     - base sign-off with ``--record`` (7 jobs, 62 minutes) and ``make
+       own-checks``
+     - +0.067
+     -
+     - +0.033
+     - 0
+     - 0
+     - 1.190
+     - :doc:`release`; SIGNOFF PASS, 29 checks; every own check passes, the
+       clock report at every corner
+   * - ``so-late-rel6``, ``own-late-rel6``
+     - 75fc142
+     - late change (95 minutes, three antenna rounds), late sign-off with
+       ``--record`` (7 jobs, 52 minutes) and ``make own-checks-late``
+     - +0.067
+     -
+     - +0.033
+     - 0
+     - 0
+     - 1.192
+     - :doc:`release`; SIGNOFF PASS, 30 checks, ``changed_cells_pct``
+       0.155; every own check passes
+   * - ``views-rel6``, ``views-late-rel6``
+     - 75fc142
+     - ``make views views-compare`` and ``make views-late
+       views-compare-late`` on ``rel-6``'s databases
+     -
+     -
+     -
+     -
+     -
+     -
+     - every slow Liberty arc within 0.4 ps (base) and 2.2 ps (late) of
+       flat timing
+   * - ``release-rel6``, ``release-late-rel6``, ``release-late2-rel6``
+     - 13e3901, 7cc5011
+     - ``signoff run --release`` on ``rel-6``'s databases
+     - +0.067
+     -
+     - +0.033
+     -
+     - 0
+     -
+     - :doc:`release`; base SIGNOFF PASS, 30 checks; late first failed
+       ``record`` alone against release 1.1's record, then @L2SHORT@

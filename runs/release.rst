@@ -690,4 +690,75 @@ of both modes (``shift`` reads the same arrivals as ``func``)::
     clk      stream        39  min  1.418  mean  1.435  max  1.442  latest against the register mean -0.044 ns
 
 So the base database that ``make signoff`` builds from a clean checkout
-passes the sign-off command and every own check.
+passes the sign-off command and every own check. ``make signoff`` ended
+with no error after 6 h 0 min, beside a CI run, the release bars, the
+hand-off views and the pictures.
+
+Beside the base's sign-off, ``make signoff`` ran the late change (4
+threads, 95 minutes). Its whole-design antenna check found 11 nets over
+the rule after the first route, 2 after the first round of diodes, 1 after
+the second and none after the third, the last that the change allows (15
+diodes), as in ``late-16`` on the same base. The nets of the first check
+are long nets, about 800 um, from repair buffers at mid-height (such as
+``rebuffer43328``, a ``sg13g2_buf_16``) up to the decided-bit stream's
+muxes near the north edge (``_214333_/A1``), at a ratio of about 270
+against 200; the router reroutes them where the change's new wires cross
+them, and each round's diodes clear the nets named while the router takes
+up another of the same kind. The comparison::
+
+    clock cells: 2290 in the base, 2290 in the change, 0 differ in master, place or orientation
+    registers: 7411 in the base, 7411 in the change, 0 differ in master, place or orientation
+    standard cells: 80070 in the base, 71 added, 46 resized, 0 moved, 0 removed, 0.146% changed (limit 3.0%)
+
+The late sign-off (``so-late-rel6``, 7 jobs, 52 minutes)::
+
+    SIGNOFF PASS mtd_top-late: 30 passed; not applicable: rebuilt, levels, faults, record
+    goals changed_cells_pct: 0.15494 (at most 3)
+    setup/func/slow_1p08V_125C: 0.067319 ns (at least 0), u_engine0.u_traceback.trace_bank[1]$_DFFE_PN0P_/Q to u_engine0.u_traceback.trace_state[0]$_DFFE_PP_/D
+    setup/func/typ_1p20V_25C: 1.3279 ns (at least 0), m_axis_tready to u_output.m_axis_tid[0]$_DFFE_PP_/D
+    output_setup/func/slow_1p08V_125C: 1.4986 ns (at least 0), u_output.m_axis_tvalid$_DFFE_PN0P_/Q to m_axis_tvalid
+
+The late revision's own checks all pass: scan shift, the four-state reset,
+the floorplan check, the TopMetal2 check, the comparison, and the clock
+report at every corner of both modes (SRAM lead 0.400 to 0.657 ns at slow;
+stream flops 0.109, 0.071 and 0.041 ns before the mean at slow, typical and
+fast). ``runs/signoff.csv`` is committed from the clone (7cc5011).
+
+The hand-off views were rebuilt from both final databases (``views-rel6``
+and ``views-late-rel6``): every slow Liberty arc agrees with flat timing
+within 0.4 ps on the base and 2.2 ps on the late revision.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run ... --release`` ran in a second clone under the work area,
+whose ``build/`` is ``rel-6``'s, so it judged ``rel-6``'s databases with the
+checkout's newer bench (a4996e2) and records. The flow's inputs are those
+of 75fc142.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Revision, jobs, time
+     - Verdict
+   * - ``release-rel6``
+     - 13e3901
+     - base, 4 jobs, 53 min
+     - SIGNOFF PASS, 30 checks
+   * - ``release-late-rel6``
+     - 13e3901
+     - late, 4 jobs, 45 min
+     - SIGNOFF FAIL in ``record`` alone: ``changed_cells_pct`` read 0.15494
+       against the 0.15119 that ``runs/signoff.csv`` then held from
+       ``rel-5`` (tolerance 0.00302), since the record of ``rel-6`` was not
+       yet committed
+   * - ``release-late2-rel6``
+     - 7cc5011
+     - late, 8 jobs, @L2TIME@
+     - @L2VERDICT@
+
+Both bars note that the kit's extra DRC rule sets were not run, since the
+design has over 10,000 cells, and the base's notes that the own bench
+alone reaches 29 of 30 mutants and 18 of 20 in control (bars 26 and 14).
