@@ -1682,4 +1682,5 @@ macros. Runs with a record have their own page.
      - 0
      -
      - :doc:`release`; base SIGNOFF PASS, 30 checks; late first failed
-       ``record`` alone against release 1.1's record, then @L2SHORT@
+       ``record`` alone against release 1.1's record, then at 7cc5011
+       SIGNOFF PASS, 31 checks

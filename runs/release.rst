@@ -756,8 +756,8 @@ of 75fc142.
        yet committed
    * - ``release-late2-rel6``
      - 7cc5011
-     - late, 8 jobs, @L2TIME@
-     - @L2VERDICT@
+     - late, 8 jobs, 39 min
+     - SIGNOFF PASS, 31 checks, ``record`` among them
 
 Both bars note that the kit's extra DRC rule sets were not run, since the
 design has over 10,000 cells, and the base's notes that the own bench

@@ -68,8 +68,10 @@ both revisions (`runs/release.rst`).
   corner of both modes, the floorplan check and the TopMetal2 check, and
   the comparison of the two databases.
 - The release bars: `signoff run ... --release` ends with SIGNOFF PASS on
-  the base (30 checks, run `release-rel6` at 13e3901) and @LATE_RELEASE@,
-  on `rel-6`'s databases. From 75fc142 those commits change only the
+  the base (30 checks, run `release-rel6` at 13e3901) and on the late
+  revision (31 checks, run `release-late2-rel6` at 7cc5011), on `rel-6`'s
+  databases. A first late run at 13e3901 failed `record` alone, since the
+  committed record was still release 1.1's. From 75fc142 those commits change only the
   testbench's process structure (below), `runs/signoff.csv` and records.
 
 From release 1.1 (commit 04d7446), release 1.2 adds an SRAM clock-lead step
