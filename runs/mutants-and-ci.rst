@@ -63,11 +63,16 @@ Verilator inlined every test task, and the tasks they call, into it.
 Compiled alone with the sign-off's flags (``-O1``), that file took 7 min 17
 s on rel-5's bench objects.
 
+Verilator's ``no_inline_task`` comment does not serve: on a small example
+it refused a task that waits on a module's clock (IMPURE), and every test
+task reads and drives the bench's signals.
 Commit a4996e2 starts each test in a fork branch of its own, which Verilator
 emits as a separate function, and waits on a flag for it to end. A plain
 ``wait fork`` gave C++ that does not compile in Verilator 5.046. The bench
-now compiles in 50 s at 4 jobs, and each of the 12 bench runs prints
-exactly what it printed in rel-5 but for the source line of ``$finish``.
+now compiles in 50 s at 4 jobs. Each of the 12 runs of the bench and the
+extra run ``offset_capture`` prints exactly what it printed in rel-5 but
+for the source line of ``$finish`` (and the sign-off's probe lines, which
+the rel-5 copy of the extra run was built without).
 
 Run ``fn-a4996e2`` is ``make check-function`` on a clean clone at a4996e2,
 beside the flow of ``rel-6``:

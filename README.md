@@ -89,8 +89,8 @@ and the final database are byte for byte those of the side run `eco-29`.
 After the release, a4996e2 starts each test of the testbench in a fork
 branch of its own. Verilator had compiled all tests into one 100,000-line
 function, which took over 7 minutes to compile in every build of the bench;
-the bench now compiles in under a minute, and each run prints what it
-printed before. `make check-function` takes 5.5 minutes, where its checks
+the bench now compiles in under a minute, and each of its 13 runs prints
+what it printed before. `make check-function` takes 5.5 minutes, where its checks
 took 27 in CI at ce1643c (`runs/mutants-and-ci.rst`). The release bars above ran with that bench.
 
 The ECO stage runs two rounds, and the second repairs on the first
