@@ -1684,3 +1684,16 @@ macros. Runs with a record have their own page.
      - :doc:`release`; base SIGNOFF PASS, 30 checks; late first failed
        ``record`` alone against release 1.1's record, then at 7cc5011
        SIGNOFF PASS, 31 checks
+   * - ``ci-9d75de6``
+     - 9d75de6
+     - ``.ci/run`` on a clean clone with an empty HOME, the machine to
+       itself
+     -
+     -
+     -
+     -
+     -
+     -
+     - passes in 22.7 minutes; the function checks end after about 9
+       minutes, the flow through global placement after 16.5, then the
+       floorplan check, its bad-input test and the early run follow

@@ -194,7 +194,8 @@ Open:
   bars, the hand-off views and the pictures), against the aim of 4 hours
   at 8 threads. The GDS comes after 3 h 17 min, and the late change (95
   minutes at 4 threads, three antenna rounds) and the late sign-off (52
-  minutes) then run one after the other.
+  minutes) then run one after the other (row `signoff-time` in
+  `signoff/pending`).
 - After the ECO's delay stage, the short net between the delay cell and
   the copy of the SRAM's clock buffer is timed from placement in the ECO's
   own view, because its extracted pins no longer match. Sign-off extracts
@@ -225,10 +226,12 @@ Open:
   080bba6 in 31.0, at 299730d in 26.6, at 07d65e7 in 24.7, at 6fd20e0 in
   24.8, at e71780f in 19.6 and at dbf5539 in 22.5, at 74c0aff in 29.8
   minutes (beside the sign-off of `rel-5`), at ce1643c in 30.6 and, after
-  the bench change, at 66a13c6 in 26.5 (beside `rel-6`'s global route),
-  against an aim of 20. The function checks now end after about 9
-  minutes, and the flow through global placement (20 minutes in that run)
-  is the longest part.
+  the bench change, at 66a13c6 in 26.5 (beside `rel-6`'s global route) and
+  at 9d75de6 in 22.7 with the machine to itself, against an aim of 20
+  (row `ci-time` in `signoff/pending`). The function checks now end after
+  about 9 minutes; the flow through global placement takes 16.5, and the
+  floorplan check, its bad-input test and the early run follow it one
+  after the other.
 
 ## Tools
 
