@@ -14,9 +14,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Mode
-# scan_en is 1 while the chains shift
-set_case_analysis 1 [get_ports scan_en]
-# test_mode hands the flop resets to the tester
+# test_mode hands the flop resets to the tester. It is set before a test and
+# held through it, so it is a constant here.
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
@@ -51,6 +50,19 @@ set_input_delay {*}$register_clock -max $tester_input_max $register_inputs
 set_input_delay {*}$register_clock -min $tester_input_min $register_inputs
 set_output_delay {*}$register_clock -max $tester_output_max $register_outputs
 set_output_delay {*}$register_clock -min $tester_output_min $register_outputs
+
+# Scan enable
+# scan_en is left free: it is 1 while the chains shift and 0 in each capture
+# cycle, so the shift paths, the capture paths and the scan_en tree are all
+# timed at the tester's period. It reaches flops and clock gates of both
+# clocks, which the tester runs in phase, so it also takes reg_clk.
+set_input_delay {*}$register_clock -max $tester_input_max -add_delay [get_ports scan_en]
+set_input_delay {*}$register_clock -min $tester_input_min -add_delay [get_ports scan_en]
+# Each domain's scan_en paths are timed from its own clock's edge above. From
+# the other clock's edge they are bounded by one tester cycle.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk] 40.0
+# The same for the reg_clk edge into clk flops
+set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk] 40.0
 
 # Register port crossings
 # The chains never mix clocks, so the only crossings are the functional

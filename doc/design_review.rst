@@ -91,11 +91,12 @@ covers it. Test runs are named by their plusargs in ``design.json``.
        the D input of ``s_axis_tready`` inside its setup window.
      - high
      - Each domain's reset asserts and releases on clock edges through
-       ``mtd_reset_sync``: the port flops reset on the second edge and the
-       rest of the domain on the third, so no port accepts a transfer while
-       the logic behind it is in reset.
-     - bench ``test=reset_core``: no transfer from the second edge after
-       ``rst_n`` falls until the core is out of reset
+       ``mtd_reset_sync``: the port flops reset on the third edge after the
+       pin falls at the latest and the rest of the domain one edge later, so
+       no port accepts a transfer while the logic behind it is in reset.
+     - bench ``test=reset_core``: with ``rst_n`` falling between edges, no
+       transfer from the second edge after it falls until the core is out of
+       reset
    * - S2
      - Tracks with offsets 0 and 8 and L = 2560; the controller programs the
        next retry's offsets and levels after the last input beat, while most
@@ -123,7 +124,8 @@ covers it. Test runs are named by their plusargs in ``design.json``.
      - medium
      - A pair starts at least 512 steps after the previous one, so three
        banks hold at most seven pair ends and the queue of eight never fills. Shorter pairs are followed by
-       filler steps, and the zero-bubble promise holds from ``L + d`` = 512.
+       filler steps, and the zero-bubble promise holds, beyond the rounding of
+       each pair's span to a multiple of 8, from ``L + d`` = 512.
      - bench ``test=short``: pairs of 32, 64, 256 and 512 samples back to back
    * - T1
      - A pair whose last step is the first step of a bank has its bits

@@ -155,9 +155,10 @@ tracks and of the other engine's pair freely within these rules:
    have sent their last beat, the next beat for that engine opens its next
    pair.
 2. Both tracks of a pair have the same length *L*, a multiple of 32 samples
-   and at most 32,768. Pairs follow each other with no idle cycle when ``L + d`` is at least 512,
-   where *d* is the offset difference. Shorter pairs are detected correctly,
-   and each engine then takes 512 steps a pair.
+   and at most 32,768. Pairs follow each other with no idle cycle beyond the
+   rounding of each pair's span to a multiple of 8 when ``L + d`` is at least
+   512, where *d* is the offset difference. Shorter pairs are detected
+   correctly, and each engine then takes 512 steps a pair.
 3. Partner lead. Let the aligned position of sample *i* of track *t* be
    ``i + OFFSET[t]``. Before beat *k* of a track is sent (samples ``8k`` to
    ``8k+7``), while its partner has sent *j* beats and not yet its last, the
@@ -189,17 +190,23 @@ accepted applies from the next pair of that engine. A write in flight while
 the beat is accepted can apply to either.
 
 Broken rules that the block counts in ``ERRORS0`` or ``ERRORS1``, once for
-each event and up to two a beat, are:
+each event, so the beat that ends a pair can count up to three, are:
 
 - a beat for another pair of an engine while its pair is open: the beat is
   taken as the next beat of the same slot in the open pair;
 - a track whose last beat leaves a length that is not a multiple of 32,
   counted once for each such track;
 - a beat for a track that has already sent its last beat while its partner
-  has not: the beat is dropped;
+  has not: the beat is dropped, and a beat with another pair's ``tid`` for
+  such a slot is dropped and counted once as well;
 - a pair whose tracks end at different lengths, counted once for the pair:
   the pair spans ``max(LA + rA, LB + rB)`` steps and each track keeps its own
   length at the output.
+
+An event counts when its beat reaches its engine, which can be long after
+``s_axis`` accepts it while the beat waits behind a beat for the other
+engine, so a clear of ``ERRORS`` does not separate the beats accepted before
+it from those after it.
 
 Decided-bit stream
 ------------------
@@ -222,10 +229,16 @@ Throughput
 ~~~~~~~~~~
 
 An engine completes a pair of *L* samples and offset difference *d* in
-``L + d`` cycles when the input keeps ahead and the output is not stalled, so
-at ``d = 0`` both engines together decide 4.00 bits a cycle. A pair takes
-filler steps only when its first beat arrives after the previous pair has
-been detected.
+``L + d`` cycles rounded up to a multiple of 8 when the input keeps ahead and
+the output is not stalled, so at ``d = 0`` both engines together decide 4.00
+bits a cycle. A pair takes filler steps only when its first beat arrives
+after the previous pair has been detected.
+
+A pair's last beats leave once the engine has completed the survivor bank
+after the one holding the pair's last step, 512 to 1,023 steps later. These
+are filler steps while no next pair is open, and otherwise the next pair's
+steps, so a pause of the sender inside a data set also holds the last beats
+of the engine's previous data set.
 
 Register port
 -------------
@@ -244,9 +257,9 @@ An access is a four-phase handshake on ``reg_clk``:
 4. The block lowers ``reg_ack``. The host may raise ``reg_req`` for the next
    access once ``reg_ack`` is low.
 
-``reg_ack`` rises 4 to 6 ``reg_clk`` cycles after ``reg_req`` rises at an
-idle port, and up to 8 cycles after it when the request follows the previous
-``reg_ack`` at once. It falls on the first ``reg_clk`` edge after ``reg_req``
+``reg_ack`` rises 4 to 6 ``reg_clk`` cycles after ``reg_req`` rises, or up to
+8 when ``reg_req`` rises right after the edge on which ``reg_ack`` fell, at
+the nominal clocks. It falls on the first ``reg_clk`` edge after ``reg_req``
 falls. The block takes each request exactly once. A request raised while the
 block still finishes the previous handshake waits, and the bridge ignores
 ``reg_req`` for two cycles after it lowers its own request, so that an
@@ -317,6 +330,13 @@ writes. Addresses not listed read as zero and ignore writes.
      - 0
      - broken stream rules on engine 0 or 1, saturating at 0xFFFF
 
+A ``STATUS`` bit rises when its engine takes a pair's first beat, which can
+be long after ``s_axis`` accepts that beat while it waits behind a beat for
+the other engine. The bit falls, and ``PAIRS`` counts the pair, when the
+pair's last beat moves from the engine into the output register or skid
+buffer, where that beat and at most one other can still wait for
+``m_axis``.
+
 The default level table models a three-bit response with a small interference
 term from the partner, ``14 x[n] + 10 x[n-1] + 4 x[n-2] + 3 p[n]`` with
 ``x = 2 bit - 1``:
@@ -361,7 +381,10 @@ term from the partner, ``14 x[n] + 10 x[n-1] + 4 x[n-2] + 3 p[n]`` with
 
 ``LEVEL`` and ``SCALE`` may be written only while ``STATUS`` reads 0, since
 the engines read them at every step. A write at another time takes effect at
-once for the samples still inside the block. Counters are cleared by a write
+once for the samples still inside the block. ``ENABLE`` stops the stream
+wherever it is. ``STATUS`` reaches 0 only once the sender has ended every data
+set it opened, so the sender stops between data sets before ``LEVEL`` or
+``SCALE`` is written. Counters are cleared by a write
 of any value and never by a read. A counter that is written in the cycle in
 which it would count is cleared, and that event is not counted.
 
@@ -371,8 +394,8 @@ Resets
 Each reset is active low and asynchronous at the pin. Inside, each domain
 synchronizes its reset with three flops of its own clock: the port handshake
 flops (``s_axis_tready``, ``m_axis_tvalid`` for ``clk``, ``reg_ack`` for
-``reg_clk``) reset on the second edge after the reset pin falls, and the rest
-of the domain on the third. Both clocks must run during a reset.
+``reg_clk``) reset on the third edge after the reset pin falls at the latest,
+and the rest of the domain one edge later. Both clocks must run during a reset.
 
 .. list-table::
    :header-rows: 1
@@ -394,8 +417,8 @@ Core reset alone
 ``rst_n`` drops every data set in flight and returns the register bank to its
 reset values, so ``CONTROL.ENABLE`` is 0 afterwards.
 
-- ``s_axis_tready`` and ``m_axis_tvalid`` fall on the second ``clk`` edge after
-  ``rst_n`` falls at the latest, and each stays low until the core has left
+- ``s_axis_tready`` and ``m_axis_tvalid`` fall on the third ``clk`` edge after
+  ``rst_n`` falls at the latest, the rest of the core one edge later, and each stays low until the core has left
   reset. No transfer happens while the core is in reset. A beat offered on
   ``m_axis`` is withdrawn whole: all of its bits are those of the beat.
 - ``s_axis_tready`` rises only after ``CONTROL.ENABLE`` is written to 1.
@@ -413,8 +436,11 @@ Register-port reset alone
 
 ``reg_rst_n`` abandons the access in flight and leaves the core running.
 
-- ``reg_ack`` falls on the second ``reg_clk`` edge after ``reg_rst_n`` falls
-  at the latest, and stays low until the bridge has left reset.
+- ``reg_ack`` falls on the third ``reg_clk`` edge after ``reg_rst_n`` falls
+  at the latest, the rest of the bridge one edge later, and stays low until
+  the bridge has left reset.
+- ``reg_rdata`` keeps the last read's data through ``reg_rst_n``. It is
+  unknown from power-up until the first read.
 - A write in flight is performed once or not at all. A read has no effect.
   The address, data and direction that the core sees are those of the access,
   never a mix with a later one, because those flops have no reset.

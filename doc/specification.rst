@@ -163,10 +163,12 @@ the smallest multiple of 8 that is no earlier than each of these:
 
 When a pair's first beat arrives before the previous pair ends, which is the
 normal case for data sets of 512 samples or more, the pair follows with no idle
-cycle. Steps that belong to no pair are filler steps, with all distances zero.
-The engine runs filler steps while any accepted pair still has bits that the
-traceback has not decoded, which flushes the last pair through the banks
-without further input.
+cycle beyond the rounding to a multiple of 8 (``L = 2048`` with ``d = 255``
+takes 2,304 cycles, one of them a filler step). Steps that belong to no pair
+are filler steps, with all distances zero. While no pair is open, the engine
+runs filler steps until every accepted pair is decoded, which flushes the last
+pair through the banks without further input. Once the next pair has opened,
+its own steps carry the previous pair through, so they wait for its samples.
 
 Output order
 ~~~~~~~~~~~~

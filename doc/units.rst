@@ -72,6 +72,7 @@ others.
    * - ``pair_done``
      - out
      - one-cycle pulse when the last beat of a pair's two tracks has left
+       the engine for the output register or skid buffer
    * - ``rule_error``
      - out
      - one-cycle pulse for each broken stream rule (at most one a cycle)
@@ -86,9 +87,11 @@ beat has arrived) and the pair number. The descriptor queue holds eight pairs.
 A new pair is refused (``in_ready`` low) while the queue is full.
 
 Engine control issues a step when the sample words of both slots for that step
-are available and ``tb_ready`` is high. It issues filler steps until it has
-issued the last step of the bank after the bank that holds the last pair end,
-then stops until the next pair opens.
+are available and ``tb_ready`` is high. While no pair is open, it issues
+filler steps until it has issued the last step of the bank after the bank
+that holds the last pair end, then stops until the next pair opens. Once a
+pair is open, only its steps are issued, so the previous pair's last bits
+wait for the new pair's samples.
 
 The issued step enters ``mtd_branch_metric`` as two samples with their valid
 bits (``step_valid``, ``sample_a``, ``present_a``, ``sample_b``,

@@ -111,14 +111,14 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.stage1"]
 modes = ["func"]
-reason = "rst_n asserts asynchronously and is released through the core's reset synchronizer"
+reason = "rst_n asserts and releases on clk edges through the core's three-stage reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 to = ["u_reg_reset.stage1"]
 modes = ["func"]
-reason = "reg_rst_n asserts asynchronously and is released through the register port's reset synchronizer"
+reason = "reg_rst_n asserts and releases on reg_clk edges through the register port's three-stage reset synchronizer"
 
 # Register port bits that no register uses
 [[allow]]
