@@ -14,8 +14,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Mode
-# The flow reads this file with ::test_ports_free set, so that its repairs
-# also see the scan paths. Sign-off holds both ports at 0.
+# The flow reads this file with ::test_ports_free set and then holds
+# test_mode at 0 itself, so only scan_en is free there and its repairs also
+# see the scan paths. Sign-off holds both ports at 0.
 if {!([info exists ::test_ports_free] && $::test_ports_free)} {
     # scan_en and test_mode are 0 in functional operation
     set_case_analysis 0 [get_ports scan_en]
@@ -59,8 +60,8 @@ set_output_delay {*}$register_clock -min 0.0 $register_outputs
 # address, write data and read data are held stable from before the request
 # until after the acknowledge, so no crossing has a clock relation to meet.
 # A bound under one clk period keeps each crossing settled before the
-# synchronizer's output can use it. The static scan_en and test_mode, timed
-# on clk, reach the reg_clk flops under the same bound.
+# synchronizer's output can use it. In the flow, where scan_en is free, its
+# paths into the reg_clk flops fall under the same bound.
 set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] 6.0
 # Hold on the same crossings is covered by the synchronizers and the handshake
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
@@ -86,10 +87,10 @@ set_false_path -hold -from [get_ports reg_rst_n]
 
 # Test
 # The scan ports keep the budgets of their chain's clock. The chains are off
-# in this mode, but the flow times them with scan_en and test_mode free, and
-# each scan_out follows its chain's last flop in every mode. scan_en and
-# test_mode are static, so each takes clk alone, and their paths into reg_clk
-# flops fall under the crossing bound above.
+# in this mode, but the flow times them with scan_en free, and each scan_out
+# follows its chain's last flop in every mode. The delays on scan_en and
+# test_mode serve the flow alone, since both are constants here. scan_en takes
+# clk, and its paths into reg_clk flops fall under the crossing bound above.
 set core_scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_clock -max 2.8 $core_scan_inputs

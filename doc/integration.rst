@@ -79,8 +79,11 @@ Test
 ----
 
 Scan uses eight chains, ``scan_in[c]`` to ``scan_out[c]``. In shift mode both
-clocks run at 25 MHz, ``scan_en`` and ``test_mode`` are 1 and the resets are
-driven by the tester directly. Chain 7 holds the ``reg_clk`` flops only.
+clocks run at 25 MHz in phase, ``test_mode`` is 1 and the resets are driven
+by the tester directly. ``scan_en`` is 1 while the chains shift and 0 in each
+capture cycle, and it is timed against both clocks with the tester's budget
+(:doc:`constraints`, Shift mode). ``test_mode`` is static and is not timed.
+Chain 7 holds the ``reg_clk`` flops only.
 
 Views
 -----

@@ -457,7 +457,10 @@ resets end completes with the core's reset values.
 Test ports
 ----------
 
-``scan_en`` and ``test_mode`` are 0 in ``func``. In ``shift`` both are 1 and
-``scan_in[c]`` to ``scan_out[c]`` form chain *c*: chains 0 to 6 over the
-``clk`` flops and chain 7 over the ``reg_clk`` flops. ``test_mode`` selects the
-raw resets in place of the synchronized ones.
+``scan_en`` and ``test_mode`` are 0 in ``func``. In ``shift`` ``test_mode`` is
+1, and while ``scan_en`` is 1 ``scan_in[c]`` to ``scan_out[c]`` form chain
+*c*: chains 0 to 6 over the ``clk`` flops and chain 7 over the ``reg_clk``
+flops. ``scan_en`` is 0 in each capture cycle. ``test_mode`` selects the raw
+resets in place of the synchronized ones, and is set before a test and held
+through it. In shift the tester runs both clocks in phase and drives
+``scan_en`` 8 to 12 ns after their edge.

@@ -513,6 +513,7 @@ north edge, about 1,700 to 2,000 um.
 Modes
 -----
 
-In ``func`` ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1, both
-clocks run at 25 MHz and eight scan chains shift, chains 0 to 6 over the
-``clk`` flops and chain 7 over the ``reg_clk`` flops.
+In ``func`` ``scan_en`` and ``test_mode`` are 0. In ``shift`` ``test_mode`` is
+1 and both clocks run at 25 MHz, in phase. While ``scan_en`` is 1 eight scan
+chains shift, chains 0 to 6 over the ``clk`` flops and chain 7 over the
+``reg_clk`` flops, and ``scan_en`` is 0 in each capture cycle.

@@ -8,7 +8,7 @@ source $::env(PROJECT_HOME)/constraints/func.sdc
 # every asynchronous reset at the functional budget.
 set_case_analysis 0 [get_ports test_mode]
 
-# scan_en is static in both modes and has 28 ns in shift. The flow times its
-# tree from the clock edge without the functional budget, so that repair does
-# not build a fast tree that no mode needs.
+# scan_en is 0 in func and is signed off in shift against the tester's 28 ns.
+# The flow times its tree from the clock edge without the functional budget,
+# so that repair does not build a fast tree that no mode needs.
 set_input_delay {*}$core_clock -max 0.0 [get_ports scan_en]

@@ -1697,3 +1697,52 @@ macros. Runs with a record have their own page.
      - passes in 22.7 minutes; the function checks end after about 9
        minutes, the flow through global placement after 16.5, then the
        floorplan check, its bad-input test and the early run follow
+   * - ``rel-7``
+     - a39604e
+     - ``make finish`` and ``make late-change`` in a fresh clone, 8 threads
+       (the late change at 4), the machine to itself: GDS in 1 h 55 min,
+       late change in 44 minutes
+     -
+     -
+     -
+     - 0
+     - 0
+     - 1.190
+     - routed and final databases byte for byte ``rel-6``'s
+   * - ``sdc-scan-en``
+     - 50792b2
+     - the shift constraints with ``scan_en`` free, in OpenROAD and
+       ``signoff run --early`` on ``rel-7``'s ``4_cts.odb``
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`scan-enable`; cross-clock pairs fail the 6 ns crossing bound
+       without an exception, and ``constrained`` refuses a false path on them
+   * - ``so-rel7``, ``own-rel7``
+     - 50792b2
+     - base sign-off with ``--record`` (7 jobs, 19 minutes) and ``make
+       own-checks``
+     - +0.067
+     -
+     - +0.033
+     - 0
+     - 0
+     - 1.190
+     - :doc:`scan-enable`; SIGNOFF FAIL, ``electrical`` alone: two
+       ``scan_en`` buffers at 312.2 and 305.1 fF against 300 in shift;
+       ``scan_en`` +20.865 ns; every own check passes
+   * - ``so-late-rel7``, ``own-late-rel7``
+     - 50792b2
+     - late sign-off with ``--record`` (7 jobs, 20 minutes) and ``make
+       own-checks-late``
+     - +0.067
+     -
+     - +0.033
+     - 0
+     - 0
+     - 1.192
+     - :doc:`scan-enable`; SIGNOFF FAIL, ``electrical`` alone on the same two
+       pins; ``changed_cells_pct`` 0.155; every own check passes

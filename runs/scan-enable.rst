@@ -1,0 +1,103 @@
+Scan enable in shift
+====================
+
+Until 50792b2 the shift mode held ``scan_en`` at 1 by case analysis, and the
+functional mode at 0, so no sign-off run timed the ``scan_en`` port or its
+tree (the SCE pins of 7,411 scan flops and the test enables of the clock
+gates). The tester switches ``scan_en`` between shift and capture on every
+pattern, so it needs the tester's budget like any other input. The shift
+mode now leaves it free, with the tester's delays of 8 to 12 ns on both
+clocks, since it reaches flops of both.
+
+Constraint trials
+-----------------
+
+Run ``sdc-scan-en``, on ``rel-7``'s ``4_cts.odb`` with the wires estimated
+from placement, at slow in OpenROAD, and then ``signoff run --early`` on the
+same database.
+
+With the delays on both clocks, ``scan_en`` launched on ``clk`` and captured
+by a ``reg_clk`` flop falls under the 6 ns crossing bound of the register
+port, and the reverse under the bound into ``clk``. Without an exception for
+them the paths fail by over 11 ns, which no tester input can meet::
+
+    u_reg_bridge.access_addr[3]$_DFFE_PP_/SCE   5.62   17.17  -11.55 (VIOLATED)
+    u_engine0.u_traceback.bank_capture[26]$_DFF_P_/SCE   5.46   18.22  -12.77 (VIOLATED)
+
+A false path on these cross pairs took them out, but the early run's
+``constrained`` check then failed, since every path between clocks must keep
+a bound::
+
+    fail crossings/shift: clk to reg_clk: no bound on the paths to
+    u_reg_bridge.access_addr[0]$_DFFE_PP_/SCE, ... and 41 more; reg_clk to clk:
+    no bound on the paths to _217845_/SCE, _217846_/SCE and 7441 more
+
+The committed form bounds the cross pairs by one tester cycle
+(``set_max_delay -ignore_clock_latency ... 40.0``), each domain's own pairs
+being timed from its own clock's edge. A second form, ``scan_en`` on
+``clk`` alone with a 40 ns bound into ``reg_clk`` flops, passed the same
+checks; it was not taken, because the ``reg_clk`` flops would then not be
+timed against their own clock. With the committed form the early run passes
+``constrained``, ``sdc`` and ``exceptions``, and ``crossings`` passes as
+before (it holds ``scan_en`` at 0 in every mode).
+
+Sign-off
+--------
+
+Runs ``so-rel7`` and ``so-late-rel7`` at 50792b2 on ``rel-7``'s databases,
+which are byte for byte those of ``rel-6``. ``scan_en`` now adds 7,486 timed
+endpoints (34,376 to 41,862). Its worst setup path at slow, through the
+placement's buffer tree to engine 0's reversal word register, has 20.865 ns
+to spare, and hold at fast is far from binding (the minimum input delay is
+8 ns). Every other timing figure equals ``rel-6``'s.
+
+The new mode does find a fault. With ``scan_en`` free, its tree's nets are
+timed nets in shift, and two buffers of the tree break their capacitance
+limit at slow with maximum RC, in both revisions::
+
+    fail capacitance/shift/slow_1p08V_125C: 2 pins over; worst place40033/X
+    312.2 fF (at most 300), place40030/X 305.1 fF (at most 300)
+
+Both are ``sg13g2_buf_1`` left by the placement's repair, near x 805 um and
+y 115 to 130 um, each driving the SCE pins of some of engine 0's reversal
+word register and the next buffers of the tree. Before, under case
+analysis, these were constant nets and not checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rel-6`` (75fc142)
+     - ``so-rel7`` (50792b2)
+   * - Verdict, base
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF FAIL, ``electrical`` alone (28 pass)
+   * - Verdict, late revision
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF FAIL, ``electrical`` alone (29 pass)
+   * - Timed endpoints
+     - 34,376
+     - 41,862
+   * - Exceptions
+     - 16
+     - 17
+   * - ``scan_en`` setup slack, shift, slow
+     - not timed
+     - +20.865 ns
+   * - Shift setup slack, slow
+     - +0.854 ns
+     - +0.854 ns
+   * - Setup, func, slow; hold, fast
+     - +0.067 ns; +0.033 ns
+     - +0.067 ns; +0.033 ns
+
+Not done: the two buffers are not yet sized up. The fix is an ECO on the
+routed databases of both revisions (``sg13g2_buf_2`` is one site wider)
+followed by a new sign-off. Until then the miss stands as a row in
+``signoff/pending``. ``test_mode`` stays held by case analysis in both
+modes, as a static pin, and is not timed.
+
+The own checks pass on both revisions (``own-rel7``, ``own-late-rel7``). The
+two runs first went side by side and shared the scan shift's build folder,
+so the late revision's scan shift failed on a half-written simulation file
+(``scan_shift.vvp: syntax error``). Run again alone, it passed.

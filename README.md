@@ -47,7 +47,39 @@ failing test. Three changes have been made since:
   decision entries, and synthesized cell area falls from 0.965 to 0.824
   mm2.
 
-Release 1.2 is commit 75fc142, and it is signed off. Its release run,
+The head is not signed off. From 50792b2 the shift mode times `scan_en`,
+which switches between shift and capture on every pattern, with the
+tester's budget on both clocks, where case analysis had held it at 1
+(`doc/constraints.rst`). On unchanged databases both revisions then fail
+`electrical` alone, because two buffers of the `scan_en` tree, no longer
+constant nets in shift, drive more than their capacitance limit (a row in
+`signoff/pending`).
+
+- `rel-7` rebuilt both revisions with `make finish` and `make late-change`
+  at a39604e, in a fresh clone with an empty `build/` folder, at 8 threads
+  (the late change at 4) and with the machine to itself: the GDS after
+  1 h 55 min and the late change in 44 minutes. Its routed and final
+  databases are byte for byte those of `rel-6` (SHA-1 b31b97da and
+  96764a33). The commits after a39604e change the flow's own files in
+  comments only.
+- `so-rel7`, the base at 50792b2 (`signoff run signoff/mtd_top.toml
+  --record`, 19 minutes at 7 jobs): SIGNOFF FAIL, with 28 checks passing
+  and `electrical` failing. In shift at slow, `place40033` drives 312.2 fF
+  and `place40030` 305.1 fF against 300; both are sg13g2_buf_1 feeding
+  the SCE pins of engine 0's reversal word register. `scan_en` has
+  +20.865 ns of setup slack at slow in shift, and every other figure
+  equals `rel-6`'s.
+- `so-late-rel7`, the late revision at 50792b2: SIGNOFF FAIL, with 29
+  checks passing and `electrical` failing on the same two pins;
+  `changed_cells_pct` reads 0.155.
+- The project's own checks pass on both revisions (`own-rel7`,
+  `own-late-rel7`).
+- The fix, sizing both buffers to sg13g2_buf_2 by ECO on the routed
+  databases, is not made yet. `test_mode` is static and held by case
+  analysis in both modes, so no mode times it (row `test_mode-untimed`).
+
+Release 1.2 is commit 75fc142, and it was signed off under the constraints
+of that commit. Its release run,
 `rel-6`, ran `make signoff` end to end at that one commit, in a fresh clone
 with an empty `build/` folder, at the default 8 threads: the flow from
 synthesis to the GDS in 3 h 17 min, then the sign-off and own checks of
@@ -105,7 +137,9 @@ first with every other cell locked, and unwires the nets of cells that it
 moved far before its global route, which together ended the Metal4 shorts
 across SRAMs that stopped the first rebuild (`rel-1` to `eco-25`).
 
-The figures below come from `rel-6` at commit 75fc142.
+The figures below come from `rel-6` at commit 75fc142, except those rows
+measured again under the new shift constraints, which come from `so-rel7`
+at 50792b2 on `rel-7`'s identical databases.
 
 | Target | Specification | Measured | State | Run (commit) |
 |---|---|---|---|---|
@@ -123,11 +157,13 @@ The figures below come from `rel-6` at commit 75fc142.
 | DRC | no marker (main rule sets; extra rule sets left out) | none | met (extra rule sets not run) | `rel-6` (75fc142) |
 | Core clock, setup | 6.944 ns at every corner | WNS +0.067 ns at slow (func), +2.273 at typical | met | `rel-6` (75fc142) |
 | Hold | not negative | +0.033 ns at fast, +0.078 at slow, +0.073 at typical | met | `rel-6` (75fc142) |
-| Shift mode, setup | 40 ns | +0.854 ns at slow | met | `rel-6` (75fc142) |
+| Shift mode, setup | 40 ns | +0.854 ns at slow | met | `so-rel7` (50792b2) |
+| Shift mode, `scan_en` | 28 ns of the 40 ns tester cycle, on both clocks | +20.865 ns at slow (SCE of engine 0's reversal `word[20]`) | met | `so-rel7` (50792b2) |
+| `test_mode` | static through a test | held by case analysis in both modes, not timed | not timed | |
 | Antennas | no violation | none | met | `rel-6` (75fc142) |
 | LVS | clean | clean, 12 of 12 items | met | `rel-6` (75fc142) |
 | IR drop | 2.5% | 0.14% (1.71 mV) on VDD, 0.11% on VSS | met | `rel-6` (75fc142) |
-| Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss at any corner in either mode; worst capacitance 299.2 fF against 300 on engine 1's reversal `word[6]` | met | `rel-6` (75fc142) |
+| Electrical | Liberty and SDC limits | in shift at slow, `place40033` 312.2 fF and `place40030` 305.1 fF against 300 on the `scan_en` tree; no other slew, capacitance or fanout miss, and in `func` the worst capacitance is 299.2 fF against 300 on engine 1's reversal `word[6]` | not met | `so-rel7` (50792b2) |
 | Floorplan rule | pin cells only in the channels | passes (4,949 cells in the 8 channels, no stray) | met | `rel-6` (75fc142) |
 
 The late revision's figures, from the same run; every other target reads
@@ -139,7 +175,7 @@ as in the base's table.
 | Stream budgets | 3.5 ns on `s_axis_*`, 3.8 ns on `m_axis_*` | every port path within its budget (`slack` passes at every corner); worst output path +1.499 ns at slow (`m_axis_tvalid`), worst typical setup path +1.328 ns from `m_axis_tready` | met | `rel-6` (75fc142) |
 | Core clock, setup | 6.944 ns at every corner | WNS +0.067 ns at slow (func), +1.328 at typical | met | `rel-6` (75fc142) |
 | Hold | not negative | +0.033 ns at fast, +0.080 at slow, +0.074 at typical | met | `rel-6` (75fc142) |
-| Electrical | Liberty and SDC limits | no miss | met | `rel-6` (75fc142) |
+| Electrical | Liberty and SDC limits | the base's two `scan_en` buffers, 312.2 and 305.1 fF against 300 in shift at slow; no other miss | not met | `so-late-rel7` (50792b2) |
 | DRC, LVS, routing | clean | clean | met | `rel-6` (75fc142) |
 | Antennas | no violation | none (11 nets after the change's first route, then 2, 1 and none after three diode rounds, 15 diodes) | met | `rel-6` (75fc142) |
 | Equivalence to the frozen RTL | proved | 6 of 6 items | met | `rel-6` (75fc142) |
@@ -171,8 +207,8 @@ Closed: the specification, interface and review table (`doc/`), the
 reference model and its cases, the full RTL, the testbench with full
 coverage, the constraints of both modes, routing with no global-route
 overflow and no router marker, every check of the sign-off on both
-revisions of the release, among them setup and hold at every corner, the
-electrical limits, clock slew, antennas, DRC, LVS, IR drop and
+revisions of release 1.2 under its constraints, among them setup and hold
+at every corner, the electrical limits, clock slew, antennas, DRC, LVS, IR drop and
 equivalence, and the release bars; one `make signoff` end to end at one
 commit (`rel-6`); the hand-off views (`views-rel6` and `views-late-rel6`,
 `doc/integration.rst`); a GDS with nothing on TopMetal2, and the project's
@@ -182,6 +218,11 @@ release 1.1's database (`rel-5`).
 
 Open:
 
+- Under the shift constraints of 50792b2, which time `scan_en`, two
+  sg13g2_buf_1 of its tree break the 300 fF capacitance limit at slow in
+  both revisions (312.2 and 305.1 fF), so neither is signed off. Sizing
+  them up needs an ECO on the routed databases and a new sign-off.
+- `test_mode` is not timed in any mode (static, held by case analysis).
 - The late change used all three of its antenna rounds in `rel-6`, as in
   `late-16` on the same base: 11 nets over the rule after its first route,
   then 2, 1 and none. They are long nets, about 800 um, from repair
