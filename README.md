@@ -143,7 +143,7 @@ at 50792b2 on `rel-7`'s identical databases.
 
 | Target | Specification | Measured | State | Run (commit) |
 |---|---|---|---|---|
-| Throughput, both engines | at least 4.00 bits a cycle | 4.00 | met | `rel-6` (75fc142) |
+| Throughput, both engines | at least 4.00 bits a cycle | 4.00 at equal offsets in each pair (d = 0) | met | `rel-6` (75fc142) |
 | Testbench on the RTL | every run passes | 16 of 16 items | met | `rel-6` (75fc142) |
 | Gate-level simulation, synthesized and final netlists | passes | 24 of 24 items | met | `rel-6` (75fc142) |
 | Coverage | 90% of lines and branches | 100% and 100% | met | `rel-6` (75fc142) |
