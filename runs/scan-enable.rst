@@ -91,9 +91,13 @@ analysis, these were constant nets and not checked.
      - +0.067 ns; +0.033 ns
      - +0.067 ns; +0.033 ns
 
-Not done: the two buffers are not yet sized up. The fix is an ECO on the
-routed databases of both revisions (``sg13g2_buf_2`` is one site wider)
-followed by a new sign-off. Until then the miss stands as a row in
+Not done: the two buffers are not yet sized up. ``sg13g2_buf_2`` has a
+600 fF limit at slow and is one site (0.48 um) wider than ``sg13g2_buf_1``.
+In the base's final database ``place40033`` has fill cells on its right, but
+``place40030`` stands between a ``sg13g2_buf_4`` and a ``sg13g2_buf_1`` with
+no free site, so the ECO must also move a neighbour by a site and reroute
+the nets of every cell it moves. The fix is such an ECO on the routed
+databases of both revisions, followed by a new sign-off. Until then the miss stands as a row in
 ``signoff/pending``. ``test_mode`` stays held by case analysis in both
 modes, as a static pin, and is not timed.
 
