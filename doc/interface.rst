@@ -231,8 +231,8 @@ Throughput
 An engine completes a pair of *L* samples and offset difference *d* in
 ``L + d`` cycles rounded up to a multiple of 8 when the input keeps ahead and
 the output is not stalled, so at ``d = 0`` both engines together decide 4.00
-bits a cycle. A pair takes filler steps only when its first beat arrives
-after the previous pair has been detected.
+bits a cycle. Beyond that rounding, a pair takes filler steps only when its
+first beat arrives after the previous pair has been detected.
 
 A pair's last beats leave once the engine has completed the survivor bank
 after the one holding the pair's last step, 512 to 1,023 steps later. These
