@@ -1746,3 +1746,15 @@ macros. Runs with a record have their own page.
      - 1.192
      - :doc:`scan-enable`; SIGNOFF FAIL, ``electrical`` alone on the same two
        pins; ``changed_cells_pct`` 0.155; every own check passes
+   * - ``ci-b3fef23``
+     - b3fef23
+     - ``.ci/run`` on a clean clone with an empty HOME, the machine to
+       itself
+     -
+     -
+     -
+     -
+     -
+     -
+     - passes in 12.3 minutes; the early run passes ``constrained``,
+       ``sdc`` and ``exceptions`` with the new shift constraints

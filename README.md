@@ -216,6 +216,11 @@ own scan shift, four-state reset, floorplan and comparison checks, each
 seen to fail on a bad input, and its clock report, which failed on
 release 1.1's database (`rel-5`).
 
+`make ci` passes on a clean clone with an empty HOME at b3fef23 in 12.3
+minutes with the machine to itself (`ci-b3fef23`), within the aim of 20.
+At 9d75de6 it took 22.7, also with the machine to itself; the flow's
+stages ran faster in this session too (`rel-7`).
+
 Open:
 
 - Under the shift constraints of 50792b2, which time `scan_en`, two
@@ -236,7 +241,10 @@ Open:
   at 8 threads. The GDS comes after 3 h 17 min, and the late change (95
   minutes at 4 threads, three antenna rounds) and the late sign-off (52
   minutes) then run one after the other (row `signoff-time` in
-  `signoff/pending`).
+  `signoff/pending`). In `rel-7`, with the machine to itself, the GDS came
+  after 1 h 55 min and the late change took 44 minutes, and the two
+  sign-offs took 19 and 20 minutes side by side, but no whole `make
+  signoff` has been timed since.
 - After the ECO's delay stage, the short net between the delay cell and
   the copy of the SRAM's clock buffer is timed from placement in the ECO's
   own view, because its extracted pins no longer match. Sign-off extracts
@@ -260,19 +268,6 @@ Open:
   would change an input of those stages after the release run.
 - The design is one flat level, so flat timing across a hierarchy does not
   apply.
-- `make ci` passed on a clean clone with an empty HOME at 6e54728 in 28.4
-  minutes (beside a late-change run), at 42f9715 in 30.2 minutes (beside
-  the rebuild `rel-4`), at 7a2ac42 in 29.9 minutes with the
-  machine to itself, at d779b17 in 31.3 minutes, at 8b1272b in 31.0, at
-  080bba6 in 31.0, at 299730d in 26.6, at 07d65e7 in 24.7, at 6fd20e0 in
-  24.8, at e71780f in 19.6 and at dbf5539 in 22.5, at 74c0aff in 29.8
-  minutes (beside the sign-off of `rel-5`), at ce1643c in 30.6 and, after
-  the bench change, at 66a13c6 in 26.5 (beside `rel-6`'s global route) and
-  at 9d75de6 in 22.7 with the machine to itself, against an aim of 20
-  (row `ci-time` in `signoff/pending`). The function checks now end after
-  about 9 minutes; the flow through global placement takes 16.5, and the
-  floorplan check, its bad-input test and the early run follow it one
-  after the other.
 
 ## Tools
 
