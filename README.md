@@ -219,7 +219,7 @@ release 1.1's database (`rel-5`).
 `make ci` passes on a clean clone with an empty HOME at b3fef23 in 12.3
 minutes with the machine to itself (`ci-b3fef23`), within the aim of 20.
 At 9d75de6 it took 22.7, also with the machine to itself; the flow's
-stages ran faster in this session too (`rel-7`).
+stages also ran faster in `rel-7`.
 
 Open:
 
