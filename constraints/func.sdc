@@ -88,8 +88,9 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # Test
 # The scan ports keep the budgets of their chain's clock. The chains are off
 # in this mode, but the flow times them with scan_en free, and each scan_out
-# follows its chain's last flop in every mode. The delays on scan_en and
-# test_mode serve the flow alone, since both are constants here. scan_en takes
+# follows its chain's last flop in every mode. scan_en and test_mode are
+# constants here. The delay on scan_en serves the flow alone, which holds
+# test_mode at 0 as well, so the one on test_mode times nothing. scan_en takes
 # clk, and its paths into reg_clk flops fall under the crossing bound above.
 set core_scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]

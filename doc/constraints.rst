@@ -60,9 +60,10 @@ ends have no functional budget of their own. They are given the budget of
 the interface on the same clock, so that the flow, which leaves ``scan_en``
 free, builds them for the functional clock. ``scan_en`` and ``test_mode`` are
 constants in ``func`` and have no budget there. ``constraints/func.sdc``
-gives them the ``clk`` interface's delays for the flow alone, where the
-paths of ``scan_en`` into ``reg_clk`` flops fall under the crossing bound
-below.
+gives both the ``clk`` interface's delays. The one on ``scan_en`` serves the
+flow alone, where its paths into ``reg_clk`` flops fall under the crossing
+bound below. The flow holds ``test_mode`` at 0 too, so the one on
+``test_mode`` times nothing.
 
 In shift mode the tester runs both clocks in phase from one 40 ns cycle. It
 drives every input 10 ns after the clock edge and strobes every output 10 ns

@@ -1758,3 +1758,14 @@ macros. Runs with a record have their own page.
      -
      - passes in 12.3 minutes; the early run passes ``constrained``,
        ``sdc`` and ``exceptions`` with the new shift constraints
+   * - ``so-pending``
+     - 28e9405
+     - ``signoff run --only electrical`` on ``rel-7``'s base with the new
+       row in ``signoff/pending``
+     -
+     -
+     -
+     -
+     -
+     -
+     - SIGNOFF PARTIAL with ``electrical`` open: the row matches the miss

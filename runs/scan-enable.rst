@@ -48,8 +48,25 @@ Runs ``so-rel7`` and ``so-late-rel7`` at 50792b2 on ``rel-7``'s databases,
 which are byte for byte those of ``rel-6``. ``scan_en`` now adds 7,486 timed
 endpoints (34,376 to 41,862). Its worst setup path at slow, through the
 placement's buffer tree to engine 0's reversal word register, has 20.865 ns
-to spare, and hold at fast is far from binding (the minimum input delay is
-8 ns). Every other timing figure equals ``rel-6``'s.
+to spare, and its worst hold at fast has 8.247 ns (the minimum input delay
+is 8 ns). Every other timing figure equals ``rel-6``'s. Excerpt of the
+worst ``scan_en`` setup path of an earlier trial on ``4_cts.odb`` with
+placement wires (sign-off's routed path, to the next flop of the same
+register, reads 20.865 ns; columns fanout, delay and arrival in ns)::
+
+    Startpoint: scan_en (input port clocked by clk)
+    Endpoint: u_engine0.u_traceback.bank_capture[26]$_DFF_P_
+              3.591    3.591   clock network delay (propagated)
+             12.000   15.591 ^ input external delay
+         1    0.035   15.626 ^ scan_en (in)
+         5    0.213   15.839 ^ input9261/X (sg13g2_buf_4)
+         3    0.182   16.021 ^ place41219/X (sg13g2_buf_16)
+         8    0.222   16.243 ^ place40064/X (sg13g2_buf_8)
+         6    1.649   17.892 ^ place40050/X (sg13g2_buf_1)
+         ...
+                     20.885   data arrival time
+                     41.977   data required time
+                     21.092   slack (MET)
 
 The new mode does find a fault. With ``scan_en`` free, its tree's nets are
 timed nets in shift, and two buffers of the tree break their capacitance
@@ -59,8 +76,10 @@ limit at slow with maximum RC, in both revisions::
     312.2 fF (at most 300), place40030/X 305.1 fF (at most 300)
 
 Both are ``sg13g2_buf_1`` left by the placement's repair, near x 805 um and
-y 115 to 130 um, each driving the SCE pins of some of engine 0's reversal
-word register and the next buffers of the tree. Before, under case
+y 115 to 130 um, each driving SCE pins of engine 0's reversal word register
+(and, for ``place40030``, of its traceback) and the next buffers of the
+tree. With the new row in ``signoff/pending``, ``signoff run --only
+electrical`` at 28e9405 reads the check as open (run ``so-pending``). Before, under case
 analysis, these were constant nets and not checked.
 
 .. list-table::

@@ -66,7 +66,7 @@ constant nets in shift, drive more than their capacitance limit (a row in
   --record`, 19 minutes at 7 jobs): SIGNOFF FAIL, with 28 checks passing
   and `electrical` failing. In shift at slow, `place40033` drives 312.2 fF
   and `place40030` 305.1 fF against 300; both are sg13g2_buf_1 feeding
-  the SCE pins of engine 0's reversal word register. `scan_en` has
+  SCE pins of engine 0's reversal word register and traceback. `scan_en` has
   +20.865 ns of setup slack at slow in shift, and every other figure
   equals `rel-6`'s.
 - `so-late-rel7`, the late revision at 50792b2: SIGNOFF FAIL, with 29
