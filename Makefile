@@ -90,7 +90,7 @@ ci:
 	exit $$((flow_status || test_status))
 
 # Layout picture of the routed design for the README (a generated file)
-PICTURE_DB ?= $(RESULTS)/6_final.odb
+PICTURE_DB ?= $(FINAL_DB)
 PICTURE_PNG ?= doc/images/layout.png
 
 picture:
@@ -105,9 +105,12 @@ steps:
 	$(call logged,$(ORFS) $(STEPS),$(subst $(eval) ,-,$(STEPS)))
 
 # Whole flow to GDS, sign-off and the project's own checks on the final layout
-FINAL_DB = $(RESULTS)/6_final.odb
-FINAL_GDS = $(RESULTS)/6_final.gds
-FINAL_SPEF = $(RESULTS)/6_final.spef
+# The base revision is the drive ECO's result (eco/drive.mk) on the flow's
+# routed database
+FINAL_RESULTS = $(DRIVE_RESULTS)
+FINAL_DB = $(FINAL_RESULTS)/6_final.odb
+FINAL_GDS = $(FINAL_RESULTS)/6_final.gds
+FINAL_SPEF = $(FINAL_RESULTS)/6_final.spef
 OWN_OUT = build/own
 
 .PHONY: finish signoff own-checks own-checks-late clock-report check-topmetal2 test-check-topmetal2 check-final-floorplan
@@ -160,7 +163,7 @@ check-final-floorplan:
 	$(MAKE) check-floorplan CHECK_DB=$(FINAL_DB)
 
 own-checks:
-	$(MAKE) -k scan-shift reset-x clock-report check-final-floorplan check-topmetal2 RESET_X_NETLIST=$(RESULTS)/6_final.v
+	$(MAKE) -k scan-shift reset-x clock-report check-final-floorplan check-topmetal2 RESET_X_NETLIST=$(FINAL_RESULTS)/6_final.v
 
 own-checks-late:
 	$(MAKE) -k scan-shift reset-x clock-report check-topmetal2 late-check-floorplan late-compare \
@@ -179,6 +182,7 @@ SIGNOFF_JOBS ?= 7
 SIGNOFF_BASE_LOG = $(RUN_LOGS)/$(STAMP)-signoff-base.log
 
 signoff: finish
+	$(MAKE) drive
 	mkdir -p $(RUN_LOGS)
 	( status=0; \
 	  signoff run signoff/mtd_top.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mtd_top || status=1; \
@@ -193,7 +197,7 @@ signoff: finish
 	exit $$status
 
 # Four-state reset check in Icarus, and its test on copies with a port flop's
-# reset tied off (RESET_X_NETLIST=$(RESULTS)/6_final.v for the routed netlist)
+# reset tied off (RESET_X_NETLIST=$(FINAL_RESULTS)/6_final.v for the routed netlist)
 RESET_X_NETLIST ?= $(RESULTS)/1_2_yosys.v
 
 .PHONY: reset-x test-reset-x
@@ -206,7 +210,7 @@ test-reset-x:
 
 # Scan shift through every chain of a netlist, and its test on a copy with one
 # chain broken
-SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 
 .PHONY: scan-shift test-scan-shift
 
@@ -219,17 +223,17 @@ test-scan-shift:
 # Hand-off views
 VIEWS_HOME = $(WORK_HOME)/views
 VIEWS_CORNERS = slow typ fast
-VIEWS_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(RESULTS)/mtd_top_$(corner).lib)
-VIEWS_LEF = $(RESULTS)/mtd_top.lef
-VIEWS_SPEF_slow = $(RESULTS)/6_final_slow.spef
+VIEWS_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(FINAL_RESULTS)/mtd_top_$(corner).lib)
+VIEWS_LEF = $(FINAL_RESULTS)/mtd_top.lef
+VIEWS_SPEF_slow = $(FINAL_RESULTS)/6_final_slow.spef
 VIEWS_SPEF_typ = $(FINAL_SPEF)
-VIEWS_SPEF_fast = $(RESULTS)/6_final_fast.spef
-VIEWS_MODES = $(RESULTS)/mtd_top_func.sdc $(RESULTS)/mtd_top_shift.sdc
+VIEWS_SPEF_fast = $(FINAL_RESULTS)/6_final_fast.spef
+VIEWS_MODES = $(FINAL_RESULTS)/mtd_top_func.sdc $(FINAL_RESULTS)/mtd_top_shift.sdc
 
 .PHONY: views views-compare test-views-compare
 
 views: $(VIEWS_LIBS) $(VIEWS_LEF) $(VIEWS_MODES)
-	ls -l $(FINAL_GDS) $(VIEWS_LEF) $(VIEWS_LIBS) $(RESULTS)/6_final.v \
+	ls -l $(FINAL_GDS) $(VIEWS_LEF) $(VIEWS_LIBS) $(FINAL_RESULTS)/6_final.v \
 	  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SPEF_$(corner))) $(VIEWS_MODES)
 
 # The Liberty views take the functional constraints without their driving
@@ -269,7 +273,7 @@ $(VIEWS_SPEF_slow) $(VIEWS_SPEF_fast) &: $(FINAL_DB)
 # stops where only one is loaded (STA-0107), so the sessions take the
 # platform's values instead. They time from the SPEF and with the SDC's
 # derates, and the wire values go unused.
-$(RESULTS)/mtd_top_%.lib: $(VIEWS_SDC) $(FINAL_DB) $(VIEWS_SPEF_slow) $(VIEWS_SPEF_fast) | sram-libs
+$(FINAL_RESULTS)/mtd_top_%.lib: $(VIEWS_SDC) $(FINAL_DB) $(VIEWS_SPEF_slow) $(VIEWS_SPEF_fast) | sram-libs
 	mkdir -p $(VIEWS_HOME)/$*
 	rm -f $(VIEWS_HOME)/$*/mtd_top_$*.lib $(VIEWS_HOME)/$*/mtd_top.lef
 	ln -sf $(FINAL_DB) $(VIEWS_HOME)/$*/6_final.odb
@@ -284,17 +288,17 @@ $(RESULTS)/mtd_top_%.lib: $(VIEWS_SDC) $(FINAL_DB) $(VIEWS_SPEF_slow) $(VIEWS_SP
 # block, TopMetal1 too, where the only shapes are the supply straps that are
 # the block's pins. The TopMetal1 obstruction is left out, so that the pins
 # stay open to the chip's grid; the obstructions on Metal1 to Metal5 remain.
-$(VIEWS_LEF): $(RESULTS)/mtd_top_typ.lib
+$(VIEWS_LEF): $(FINAL_RESULTS)/mtd_top_typ.lib
 	awk '/^  OBS/ {obs = 1} /^  END$$/ {obs = 0; skip = 0} obs && /LAYER/ {skip = /TopMetal1/} !skip' \
 	  $(VIEWS_HOME)/typ/mtd_top.lef > $@
 	awk '/^  OBS/,/^  END$$/' $@ | grep -c 'LAYER Metal[1-5] ;' | grep -qx 5
 	! awk '/^  OBS/,/^  END$$/' $@ | grep -q TopMetal
 
 # Constraints by mode
-$(RESULTS)/mtd_top_shift.sdc: constraints/shift.sdc
+$(FINAL_RESULTS)/mtd_top_shift.sdc: constraints/shift.sdc
 	cp $< $@
 
-$(RESULTS)/mtd_top_func.sdc: constraints/func.sdc $(VIEWS_OVERRIDES)
+$(FINAL_RESULTS)/mtd_top_func.sdc: constraints/func.sdc $(VIEWS_OVERRIDES)
 	$(VIEWS_FUNC) > $@
 
 # Liberty view against flat timing at the slow corner
@@ -304,7 +308,7 @@ $(RESULTS)/mtd_top_func.sdc: constraints/func.sdc $(VIEWS_OVERRIDES)
 # within 0.5 ps. The tolerance leaves room for the tables' interpolation on
 # other databases and stays far under the 0.18 to 0.25 ns that a driving cell
 # left in the SDC puts into the arcs.
-VIEWS_COMPARE_LIB ?= $(RESULTS)/mtd_top_slow.lib
+VIEWS_COMPARE_LIB ?= $(FINAL_RESULTS)/mtd_top_slow.lib
 VIEWS_TOLERANCE ?= 0.020
 VIEWS_INPUTS = s_axis_tvalid s_axis_tdata[0] m_axis_tready
 VIEWS_OUTPUTS = s_axis_tready m_axis_tvalid m_axis_tdata[0]
@@ -312,20 +316,20 @@ VIEWS_COMPARE = VIEWS_CORNER=slow VIEWS_DB=$(FINAL_DB) VIEWS_SDC=$(VIEWS_SDC) VI
 	VIEWS_TOLERANCE=$(VIEWS_TOLERANCE) VIEWS_INPUTS='$(VIEWS_INPUTS)' VIEWS_OUTPUTS='$(VIEWS_OUTPUTS)' \
 	$(ORFS) run LOG_DIR=$(VIEWS_HOME) RUN_SCRIPT=$(CURDIR)/flow/scripts/views_compare.tcl
 
-views-compare: $(VIEWS_SDC) $(RESULTS)/mtd_top_slow.lib
+views-compare: $(VIEWS_SDC) $(FINAL_RESULTS)/mtd_top_slow.lib
 	$(call logged,VIEWS_LIB=$(VIEWS_COMPARE_LIB) $(VIEWS_COMPARE) RUN_LOG_NAME_STEM=views_compare,views-compare)
 
 # The comparison on a copy of the slow view with the setup of s_axis_tvalid's
 # rising edge 30 ps later, which must fail on that arc alone
 VIEWS_SPOILED = $(VIEWS_HOME)/mtd_top_slow_spoiled.lib
 
-test-views-compare: $(VIEWS_SDC) $(RESULTS)/mtd_top_slow.lib
+test-views-compare: $(VIEWS_SDC) $(FINAL_RESULTS)/mtd_top_slow.lib
 	awk '/pin\("s_axis_tvalid"\)/ {port = 1} \
 	  port && /timing_type : setup_rising/ {arc = 1} \
 	  arc && /rise_constraint/ {rise = 1} \
 	  rise && !done && /values\(/ {split($$0, part, "\""); $$0 = part[1] "\"" sprintf("%.5f", part[2] + 0.030) "\"" part[3]; done = 1} \
-	  {print}' $(RESULTS)/mtd_top_slow.lib > $(VIEWS_SPOILED)
-	diff $(RESULTS)/mtd_top_slow.lib $(VIEWS_SPOILED) | grep -c '^>' | grep -qx 1
+	  {print}' $(FINAL_RESULTS)/mtd_top_slow.lib > $(VIEWS_SPOILED)
+	diff $(FINAL_RESULTS)/mtd_top_slow.lib $(VIEWS_SPOILED) | grep -c '^>' | grep -qx 1
 	if VIEWS_LIB=$(VIEWS_SPOILED) $(VIEWS_COMPARE) RUN_LOG_NAME_STEM=views_compare_bad > $(VIEWS_HOME)/compare_bad.log 2>&1; then \
 	  echo "FAIL: the comparison passes the spoiled view (see $(VIEWS_HOME)/compare_bad.log)"; exit 1; \
 	fi
@@ -333,11 +337,12 @@ test-views-compare: $(VIEWS_SDC) $(RESULTS)/mtd_top_slow.lib
 	grep -q '^s_axis_tvalid  *setup rise .*FAIL$$' $(VIEWS_HOME)/compare_bad.log
 	echo "The comparison fails on the spoiled view, on s_axis_tvalid's setup alone, as it should"
 
-# The late change, an ECO on the routed base
+# The drive ECO and the late change, ECOs on the routed base
+include eco/drive.mk
 include eco/late_change.mk
 
 # Hand-off views of the late revision
-LATE_VIEWS = RESULTS=$(LATE_RESULTS) FINAL_DB=$(LATE_RESULTS)/6_final.odb FINAL_SPEF=$(LATE_RESULTS)/6_final.spef \
+LATE_VIEWS = FINAL_RESULTS=$(LATE_RESULTS) FINAL_DB=$(LATE_RESULTS)/6_final.odb FINAL_SPEF=$(LATE_RESULTS)/6_final.spef \
 	FINAL_GDS=$(LATE_RESULTS)/6_final.gds VIEWS_HOME=$(LATE_WORK_HOME)/views VIEWS_OVERRIDES=eco/func.sdc
 
 .PHONY: views-late views-compare-late

@@ -17,6 +17,7 @@ source $::env(FLOW_HOME)/scripts/util.tcl
 source $::env(FLOW_HOME)/scripts/deleteRoutingObstructions.tcl
 source $::project_home/eco/corridor.tcl
 source $::project_home/flow/scripts/reroute.tcl
+source $::project_home/eco/antenna.tcl
 set block [ord::get_db_block]
 
 # Fill goes, so that the new cells and antenna diodes find room, and comes
@@ -204,56 +205,8 @@ set route_args [list -output_drc $reports/late_drc.rpt -verbose 1 \
 detailed_route {*}$route_args
 
 # Antenna repair of every net over the rule
-# The detailed router also reroutes nets that the change did not touch,
-# where it clears its markers: on the release base it took
-# u_engine1.u_reversal.start_a1[1]'s 1,120 um net, which had no diode, up
-# to Metal5 and left a ratio of 739 on Metal4 (run rel-4). So the whole
-# design is checked after each route, and each gate of a failing net gets a
-# diode beside it, as the change did for its own nets before.
-proc antenna_failures {file} {
-    set block [ord::get_db_block]
-    check_antennas -report_file $file
-    set failing {}
-    set in [open $file]
-    while {[gets $in line] >= 0} {
-        if {![regexp {^Net: (\S+)} $line -> name]} continue
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { error "antenna report names an unknown net $name" }
-        lappend failing $net
-    }
-    close $in
-    return $failing
-}
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-set antenna_rounds 0
-set failing [antenna_failures $reports/late_antennas_0.log]
-while {[llength $failing] && $antenna_rounds < 3} {
-    foreach net $failing {
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set diode [odb::dbInst_create $block $diode_master late_antenna_$diodes]
-            incr diodes
-            [$diode findITerm A] connect $net
-            $diode setLocation {*}[[$iterm getInst] getLocation]
-            $diode setPlacementStatus PLACED
-        }
-    }
-    global_connect
-    detailed_placement
-    global_route -start_incremental
-    foreach net $failing {
-        set iterm [lindex [$net getITerms] 0]
-        $iterm disconnect
-        $iterm connect $net
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    global_route -end_incremental
-    detailed_route {*}$route_args
-    incr antenna_rounds
-    set failing [antenna_failures $reports/late_antennas_$antenna_rounds.log]
-}
-puts $report "routing: $antenna_rounds antenna rounds, $diodes diodes, [llength $failing] nets over the antenna rule"
+lassign [antenna_rounds late_antenna $reports/late_antennas $route_args] antenna_rounds diodes failing
+puts $report "routing: $antenna_rounds antenna rounds, $diodes diodes, $failing nets over the antenna rule"
 check_antennas -report_file $reports/late_antennas.log
 if {![design_is_routed -verbose]} {
     write_db $results/late_failed.odb

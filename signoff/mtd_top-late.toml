@@ -16,7 +16,7 @@ gds = "build/late/results/ihp-sg13g2/mtd_top/late/6_final.gds"
 # The base's clock tree, logic and outline stay, and only buffers and sizes
 # may differ from its routed database
 [frozen]
-start = "build/flow/results/ihp-sg13g2/mtd_top/base/6_final.odb"
+start = "build/flow/results/ihp-sg13g2/mtd_top/drive/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "outline"]
 reason = "the ECO moves the decided-bit stream's pins and buffers their nets, and nothing else"
 

@@ -4,8 +4,15 @@ patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/mtd_top/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/mtd_top/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/mtd_top/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/mtd_top/drive/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/mtd_top/drive/6_final.gds"
+
+# The drive ECO (eco/drive.tcl) on the flow's routed database may only size
+# cells up and reroute their nets
+[frozen]
+start = "build/flow/results/ihp-sg13g2/mtd_top/base/6_final.odb"
+keep = ["ports", "logic", "clock_tree", "outline"]
+reason = "the drive ECO gives drivers over their capacitance limit the next drive strength, and nothing else"
 
 # The kit's six extra DRC rule sets run on one core each, and two of them
 # were still running after two hours on this die (run signoff-1). They are

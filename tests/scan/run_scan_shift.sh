@@ -2,7 +2,7 @@
 # Scan shift simulation of the mtd_top netlist through all eight chains
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-netlist=${1:-${NETLIST:-$root/build/flow/results/ihp-sg13g2/mtd_top/base/6_final.v}}
+netlist=${1:-${NETLIST:-$root/build/flow/results/ihp-sg13g2/mtd_top/drive/6_final.v}}
 build=${BUILD:-$root/build/scan}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

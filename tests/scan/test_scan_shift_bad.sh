@@ -2,7 +2,7 @@
 # The scan shift check must fail on a copy of the netlist with one chain broken
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-netlist=${1:-${NETLIST:-$root/build/flow/results/ihp-sg13g2/mtd_top/base/6_final.v}}
+netlist=${1:-${NETLIST:-$root/build/flow/results/ihp-sg13g2/mtd_top/drive/6_final.v}}
 build=${BUILD:-$root/build/scan}/bad
 chain=3
 mkdir -p "$build"
