@@ -43,7 +43,7 @@ Two revisions of the block are delivered, because the top level's move of
 the ECC decoder to the east side still awaits the decoder team's approval.
 They differ only in where the decided-bit stream leaves and in the budgets
 of both streams. The base keeps every pin as described above. The late
-revision is an ECO on the routed base (``make late-change``, built in
+revision is an ECO on the base's final database (``make late-change``, built in
 ``build/late``), which moves ``m_axis_*`` to the middle of the east edge in
 the decoder's order, ``flow/pins/east.order``. The pins sit on Metal3, two
 tracks (0.84 um) apart, within the 40 um corridor between engine 1's sample
@@ -88,10 +88,14 @@ Chain 7 holds the ``reg_clk`` flops only.
 Views
 -----
 
-``make views`` writes the hand-off views of the base revision from its final
-database into the flow's results folder
-(``build/flow/results/ihp-sg13g2/mtd_top/base``), and ``make views-late``
-those of the late revision into ``build/late/results/ihp-sg13g2/mtd_top/late``.
+The base revision's final database is the result of the drive ECO
+(``make drive``) on the flow's routed database: each driver that sign-off's
+modes find over its capacitance limit at the slow corner gets the next
+drive strength, and only its nets are routed again. ``make views`` writes
+the hand-off views of the base revision from that database into the drive
+ECO's results folder (``build/flow/results/ihp-sg13g2/mtd_top/drive``), and
+``make views-late`` those of the late revision into
+``build/late/results/ihp-sg13g2/mtd_top/late``.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +105,7 @@ those of the late revision into ``build/late/results/ihp-sg13g2/mtd_top/late``.
      - Made by
    * - GDS
      - ``6_final.gds``
-     - the flow's final stage
+     - the drive ECO or the late change, streamed by the flow
    * - LEF abstract
      - ``mtd_top.lef``
      - ``write_abstract_lef``, without its TopMetal1 obstruction
@@ -110,7 +114,7 @@ those of the late revision into ``build/late/results/ihp-sg13g2/mtd_top/late``.
      - ``write_timing_model``, one session a corner
    * - Netlist
      - ``6_final.v``
-     - the flow's final stage
+     - the drive ECO or the late change
    * - SPEF
      - ``6_final_slow.spef``, ``6_final.spef`` (typical), ``6_final_fast.spef``
      - extraction of the final database
