@@ -106,7 +106,9 @@ steps:
 
 # Whole flow to GDS, sign-off and the project's own checks on the final layout
 # The base revision is the drive ECO's result (eco/drive.mk) on the flow's
-# routed database
+# routed database. Rules below name these files as prerequisites, so the
+# drive ECO's folder is defined first.
+include eco/drive.mk
 FINAL_RESULTS = $(DRIVE_RESULTS)
 FINAL_DB = $(FINAL_RESULTS)/6_final.odb
 FINAL_GDS = $(FINAL_RESULTS)/6_final.gds
@@ -337,8 +339,7 @@ test-views-compare: $(VIEWS_SDC) $(FINAL_RESULTS)/mtd_top_slow.lib
 	grep -q '^s_axis_tvalid  *setup rise .*FAIL$$' $(VIEWS_HOME)/compare_bad.log
 	echo "The comparison fails on the spoiled view, on s_axis_tvalid's setup alone, as it should"
 
-# The drive ECO and the late change, ECOs on the routed base
-include eco/drive.mk
+# The late change, an ECO on the base revision
 include eco/late_change.mk
 
 # Hand-off views of the late revision
