@@ -1769,3 +1769,63 @@ macros. Runs with a record have their own page.
      -
      -
      - SIGNOFF PARTIAL with ``electrical`` open: the row matches the miss
+   * - ``drive-rel7``
+     - 545bed7
+     - ``make drive`` on ``rel-7``'s final database (8 threads, 9 minutes)
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - :doc:`drive`; ``place40033`` and ``place40030`` to
+       ``sg13g2_buf_2``, one moved 3.78 um, 3 nets rerouted, no antenna
+       round; no pin over its capacitance limit after
+   * - ``late-drive``
+     - 545bed7
+     - ``make late-change`` on the drive ECO's result (4 threads, 31
+       minutes)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - :doc:`drive`; 71 added and 46 resized of 80,070 (0.146%), two
+       antenna rounds, 13 diodes; ``COMPARE PASS``
+   * - ``so-drive``, ``own-drive``
+     - 38c48e9
+     - base sign-off with ``--record`` (7 jobs, 21 minutes) and ``make
+       own-checks``
+     - +0.067
+     -
+     - +0.033
+     - 0
+     - 0
+     - 1.190
+     - :doc:`drive`; SIGNOFF PASS, 30 checks; ``frozen`` passes against
+       the flow's final database; worst shift capacitance 299.2 fF against
+       300; every own check passes
+   * - ``so-late-drive``, ``own-late-drive``
+     - 38c48e9
+     - late sign-off with ``--record`` (7 jobs, 20 minutes) and ``make
+       own-checks-late``
+     - +0.067
+     -
+     - +0.033
+     - 0
+     - 0
+     - 1.192
+     - :doc:`drive`; SIGNOFF PASS, 30 checks; ``changed_cells_pct`` 0.155
+   * - ``se-drive``
+     - 38c48e9
+     - OpenSTA on ``so-drive``'s database, extraction and shift constraints,
+       paths from ``scan_en``; the same on the flow's final database
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`drive`; ``scan_en`` setup +21.12 ns at slow (was +20.87),
+       hold +8.10 ns at fast on both

@@ -120,6 +120,12 @@ databases of both revisions, followed by a new sign-off. Until then the miss sta
 ``signoff/pending``. ``test_mode`` stays held by case analysis in both
 modes, as a static pin, and is not timed.
 
+The fix followed as a scripted stage on the flow's routed database, whose
+result both revisions now build on, and both pass sign-off at 38c48e9
+(:doc:`drive`). That record also gives the worst ``scan_en`` hold at fast,
++8.10 ns on the ``reg_clk`` flops; the +8.247 ns above is the ``clk``
+flops' figure.
+
 The own checks pass on both revisions (``own-rel7``, ``own-late-rel7``). The
 two runs first went side by side and shared the scan shift's build folder,
 so the late revision's scan shift failed on a half-written simulation file

@@ -14,11 +14,11 @@ mtd_top,power_mw,144.836
 mtd_top,setup_slack_ns,0.067319
 mtd_top,synth_cells,116935
 mtd_top,timed_endpoints,41862
-mtd_top,wire_length_um,4.65489e+06
+mtd_top,wire_length_um,4.6549e+06
 mtd_top-late,bench_decided_bits_per_cycle,4
 mtd_top-late,bench_skew_bits_per_cycle,3.59
 mtd_top-late,bench_skew_bound_bits_per_cycle,3.61
-mtd_top-late,cell_area_um2,1.19246e+06
+mtd_top-late,cell_area_um2,1.19245e+06
 mtd_top-late,changed_cells_pct,0.154936
 mtd_top-late,core_area_um2,4.66724e+06
 mtd_top-late,die_area_um2,4.7641e+06
@@ -27,8 +27,8 @@ mtd_top-late,exceptions,17
 mtd_top-late,hold_slack_ns,0.033484
 mtd_top-late,max_delays_ns,61
 mtd_top-late,period_ns,6.944
-mtd_top-late,power_mw,145.014
+mtd_top-late,power_mw,145.01
 mtd_top-late,setup_slack_ns,0.067319
 mtd_top-late,synth_cells,116935
 mtd_top-late,timed_endpoints,41862
-mtd_top-late,wire_length_um,4.71815e+06
+mtd_top-late,wire_length_um,4.71814e+06
