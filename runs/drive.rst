@@ -103,11 +103,15 @@ remove the row"); 38c48e9 removes the row.
      - 116.0 ps; 0.14%
      - 116.0 ps; 0.14%
 
-``scan_en`` in shift (run ``se-drive``: OpenSTA on sign-off's final
-database, extraction and shift constraints of ``so-drive``, with the
-clocks propagated as sign-off sets them, ``report_checks -from
-[get_ports scan_en]``; the same read of the flow's final database with the
-drive ECO's extraction of it gives the column before):
+``scan_en`` in shift (run ``se-drive``: ``flow/scripts/port_paths.tcl``,
+OpenSTA on sign-off's final database, extraction and shift constraints of
+``so-drive`` with propagated clocks, the worst paths from ``scan_en`` by
+path group; the same read of the flow's final database with the drive
+ECO's extraction of it gives the column before, from an uncommitted
+earlier form of the script that read sign-off's copies of the SRAM views
+and otherwise the same commands; the committed script read the same figures
+again on the drive ECO's result). The script stops with an error on a port
+that the design does not have.
 
 .. list-table::
    :header-rows: 1
@@ -161,3 +165,8 @@ Hand-off views
 the SPEF files and the mode SDC files are written into the drive ECO's
 results folder, and every port arc of the slow Liberty view lies within
 0.4 ps of flat timing (``VIEWS COMPARE PASS``, tolerance 20 ps).
+
+``make views-late views-compare-late`` at 43a6f52 on the late revision
+(``views-late-drive``): the same views into the late change's results
+folder, every slow port arc within 2.2 ps of flat timing (``VIEWS COMPARE
+PASS``).

@@ -1829,3 +1829,28 @@ macros. Runs with a record have their own page.
      -
      - :doc:`drive`; ``scan_en`` setup +21.12 ns at slow (was +20.87),
        hold +8.10 ns at fast on both
+   * - ``views-drive``, ``views-late-drive``
+     - 43a6f52
+     - ``make views views-compare`` and ``make views-late
+       views-compare-late`` on the drive ECO's result and the late change on
+       it
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`drive`; every slow Liberty arc within 0.4 ps (base) and 2.2 ps
+       (late) of flat timing
+   * - ``ci-02f927a``
+     - 02f927a
+     - ``.ci/run`` on a clean clone with an empty HOME, with the late
+       revision's views built beside it
+     -
+     -
+     -
+     -
+     -
+     -
+     - passes in 15.7 minutes; the early run passes with the ``[frozen]``
+       section whose start database a clean clone does not have

@@ -167,7 +167,7 @@ also report reads the same in them, to the digits given.
 | Core clock, setup | 6.944 ns at every corner | WNS +0.067 ns at slow (func), +2.273 at typical | met | `rel-6` (75fc142) |
 | Hold | not negative | +0.033 ns at fast, +0.078 at slow, +0.073 at typical | met | `rel-6` (75fc142) |
 | Shift mode, setup | 40 ns | +0.854 ns at slow | met | `so-drive` (38c48e9) |
-| Shift mode, `scan_en` | 28 ns of the 40 ns tester cycle, on both clocks | setup +21.12 ns at slow under the 40 ns bound into `clk` flops and +21.48 within `clk` (SCE of engine 0's traceback `bank_capture[26]` and `[28]`); hold +8.10 ns at fast (`reg_clk` flops) | met | `so-drive` (38c48e9), read in `se-drive` |
+| Shift mode, `scan_en` | 28 ns of the 40 ns tester cycle, on both clocks | setup +21.12 ns at slow under the 40 ns bound into `clk` flops and +21.48 within `clk` (SCE of engine 0's traceback `bank_capture[26]` and `[28]`); hold +8.10 ns at fast (`reg_clk` flops) | met | `so-drive` (38c48e9), read by `flow/scripts/port_paths.tcl` in `se-drive` |
 | `test_mode` | static through a test | held by case analysis in both modes, not timed | not timed | |
 | Antennas | no violation | none | met | `rel-6` (75fc142) |
 | LVS | clean | clean, 12 of 12 items | met | `rel-6` (75fc142) |
@@ -221,8 +221,8 @@ at every corner, the electrical limits, clock slew, antennas, DRC, LVS, IR drop 
 equivalence, and the release bars; every check of the sign-off on both
 revisions at 38c48e9, with `scan_en` timed in shift, on the drive ECO's
 result and the late change on it (`so-drive`, `so-late-drive`); one `make
-signoff` end to end at one commit (`rel-6`); the hand-off views (`views-rel6` and `views-late-rel6`,
-`doc/integration.rst`); a GDS with nothing on TopMetal2, and the project's
+signoff` end to end at one commit (`rel-6`); the hand-off views of both revisions on the drive ECO's result
+(`views-drive` and `views-late-drive`, `doc/integration.rst`); a GDS with nothing on TopMetal2, and the project's
 own scan shift, four-state reset, floorplan and comparison checks, each
 seen to fail on a bad input, and its clock report, which failed on
 release 1.1's database (`rel-5`).
@@ -303,6 +303,7 @@ Yosys with `read_slang`, Verilator, KLayout, and Python 3 with pytest.
 | `make picture` | the layout picture above |
 | `make area-report` | standard-cell area by kind of cell (scan flops, ties, clock tree, repair, hold, diodes and the rest) at each stage |
 | `openroad flow/scripts/acs_slack.tcl` | the worst setup slack into each engine's ACS registers at slow from given parasitics (`ACS_DB`, `ACS_SPEF`, `SRAM_LIB_DIR`), as used in run `acs-12` |
+| `openroad flow/scripts/port_paths.tcl` | the worst setup and hold paths from one input port (`scan_en` by default) at one corner, by path group, from given parasitics (`PORT_DB`, `PORT_CORNER`, `PORT_SPEF`, `PORT_OUT`), as used in run `se-drive` |
 | `openroad flow/scripts/correlate.tcl` | the worst setup and hold slack and the clock slew of a database at one corner from given parasitics (`CORR_DB`, `CORR_CORNER`, `CORR_SPEF`, `CORR_OUT`), as used in run `corr-1` |
 
 `build/` is a link to a folder outside the checkout and is never committed.
