@@ -7,9 +7,26 @@ DRIVE_BASE_DB ?= $(RESULTS)/6_final.odb
 DRIVE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/mtd_top/drive
 DRIVE_ORFS = $(ORFS) FLOW_VARIANT=drive SRAM_LIB_DIR=$(SRAM_LIB_DIR)
 
-.PHONY: drive
+.PHONY: drive test-drive-check
 
 drive: sram-libs
 	$(call logged,DRIVE_BASE_DB=$(DRIVE_BASE_DB) $(DRIVE_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/drive.tcl RUN_LOG_NAME_STEM=drive,drive)
 	$(call logged,$(DRIVE_ORFS) do-gds,drive-gds)
 	cat $(WORK_HOME)/reports/ihp-sg13g2/mtd_top/drive/drive.rpt
+
+# The stage's capacitance check on the flow's database, where it must list
+# the pins that the stage sizes (run the stage first, for its extraction of
+# that database)
+DRIVE_CHECK_BAD = $(DRIVE_RESULTS)/check_bad_shift.txt
+
+test-drive-check:
+	rm -f $(DRIVE_CHECK_BAD)
+	$(call logged,CAP_DB=$(DRIVE_BASE_DB) CAP_SPEF=$(DRIVE_RESULTS)/drive_base_slow.spef \
+	  CAP_SDC=$(CURDIR)/constraints/shift.sdc CAP_OUT=$(DRIVE_CHECK_BAD) \
+	  $(DRIVE_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/capacitance.tcl RUN_LOG_NAME_STEM=drive_check_bad,drive-check-bad)
+	cat $(DRIVE_CHECK_BAD)
+	if [ -s $(DRIVE_CHECK_BAD) ]; then \
+	  echo "The capacitance check lists $$(wc -l < $(DRIVE_CHECK_BAD)) pins over their limit on the flow's database, as it should"; \
+	else \
+	  echo "FAIL: the capacitance check lists no pin on the flow's database"; exit 1; \
+	fi
