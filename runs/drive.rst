@@ -17,6 +17,14 @@ back, and the result is extracted and checked once more. The stage stops
 with an error if a pin is still over its limit, or if a driver over its
 limit is not a buffer or an inverter with a larger size.
 
+The check has been seen to catch a bad input twice. Its first form passed its
+arguments wrongly, and the parser stopped on the report's error line
+(``unparsed line '[ERROR STA-0521] positional arguments not supported.'``)
+instead of reading it as a clean design. ``make test-drive-check`` at
+479b442 runs it on the flow's database before the ECO, where it lists
+``place40033/X`` at 312.17 fF and ``place40030/X`` at 305.06 fF against 300
+in shift (run ``drive-check-bad``).
+
 Its result is the base revision: sign-off, the own checks, the hand-off
 views and the late change read it from
 ``build/flow/results/ihp-sg13g2/mtd_top/drive``, and ``make signoff`` runs
@@ -51,6 +59,15 @@ ended its first pass with 14 markers and its fourth with none. The worst
 capacitance left in both modes is engine 1's reversal ``word[6]`` flop at
 299.23 fF against 300, which the stage leaves, since it is under the limit
 and a flop is not its to size.
+
+Run ``drive-repeat``: ``make drive`` again at 479b442 (the stage's scripts
+unchanged since 545bed7) on the same database into an empty work folder,
+8 threads, with a test run of 40 seconds beside it. Its final database,
+DEF and netlist are byte for byte those of ``drive-rel7`` (``6_final.odb``
+SHA-1 bdea0827). The two GDS files differ in 1,902 bytes, the first of
+them in the library header's date; they were not compared shape by shape.
+The late change's final database on the drive ECO's result is 18236cea
+(``late-drive``).
 
 Run ``late-drive``
 ------------------

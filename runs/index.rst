@@ -1854,3 +1854,26 @@ macros. Runs with a record have their own page.
      -
      - passes in 15.7 minutes; the early run passes with the ``[frozen]``
        section whose start database a clean clone does not have
+   * - ``drive-check-bad``
+     - 479b442
+     - ``make test-drive-check`` on ``rel-7``'s final database
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`drive`; the capacitance check lists the two ``scan_en``
+       buffers, as it must
+   * - ``drive-repeat``
+     - 479b442
+     - ``make drive`` again on ``rel-7``'s final database, into an empty
+       work folder (8 threads)
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - :doc:`drive`; final database, DEF and netlist byte for byte those of
+       ``drive-rel7`` (SHA-1 bdea0827)

@@ -299,7 +299,7 @@ Yosys with `read_slang`, Verilator, KLayout, and Python 3 with pytest.
 | `make own-checks-late` | the project's checks on the late revision, with the floorplan check patched for the stream on the east edge and the comparison with the base |
 | `make views`, `make views-compare` | the hand-off views of the base (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode), and the slow Liberty view's port arcs held against flat timing |
 | `make views-late`, `make views-compare-late` | the same for the late revision, with its own budgets in the SDC |
-| `make test-scan-shift`, `make test-reset-x`, `make test-check-topmetal2`, `make test-check-floorplan`, `make test-late-compare`, `make test-views-compare` | each of those checks on a spoiled input, where it must fail |
+| `make test-scan-shift`, `make test-reset-x`, `make test-check-topmetal2`, `make test-check-floorplan`, `make test-late-compare`, `make test-views-compare`, `make test-drive-check` | each of those checks on a spoiled input, where it must fail (for the drive ECO's capacitance check, the flow's database before the ECO, where it must list the two pins) |
 | `make picture` | the layout picture above |
 | `make area-report` | standard-cell area by kind of cell (scan flops, ties, clock tree, repair, hold, diodes and the rest) at each stage |
 | `openroad flow/scripts/acs_slack.tcl` | the worst setup slack into each engine's ACS registers at slow from given parasitics (`ACS_DB`, `ACS_SPEF`, `SRAM_LIB_DIR`), as used in run `acs-12` |
