@@ -91,7 +91,7 @@ Views
 The base revision's final database is the result of the drive ECO
 (``make drive``) on the flow's routed database: each driver that sign-off's
 modes find over its capacitance limit at the slow corner gets the next
-drive strength, and only its nets are routed again. ``make views`` writes
+drive strength, and only its nets lose their wires and are routed again. ``make views`` writes
 the hand-off views of the base revision from that database into the drive
 ECO's results folder (``build/flow/results/ihp-sg13g2/mtd_top/drive``), and
 ``make views-late`` those of the late revision into

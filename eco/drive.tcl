@@ -1,6 +1,7 @@
 # Drive ECO on the routed base: each driver that sign-off's modes find over
 # its capacitance limit at the slow corner gets the next drive strength of
-# its cell, and only its nets are routed again
+# its cell, and only its nets lose their wires and are routed again (the
+# detailed router may still move a neighbouring wire)
 # The shift mode times scan_en, and two sg13g2_buf_1 of its tree drove over
 # their 300 fF at slow with maximum RC (312.2 and 305.1 fF, runs so-rel7 and
 # so-late-rel7). The flow's design repair had judged those nets from its

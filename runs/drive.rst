@@ -60,6 +60,14 @@ capacitance left in both modes is engine 1's reversal ``word[6]`` flop at
 299.23 fF against 300, which the stage leaves, since it is under the limit
 and a flop is not its to size.
 
+Sign-off's ``frozen`` check counts 4 nets rerouted, one more than the
+stage unwired. Comparing the nets of its start and final DEF files, the
+fourth is the clock leaf net ``clknet_leaf_474_clk_regs``: the detailed
+router moved about 26 um of its Metal2 wire near x 808 um, beside the
+moved buffer, to Metal3 and Metal4. Its cells, places and sinks are
+unchanged (``clock_tree`` passes), and the clock slew and the own clock
+report read as before, to the digits given.
+
 Run ``drive-repeat``: ``make drive`` again at 479b442 (the stage's scripts
 unchanged since 545bed7) on the same database into an empty work folder,
 8 threads, with a test run of 40 seconds beside it. Its final database,
