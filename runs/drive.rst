@@ -166,6 +166,12 @@ the worst before; the traceback's capture register now has the worst.
 the ``clk`` flops' figure; the ``reg_clk`` flops have +8.10 ns on both
 databases, and that is the worst ``scan_en`` hold.
 
+Runs ``so-head`` and ``so-late-head``: both sign-offs again with
+``--record`` at 05f8456, after the Makefile, the test target, the
+measurement script and the records had landed, side by side with 7 jobs
+each. Both end with SIGNOFF PASS and 30 checks passing (23 and 22 minutes),
+and ``runs/signoff.csv`` is unchanged by them.
+
 Own checks
 ----------
 

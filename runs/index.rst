@@ -1877,3 +1877,14 @@ macros. Runs with a record have their own page.
      -
      - :doc:`drive`; final database, DEF and netlist byte for byte those of
        ``drive-rel7`` (SHA-1 bdea0827)
+   * - ``so-head``, ``so-late-head``
+     - 05f8456
+     - both sign-offs again with ``--record`` (7 jobs each, side by side)
+     - +0.067
+     -
+     - +0.033
+     - 0
+     - 0
+     - 1.190
+     - :doc:`drive`; SIGNOFF PASS, 30 checks each; ``runs/signoff.csv``
+       unchanged

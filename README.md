@@ -49,7 +49,11 @@ failing test. Three changes have been made since:
   mm2.
 
 Both revisions are signed off at 38c48e9 (runs `so-drive` and
-`so-late-drive`). From 50792b2 the shift mode times `scan_en`, which
+`so-late-drive`) and again at 05f8456 (`so-head` and `so-late-head`:
+SIGNOFF PASS with 30 checks each, 23 and 22 minutes side by side, and every
+recorded figure the same). The commits after 05f8456 change comments,
+documents and records only. The figures of this README come from the runs
+that each row names, at the commits given there. From 50792b2 the shift mode times `scan_en`, which
 switches between shift and capture on every pattern, with the tester's
 budget on both clocks, where case analysis had held it at 1
 (`doc/constraints.rst`). Two buffers of its tree, no longer constant nets
