@@ -1888,3 +1888,14 @@ macros. Runs with a record have their own page.
      - 1.190
      - :doc:`drive`; SIGNOFF PASS, 30 checks each; ``runs/signoff.csv``
        unchanged
+   * - ``ci-85a19c6``
+     - 85a19c6
+     - ``.ci/run`` on a clean clone with an empty HOME, the machine to
+       itself
+     -
+     -
+     -
+     -
+     -
+     -
+     - passes in 11.5 minutes
