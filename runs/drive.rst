@@ -33,6 +33,12 @@ with the flow's final database under ``[frozen]`` (ports, logic, clock tree
 and outline). The late change's antenna rounds moved into
 ``eco/antenna.tcl``, which both ECOs use.
 
+Limits of the stage: it reads capacitance alone, at the slow corner alone
+(where both misses were, and where sign-off's limits are lowest against the
+largest wire capacitance), and it sizes buffers and inverters only. Slew and
+fanout at any corner, and capacitance at typical and fast, are left to
+sign-off. A flop over its limit stops the stage rather than being mended.
+
 Run ``drive-rel7``
 ------------------
 
