@@ -34,8 +34,9 @@ and outline). The late change's antenna rounds moved into
 ``eco/antenna.tcl``, which both ECOs use.
 
 Limits of the stage: it reads capacitance alone, at the slow corner alone
-(where both misses were, and where sign-off's limits are lowest against the
-largest wire capacitance), and it sizes buffers and inverters only. Slew and
+(where both misses were, and where the wires are extracted at maximum
+RC; sign-off's typical run read the worst pin at 269.2 fF against the same
+300 fF), and it sizes buffers and inverters only. Slew and
 fanout at any corner, and capacitance at typical and fast, are left to
 sign-off. A flop over its limit stops the stage rather than being mended.
 
