@@ -239,6 +239,12 @@ stages also ran faster in `rel-7`.
 Open:
 
 - `test_mode` is not timed in any mode (static, held by case analysis).
+- The drive ECO reads capacitance alone, at the slow corner alone, and
+  sizes only buffers and inverters; a flop over its limit stops it. The
+  worst capacitance left, engine 1's reversal `word[6]` flop at 299.2 fF
+  against 300, is a near miss in both modes.
+- `make area-report` reads the flow's final database for its `6_final`
+  stage, not the drive ECO's result, which has two buffers one size larger.
 - The late change used all three of its antenna rounds in `rel-6`, as in
   `late-16` on the same base: 11 nets over the rule after its first route,
   then 2, 1 and none. On the drive ECO's result it used two (`late-drive`). They are long nets, about 800 um, from repair
