@@ -15,14 +15,11 @@ file mkdir $results $reports
 set report [open $reports/drive.rpt w]
 fconfigure $report -buffering line
 
-# Extraction and the capacitance check of each mode, each a process of its
-# own: the extraction rewrites the wires that it reads (see eco_extract.tcl)
-proc drive_extract {odb spef} {
-    set ::env(ECO_EXTRACT_DB) $odb
-    set ::env(ECO_EXTRACT_SPEF) $spef
-    exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::project_home/flow/scripts/eco_extract.tcl \
-        >@ stdout 2>@ stderr
-}
+source $::project_home/flow/scripts/reroute.tcl
+source $::project_home/eco/eco_route.tcl
+
+# The capacitance check of each mode, each a process of its own, since one
+# session holds one set of constraints
 proc drive_over {odb spef stem} {
     set over {}
     foreach mode {func shift} {
@@ -43,7 +40,7 @@ proc drive_over {odb spef stem} {
     return $over
 }
 
-drive_extract $::env(DRIVE_BASE_DB) $results/drive_base.spef
+eco_extract_copies $::env(DRIVE_BASE_DB) $results/drive_base.spef
 puts $report "base: drivers over their capacitance limit at slow (maximum RC)"
 set over [drive_over $::env(DRIVE_BASE_DB) $results/drive_base_slow.spef $reports/drive_base]
 
@@ -57,8 +54,6 @@ foreach corner {slow fast} {
 read_db $::env(DRIVE_BASE_DB)
 source $::env(FLOW_HOME)/scripts/util.tcl
 source $::env(FLOW_HOME)/scripts/deleteRoutingObstructions.tcl
-source $::project_home/flow/scripts/reroute.tcl
-source $::project_home/eco/antenna.tcl
 source $::project_home/flow/scripts/stack.tcl
 set block [ord::get_db_block]
 
@@ -101,14 +96,7 @@ if {![dict size $sized]} {
 
     # Only the resized cells move: every other cell is held until the fill
     # is back
-    set held {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $sized [$inst getName]]} continue
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus FIRM
-            lappend held $inst
-        }
-    }
+    set held [eco_hold_others $sized]
     set before {}
     dict for {name entry} $sized { dict set before $name [[lindex $entry 0] getLocation] }
     detailed_placement
@@ -122,51 +110,21 @@ if {![dict size $sized]} {
 
     # Routing, as in the late change: a global route for the guides, then
     # the touched nets lose their wires and are routed again
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-    source $::project_home/flow/scripts/route_adjust.tcl
-    global_route -congestion_iterations 30 -allow_congestion \
-        -congestion_report_file $reports/drive_congestion.rpt
-    global_route -start_incremental
-    mark_for_reroute $touched
-    set rewired 0
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rewired
-        }
-    }
-    global_route -end_incremental -congestion_report_file $reports/drive_congestion_incremental.rpt
+    set rewired [eco_global_reroute $touched $reports/drive]
     puts $report "routing: [dict size $touched] nets touched ([join [dict keys $touched] {, }]), $rewired lost their wires"
-    set route_args [list -output_drc $reports/drive_drc.rpt -verbose 1 \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-    detailed_route {*}$route_args
-    lassign [antenna_rounds drive_antenna $reports/drive_antennas $route_args] rounds diodes failing
+    lassign [eco_detailed_route $reports/drive drive_antenna] rounds diodes failing
     puts $report "routing: $rounds antenna rounds, $diodes diodes, $failing nets over the antenna rule"
-    check_antennas -report_file $reports/drive_antennas.log
-    if {![design_is_routed -verbose]} {
-        write_db $results/drive_failed.odb
-        error "the drive ECO left unrouted nets"
-    }
-
-    # Fill
-    foreach inst $held { $inst setPlacementStatus PLACED }
-    filler_placement $::env(FILL_CELLS)
-    check_placement
-    global_connect
+    eco_fill $held
 }
 
 # Views
 # The flow's constraints go with the database, as from the base
-write_db $results/6_final.odb
-write_verilog $results/6_final.v -remove_cells [find_physical_only_masters]
 file copy -force [file rootname $::env(DRIVE_BASE_DB)].sdc $results/6_final.sdc
-deleteRoutingObstructions
-write_def $results/6_final.def
+eco_write_final $results
 
 # The result's extraction, as the late change and the hand-off views read
 # it, and the check again
-drive_extract $results/6_final.odb $results/6_final.spef
+eco_extract_copies $results/6_final.odb $results/6_final.spef
 puts $report "result: drivers over their capacitance limit at slow (maximum RC)"
 set left [drive_over $results/6_final.odb $results/6_final_slow.spef $reports/drive_result]
 puts $report "drive: [dict size $sized] drivers sized, [dict size $left] pins over their limit after"

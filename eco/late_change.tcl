@@ -17,7 +17,7 @@ source $::env(FLOW_HOME)/scripts/util.tcl
 source $::env(FLOW_HOME)/scripts/deleteRoutingObstructions.tcl
 source $::project_home/eco/corridor.tcl
 source $::project_home/flow/scripts/reroute.tcl
-source $::project_home/eco/antenna.tcl
+source $::project_home/eco/eco_route.tcl
 set block [ord::get_db_block]
 
 # Fill goes, so that the new cells and antenna diodes find room, and comes
@@ -109,14 +109,7 @@ foreach inst [$block getInsts] {
 # Legalize the changed cells alone
 # Every other cell is held in place until the fill is back, so that neither
 # this legalization nor the one behind the antenna repair can move it.
-set held {}
-foreach inst [$block getInsts] {
-    if {[dict exists $changed_names [$inst getName]]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus FIRM
-        lappend held $inst
-    }
-}
+set held [eco_hold_others $changed_names]
 detailed_placement
 check_placement
 
@@ -183,60 +176,26 @@ foreach bterm [$block getBTerms] {
 # As in the base's ECO stage: one global route for the guides of the new
 # nets, then the touched nets, marked by taking a pin off and putting it
 # back, lose their wires and are routed again.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-source $::project_home/flow/scripts/route_adjust.tcl
-global_route -congestion_iterations 30 -allow_congestion \
-    -congestion_report_file $reports/late_congestion.rpt
-global_route -start_incremental
-mark_for_reroute $touched
-set rewired 0
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rewired
-    }
-}
-global_route -end_incremental -congestion_report_file $reports/late_congestion_incremental.rpt
+set rewired [eco_global_reroute $touched $reports/late]
 puts $report "routing: [dict size $touched] nets touched, $rewired lost their wires"
 
-set route_args [list -output_drc $reports/late_drc.rpt -verbose 1 \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-detailed_route {*}$route_args
-
-# Antenna repair of every net over the rule
-lassign [antenna_rounds late_antenna $reports/late_antennas $route_args] antenna_rounds diodes failing
+# Detailed route and antenna repair of every net over the rule
+lassign [eco_detailed_route $reports/late late_antenna] antenna_rounds diodes failing
 puts $report "routing: $antenna_rounds antenna rounds, $diodes diodes, $failing nets over the antenna rule"
-check_antennas -report_file $reports/late_antennas.log
-if {![design_is_routed -verbose]} {
-    write_db $results/late_failed.odb
-    error "the late change left unrouted nets"
-}
 
-# Fill
-foreach inst $held { $inst setPlacementStatus PLACED }
-filler_placement $::env(FILL_CELLS)
-check_placement
-
-# Supply pins of the new cells
-global_connect
+# Fill, and the supply pins of the new cells
+eco_fill $held
 
 # Views
-write_db $results/6_final.odb
-write_verilog $results/6_final.v -remove_cells [find_physical_only_masters]
 write_sdc -no_timestamp $results/6_final.sdc
-deleteRoutingObstructions
-write_def $results/6_final.def
+eco_write_final $results
 
 # Timing on extracted parasitics
 # The base's extraction script scales each corner's copy as sign-off reads
 # it. The port budgets keep the reference register that was chosen from the
 # estimates, so these figures can differ from sign-off's by that register's
 # distance from the extracted mean.
-set ::env(ECO_EXTRACT_DB) $results/6_final.odb
-set ::env(ECO_EXTRACT_SPEF) $results/6_final.spef
-exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::project_home/flow/scripts/eco_extract.tcl \
-    >@ stdout 2>@ stderr
+eco_extract_copies $results/6_final.odb $results/6_final.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $results/6_final_$corner.spef
 }
