@@ -25,6 +25,10 @@ instead of reading it as a clean design. ``make test-drive-check`` at
 ``place40033/X`` at 312.17 fF and ``place40030/X`` at 305.06 fF against 300
 in shift (run ``drive-check-bad``).
 
+A run with ``--early`` from a checkout without the flow's final database
+(``early-frozen``) passes, so the base configuration's new ``[frozen]``
+section, whose start is that database, does not stop CI's early run.
+
 Its result is the base revision: sign-off, the own checks, the hand-off
 views and the late change read it from
 ``build/flow/results/ihp-sg13g2/mtd_top/drive``, and ``make signoff`` runs
@@ -198,7 +202,10 @@ check and the comparison with the drive ECO's result (``COMPARE PASS``).
 Hand-off views
 --------------
 
-``make views views-compare`` at 43a6f52 on the drive ECO's result
+A first ``make views`` at 38c48e9 (``views-0``) stopped at once: make
+looked for ``/6_final.odb``, because the drive ECO's folder was defined in
+a makefile included after the rules that name its files as prerequisites.
+43a6f52 includes it first. ``make views views-compare`` at 43a6f52 on the drive ECO's result
 (``views-drive``): the Liberty views at three corners, the LEF abstract,
 the SPEF files and the mode SDC files are written into the drive ECO's
 results folder, and every port arc of the slow Liberty view lies within

@@ -1899,3 +1899,60 @@ macros. Runs with a record have their own page.
      -
      -
      - passes in 11.5 minutes
+   * - ``drive-0``
+     - (uncommitted form of 545bed7)
+     - ``make drive`` on ``rel-7``'s final database, first form
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`drive`; failed: the capacitance check stopped on an unparsed
+       report line (its arguments were passed wrongly), before any change
+   * - ``early-frozen``
+     - (uncommitted form of 545bed7)
+     - ``signoff run --early`` on ``rel-7``'s placed database from a checkout
+       without the flow's final database, with the new ``[frozen]`` section
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`drive`; SIGNOFF PARTIAL, ``constrained``, ``sdc`` and
+       ``exceptions`` pass: the section does not stop a run without its
+       start database
+   * - ``so-drive-0``
+     - 545bed7
+     - base sign-off with ``--record``, stopped after ``electrical``
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`drive`; ``electrical`` failed only on the pending row, which
+       matched nothing; 38c48e9 removes the row
+   * - ``views-0``
+     - 38c48e9
+     - ``make views views-compare`` on the drive ECO's result
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`drive`; failed at once: make looked for ``/6_final.odb``, since
+       the drive folder was defined after the rules that name it; 43a6f52
+       moves the definition
+   * - ``picture-drive``
+     - 43a6f52
+     - ``make picture`` on both revisions' final databases
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``doc/images/layout.png`` and ``layout_late.png``

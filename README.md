@@ -194,8 +194,9 @@ as in the base's table.
 | Equivalence to the frozen RTL | proved | 6 of 6 items | met | `rel-6` (75fc142) |
 | Clock tree (own check) | as the base | SRAM lead 0.402 to 0.657 ns at slow; stream flops 0.106 ns (slow), 0.069 (typical) and 0.039 (fast) before the mean | met | `own-late-drive` (38c48e9) |
 
-Worst setup path of the release base at the slow corner in `func` (excerpt
-of sign-off's `setup.rpt`, clock tree and most of the logic left out;
+Worst setup path of the base at the slow corner in `func` (excerpt of
+sign-off's `setup.rpt` in `so-head` at 05f8456, whose lines below are
+those of `rel-6`; clock tree and most of the logic left out;
 columns fanout, load in fF, slew, delay and arrival in ns):
 
 ```
