@@ -1956,3 +1956,14 @@ macros. Runs with a record have their own page.
      -
      -
      - ``doc/images/layout.png`` and ``layout_late.png``
+   * - ``ci-b8137d2``
+     - b8137d2
+     - ``.ci/run`` on a clean clone with an empty HOME, on a new machine,
+       beside the synthesis and placement of ``rel-8``
+     -
+     -
+     -
+     -
+     -
+     -
+     - passes in 10.6 minutes

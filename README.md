@@ -232,8 +232,8 @@ own scan shift, four-state reset, floorplan and comparison checks, each
 seen to fail on a bad input, and its clock report, which failed on
 release 1.1's database (`rel-5`).
 
-`make ci` passes on a clean clone with an empty HOME at 85a19c6 in 11.5
-minutes with the machine to itself (`ci-85a19c6`), within the aim of 20.
+`make ci` passes on a clean clone with an empty HOME at b8137d2 in 10.6
+minutes beside the first stages of a flow run (`ci-b8137d2`), and at 85a19c6 in 11.5 with the machine to itself (`ci-85a19c6`), within the aim of 20.
 At 9d75de6 it took 22.7, also with the machine to itself; the flow's
 stages also ran faster in `rel-7`.
 
