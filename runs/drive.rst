@@ -215,3 +215,46 @@ results folder, and every port arc of the slow Liberty view lies within
 (``views-late-drive``): the same views into the late change's results
 folder, every slow port arc within 2.2 ps of flat timing (``VIEWS COMPARE
 PASS``).
+
+Run ``rel-8``
+-------------
+
+``make signoff`` at b8137d2 on a new machine, in a fresh clone with an
+empty ``build/`` folder, 8 threads (the late change at 4); a CI run
+(``ci-b8137d2``) shared the machine for the first 11 minutes. It ends with
+exit 0 after 2 h 43 min, within the aim of 4 hours:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - ``make finish``
+     - 1 h 46 min
+     - ``5_2_route.odb`` b31b97da and ``6_final.odb`` 96764a33, byte for
+       byte those of ``rel-6`` and ``rel-7``
+   * - ``make drive``
+     - 7 min
+     - ``6_final.odb`` bdea0827, byte for byte that of ``drive-rel7``
+   * - ``make late-change``, beside the base's sign-off and own checks
+     - 26 min to the comparison
+     - ``6_final.odb`` 18236cea, byte for byte that of ``late-drive``;
+       71 added and 46 resized of 80,070 (0.146%), ``COMPARE PASS``
+   * - Base sign-off with ``--record``, 7 jobs
+     - 17 min
+     - SIGNOFF PASS, 30 checks
+   * - Late sign-off with ``--record``, 7 jobs
+     - 17 min
+     - SIGNOFF PASS, 30 checks
+   * - ``make own-checks``, ``make own-checks-late``
+     - 6 and 7 min
+     - pass on both revisions
+
+Neither record run changed ``runs/signoff.csv``. The drive ECO and the late
+change ran the ECO stages' shared routing code of 1aa569e, which replaced
+each stage's own copy: their databases equal those of the runs before it,
+so the change left the result as it was. The drive ECO's lookup of the
+next drive strength still repeats that of ``eco_corridor_drivers`` in the
+flow's ECO stage (``flow/scripts/eco.tcl``); it is left there, so that the
+flow's stage inputs do not change after its runs.

@@ -1967,3 +1967,18 @@ macros. Runs with a record have their own page.
      -
      -
      - passes in 10.6 minutes
+   * - ``rel-8``
+     - b8137d2
+     - ``make signoff`` in a fresh clone on a new machine, 8 threads (the
+       late change at 4), beside ``ci-b8137d2`` for 11 minutes: 2 h 43 min
+       in all, GDS after 1 h 46 min, drive ECO 7 min, late change 26 min,
+       sign-offs 17 min each
+     -
+     -
+     -
+     - 0
+     - 0
+     - 1.190
+     - :doc:`drive`; every final database byte for byte as before
+       (96764a33, bdea0827, 18236cea); SIGNOFF PASS on both revisions,
+       ``runs/signoff.csv`` unchanged

@@ -51,8 +51,10 @@ failing test. Three changes have been made since:
 Both revisions are signed off at 38c48e9 (runs `so-drive` and
 `so-late-drive`) and again at 05f8456 (`so-head` and `so-late-head`:
 SIGNOFF PASS with 30 checks each, 23 and 22 minutes side by side, and every
-recorded figure the same). The commits after 05f8456 change comments,
-documents and records only. The figures of this README come from the runs
+recorded figure the same), and once more at b8137d2 by a whole `make
+signoff` on a new machine (`rel-8`, below). The commits after 05f8456
+change the ECO stages' shared code (1aa569e, which `rel-8` ran),
+comments, documents and records only. The figures of this README come from the runs
 that each row names, at the commits given there. From 50792b2 the shift mode times `scan_en`, which
 switches between shift and capture on every pattern, with the tester's
 budget on both clocks, where case analysis had held it at 1
@@ -62,6 +64,17 @@ in shift, then drove more than their capacitance limit in both revisions
 a scripted stage on the flow's routed database, sized them up, and its
 result is now the base revision (`runs/drive.rst`).
 
+- `rel-8` ran `make signoff` end to end at b8137d2 on a new machine, in a
+  fresh clone with an empty `build/` folder, at 8 threads (the late change
+  at 4), with the first 11 minutes beside a CI run: 2 h 43 min, within the aim of 4 hours, exit 0.
+  The GDS came after 1 h 46 min, with the routed and final databases byte
+  for byte those of `rel-6` and `rel-7`; the drive ECO took 7 minutes and
+  its final database is byte for byte that of `drive-rel7` (SHA-1
+  bdea0827); the late change took 26 minutes and its final database is
+  byte for byte that of `late-drive` (SHA-1 18236cea). Both sign-offs with
+  `--record` end with SIGNOFF PASS and 30 checks passing (17 minutes
+  each) and leave `runs/signoff.csv` unchanged, and the own checks pass on
+  both revisions (`runs/drive.rst`).
 - `rel-7` rebuilt the flow with `make finish` at a39604e, in a fresh clone
   with an empty `build/` folder, at 8 threads and with the machine to
   itself: the GDS after 1 h 55 min. Its routed and final databases are
@@ -226,7 +239,7 @@ at every corner, the electrical limits, clock slew, antennas, DRC, LVS, IR drop 
 equivalence, and the release bars; every check of the sign-off on both
 revisions at 38c48e9, with `scan_en` timed in shift, on the drive ECO's
 result and the late change on it (`so-drive`, `so-late-drive`); one `make
-signoff` end to end at one commit (`rel-6`); the hand-off views of both revisions on the drive ECO's result
+signoff` end to end at one commit (`rel-6`, and `rel-8` on the drive ECO's result); the hand-off views of both revisions on the drive ECO's result
 (`views-drive` and `views-late-drive`, `doc/integration.rst`); a GDS with nothing on TopMetal2, and the project's
 own scan shift, four-state reset, floorplan and comparison checks, each
 seen to fail on a bad input, and its clock report, which failed on
@@ -254,16 +267,6 @@ Open:
   them; each round's diodes clear the nets named, and the router then
   takes up another of the same kind. On a base that differs the change
   may have no round to spare.
-- `make signoff` took 6 h 0 min in `rel-6` (beside a CI run, the release
-  bars, the hand-off views and the pictures), against the aim of 4 hours
-  at 8 threads. The GDS comes after 3 h 17 min, and the late change (95
-  minutes at 4 threads, three antenna rounds) and the late sign-off (52
-  minutes) then run one after the other (row `signoff-time` in
-  `signoff/pending`). In `rel-7`, with the machine to itself, the GDS came
-  after 1 h 55 min and the late change took 44 minutes, and the two
-  sign-offs took 19 and 20 minutes side by side. The drive ECO, which
-  `make signoff` now runs after the flow, took 9 minutes (`drive-rel7`).
-  No whole `make signoff` has been timed since `rel-6`.
 - After the ECO's delay stage, the short net between the delay cell and
   the copy of the SRAM's clock buffer is timed from placement in the ECO's
   own view, because its extracted pins no longer match. Sign-off extracts
@@ -285,6 +288,10 @@ Open:
 - `eco_open_pin_rows` in the ECO repeats the blockage match of
   `block_channel_gaps`, which the stages before routing run; merging them
   would change an input of those stages after the release run.
+- The drive ECO's lookup of the next drive strength (`eco/drive.tcl`)
+  repeats that of `eco_corridor_drivers` in the flow's ECO stage
+  (`flow/scripts/eco.tcl`); merging them would change an input of the
+  flow's stages after `rel-8`.
 - The design is one flat level, so flat timing across a hierarchy does not
   apply.
 
