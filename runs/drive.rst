@@ -248,7 +248,7 @@ exit 0 after 2 h 43 min, within the aim of 4 hours:
      - 17 min
      - SIGNOFF PASS, 30 checks
    * - ``make own-checks``, ``make own-checks-late``
-     - 6 and 7 min
+     - 6.3 and 6.5 min
      - pass on both revisions
 
 Neither record run changed ``runs/signoff.csv``. The drive ECO and the late

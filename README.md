@@ -27,6 +27,10 @@ PICTURE_PNG=doc/images/layout_late.png`. It differs from the base's only in
 the stream's pins (black, middle of the east edge), the buffers of its
 nets and the diodes of the change's antenna repair.
 
+The final databases of the latest rebuild, `rel-8` at b8137d2, are byte
+for byte those of `drive-rel7` and `late-drive`, so both pictures show
+its layout too.
+
 ## Status
 
 RTL freeze: the RTL in `rtl/` was frozen at commit 4441258 (PM_WIDTH 9).
