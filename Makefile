@@ -58,6 +58,7 @@ test-check-floorplan:
 flow-ci: global-place
 	$(MAKE) check-floorplan CHECK_DB=$(RESULTS)/3_3_place_gp.odb CHECK_LEGALIZE=1
 	$(MAKE) test-check-floorplan CHECK_DB=$(RESULTS)/3_3_place_gp.odb CHECK_LEGALIZE=1
+	$(MAKE) test-antenna-gds
 
 clean-flow:
 	$(ORFS) clean_all
@@ -115,7 +116,8 @@ FINAL_GDS = $(FINAL_RESULTS)/6_final.gds
 FINAL_SPEF = $(FINAL_RESULTS)/6_final.spef
 OWN_OUT = build/own
 
-.PHONY: finish signoff own-checks own-checks-late clock-report check-topmetal2 test-check-topmetal2 check-final-floorplan
+.PHONY: finish signoff own-checks own-checks-late clock-report check-topmetal2 test-check-topmetal2 check-final-floorplan \
+	check-antenna-gds test-antenna-gds
 
 finish: sram-libs
 	$(call logged,$(ORFS) finish,finish)
@@ -164,11 +166,23 @@ test-check-topmetal2:
 check-final-floorplan:
 	$(MAKE) check-floorplan CHECK_DB=$(FINAL_DB)
 
+# Antenna rule on the final GDS, with the macros' metal and gates, where a
+# driver or diode counts only from the metal that joins it (over half an
+# hour), and its test on three drawn gates
+ANTENNA_THREADS ?= 4
+
+check-antenna-gds:
+	flow/scripts/antenna_gds.sh $(FINAL_GDS) mtd_top $(OWN_OUT)/antenna $(ANTENNA_THREADS)
+
+test-antenna-gds:
+	flow/tests/antenna_gds_bad.sh $(WORK_HOME)/antenna_gds_bad
+
 own-checks:
-	$(MAKE) -k scan-shift reset-x clock-report check-final-floorplan check-topmetal2 RESET_X_NETLIST=$(FINAL_RESULTS)/6_final.v
+	$(MAKE) -k scan-shift reset-x clock-report check-final-floorplan check-topmetal2 check-antenna-gds \
+	  RESET_X_NETLIST=$(FINAL_RESULTS)/6_final.v
 
 own-checks-late:
-	$(MAKE) -k scan-shift reset-x clock-report check-topmetal2 late-check-floorplan late-compare \
+	$(MAKE) -k scan-shift reset-x clock-report check-topmetal2 check-antenna-gds late-check-floorplan late-compare \
 	  FINAL_DB=$(LATE_RESULTS)/6_final.odb FINAL_SPEF=$(LATE_RESULTS)/6_final.spef FINAL_GDS=$(LATE_RESULTS)/6_final.gds \
 	  SCAN_NETLIST=$(LATE_RESULTS)/6_final.v RESET_X_NETLIST=$(LATE_RESULTS)/6_final.v OWN_OUT=build/own-late \
 	  CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/mtd_top-late/parasitics \
