@@ -91,7 +91,13 @@ Views
 The base revision's final database is the result of the drive ECO
 (``make drive``) on the flow's routed database: each driver that sign-off's
 modes find over its capacitance limit at the slow corner gets the next
-drive strength, and only its nets lose their wires and are routed again. ``make views`` writes
+drive strength, an antenna diode (``sram_diode_*``) goes beside each SRAM
+input and each gate that an SRAM output drives, and only the nets of these
+cells lose their wires and are routed again. The diodes guard the SRAM pin
+nets in the GDS, where the gates and drivers inside an SRAM join a net only
+through the macro's own wiring; ``make check-antenna-gds`` checks the
+antenna rule on the GDS with that wiring, and ``check_antennas``, which
+reads the LEF, cannot. ``make views`` writes
 the hand-off views of the base revision from that database into the drive
 ECO's results folder (``build/flow/results/ihp-sg13g2/mtd_top/drive``), and
 ``make views-late`` those of the late revision into
