@@ -8,11 +8,12 @@ odb = "build/flow/results/ihp-sg13g2/mtd_top/drive/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/mtd_top/drive/6_final.gds"
 
 # The drive ECO (eco/drive.tcl) on the flow's routed database may only size
-# cells up, add antenna diodes at the SRAM pins and reroute their nets
+# cells up, buffer a driver that has no larger size, add antenna diodes at
+# the SRAM pins and reroute their nets
 [frozen]
 start = "build/flow/results/ihp-sg13g2/mtd_top/base/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "outline"]
-reason = "the drive ECO gives drivers over their capacitance limit the next drive strength and puts an antenna diode beside each SRAM input and each gate that an SRAM output drives, and nothing else"
+reason = "the drive ECO gives drivers over their capacitance limit the next drive strength or, where there is none, a buffer, and puts an antenna diode beside each SRAM input and each gate that an SRAM output drives, and nothing else"
 
 # The kit's six extra DRC rule sets run on one core each, and two of them
 # were still running after two hours on this die (run signoff-1). They are
