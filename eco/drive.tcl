@@ -1,6 +1,6 @@
 # Drive ECO on the routed base: each driver that sign-off's modes find over
-# its capacitance limit at the slow corner gets the next drive strength of
-# its cell, an antenna diode goes beside each SRAM input and each gate that
+# its capacitance or slew limit at the slow corner gets the next drive
+# strength of its cell (or a buffer), an antenna diode goes beside each SRAM input and each gate that
 # an SRAM output drives (eco/macro_diodes.tcl), and only the nets of these
 # cells lose their wires and are routed again (the detailed router may still
 # move a neighbouring wire)
@@ -21,22 +21,26 @@ source $::project_home/flow/scripts/reroute.tcl
 source $::project_home/eco/eco_route.tcl
 source $::project_home/eco/macro_diodes.tcl
 
-# The capacitance check of each mode, each a process of its own, since one
-# session holds one set of constraints
+# The capacitance and slew checks of each mode (eco/drive_limits.tcl),
+# each a process of its own, since one session holds one set of
+# constraints. Returns {driver_pin {kind limit value pin}}, one entry for
+# each driver.
 proc drive_over {odb spef stem} {
     set over {}
     foreach mode {func shift} {
-        set ::env(CAP_DB) $odb
-        set ::env(CAP_SPEF) $spef
-        set ::env(CAP_SDC) $::project_home/constraints/$mode.sdc
-        set ::env(CAP_OUT) ${stem}_$mode.txt
-        exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::project_home/eco/capacitance.tcl \
+        set ::env(LIMITS_DB) $odb
+        set ::env(LIMITS_SPEF) $spef
+        set ::env(LIMITS_SDC) $::project_home/constraints/$mode.sdc
+        set ::env(LIMITS_OUT) ${stem}_$mode.txt
+        exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::project_home/eco/drive_limits.tcl \
             >@ stdout 2>@ stderr
         set in [open ${stem}_$mode.txt]
         while {[gets $in line] >= 0} {
-            lassign $line pin limit cap
-            puts $::report [format "  %-6s %-40s %8.2f fF against %8.2f fF" $mode $pin $cap $limit]
-            dict set over $pin [list $limit $cap]
+            lassign $line kind driver limit value pin
+            set unit [dict get {capacitance fF slew ns} $kind]
+            puts $::report [format "  %-6s %-11s %-40s %8.4f %s against %8.4f %s at %s" \
+                $mode $kind $driver $value $unit $limit $unit $pin]
+            dict set over $driver [list $kind $limit $value $pin]
         }
         close $in
     }
@@ -44,7 +48,7 @@ proc drive_over {odb spef stem} {
 }
 
 eco_extract_copies $::env(DRIVE_BASE_DB) $results/drive_base.spef
-puts $report "base: drivers over their capacitance limit at slow (maximum RC)"
+puts $report "base: drivers over their capacitance or slew limit at slow (maximum RC)"
 set over [drive_over $::env(DRIVE_BASE_DB) $results/drive_base_slow.spef $reports/drive_base]
 
 # Views
@@ -69,7 +73,9 @@ proc drive_plan {over} {
     set sized {}
     set buffered {}
     dict for {pin entry} $over {
+        # the database keeps a bus bit's brackets escaped
         set inst [$block findInst [file dirname $pin]]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $pin]]] }
         if {$inst eq "NULL"} { error "drive: no cell for the pin $pin" }
         if {[dict exists $sized [$inst getName]]} continue
         set master [[$inst getMaster] getName]
@@ -212,13 +218,13 @@ for {set round 1} {1} {incr round} {
     # The result's extraction, as the late change and the hand-off views
     # read it, and the check again
     eco_extract_copies $results/6_final.odb $results/6_final.spef
-    puts $report "round $round result: drivers over their capacitance limit at slow (maximum RC)"
+    puts $report "round $round result: drivers over their capacitance or slew limit at slow (maximum RC)"
     set left [drive_over $results/6_final.odb $results/6_final_slow.spef $reports/drive_round${round}_result]
     if {![dict size $left] || $round == 3} break
     set plan [drive_plan $left]
 }
-puts $report "drive: [dict size $all_sized] drivers sized, [dict size $buffers] buffers and [dict size $diodes] diodes added, $round rounds, [dict size $left] pins over their limit after"
+puts $report "drive: [dict size $all_sized] drivers sized, [dict size $buffers] buffers and [dict size $diodes] diodes added, $round rounds, [dict size $left] drivers over a limit after"
 close $report
 if {[dict size $left]} {
-    error "the drive ECO left [dict size $left] pins over their capacitance limit"
+    error "the drive ECO left [dict size $left] drivers over their capacitance or slew limit"
 }
