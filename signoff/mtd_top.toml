@@ -13,7 +13,7 @@ gds = "build/flow/results/ihp-sg13g2/mtd_top/drive/6_final.gds"
 [frozen]
 start = "build/flow/results/ihp-sg13g2/mtd_top/base/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "outline"]
-reason = "the drive ECO gives drivers over their capacitance limit the next drive strength or, where there is none, a buffer, and puts an antenna diode beside each SRAM input and each gate that an SRAM output drives, and nothing else"
+reason = "the drive ECO gives drivers over their capacitance or slew limit the next drive strength or, where there is none, a buffer, and puts an antenna diode beside each SRAM input and each gate that an SRAM output drives, and nothing else"
 
 # The kit's six extra DRC rule sets run on one core each, and two of them
 # were still running after two hours on this die (run signoff-1). They are
