@@ -90,8 +90,9 @@ Views
 
 The base revision's final database is the result of the drive ECO
 (``make drive``) on the flow's routed database: each driver that sign-off's
-modes find over its capacitance limit at the slow corner gets the next
-drive strength, an antenna diode (``sram_diode_*``) goes beside each SRAM
+modes find over its capacitance or slew limit at the slow corner gets the
+next drive strength (a delay gate, which has one size, an sg13g2_buf_2
+``drive_buf_*`` after it), an antenna diode (``sram_diode_*``) goes beside each SRAM
 input and each gate that an SRAM output drives, and only the nets of these
 cells lose their wires and are routed again. The diodes guard the SRAM pin
 nets in the GDS, where the gates and drivers inside an SRAM join a net only

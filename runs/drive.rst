@@ -1,6 +1,11 @@
 Drive ECO
 =========
 
+This page describes the stage's first form and its runs. Since ae4f825 the
+stage also reads slew (its check is now ``eco/drive_limits.tcl``), runs in
+rounds, puts a buffer after a driver over its limit that has no larger
+size, and adds an antenna diode at each SRAM pin (:doc:`sram-diodes`).
+
 Under the shift constraints of 50792b2, which time ``scan_en``, two
 ``sg13g2_buf_1`` of its tree broke the 300 fF capacitance limit at slow with
 maximum RC in both revisions (312.2 and 305.1 fF, :doc:`scan-enable`). The
