@@ -53,7 +53,8 @@ The drive ECO (``eco/drive.tcl``) now puts an sg13g2_antennanp
 each standard-cell gate that an SRAM output drives
 (``eco/macro_diodes.tcl``): 3,992 SRAM inputs, of which 2,524 are each
 alone on a net with a tie cell, and the 896 capture gates of the 896 SRAM
-outputs, 4,888 diodes in all. Each starts under its SRAM pin, in the row
+outputs, 4,888 diodes in all (counted on ``drive-diodes-3``'s result, run
+``diode-count``). Each starts under its SRAM pin, in the row
 along the macro's pin edge, or on its gate's cell, and legalization places
 it with every cell of the base held. The stage writes each diode's distance
 to its pin to ``drive_diodes.txt``.
@@ -70,13 +71,17 @@ the diodes were placed, farthest 70.77 um from its pin and 431 over 20 um,
 4,190 nets were routed again and no antenna round was needed, but the
 check of the result found engine 0's delay gate ``hold42138`` at 311.63 fF
 against its 300 fF library limit in both modes, and the stage stopped.
-Its net to ``hold41680`` spans 41 um but is routed round engine 0's
-reversal SRAM, about 1,650 um (Metal3 along the die's south edge, Metal5
-back), and read 296 fF in the base; the diode wires beside it added 13 fF
-of coupling, and its own wire is unchanged. Routing that net again alone on
+Its net to ``hold41680`` joins pins about 45 um apart but is routed round
+engine 0's reversal SRAM, about 1,750 um by the segments of its DEF route
+(Metal3 along the die's south edge, Metal5 back), and read 294.7 fF in the
+base (the stage's extraction at maximum RC, with the 1.4 fF of its pin);
+its own wire is unchanged, and the diode wires beside it added 14.6 fF of
+coupling and 2.3 fF to ground. Routing that net again alone on
 the result (scratch run ``reroute-net42131``) took the same detour, and a
 run whose second round did that was stopped (``drive-reroute``). The path
-through ``hold42138`` has 2.89 ns of setup slack at slow.
+through ``hold42138`` has 2.89 ns of setup slack at slow in ``func``
+(scratch run ``sta-hold42138``: OpenSTA on the flow's final database with
+the stage's extraction of it).
 
 Run ``drive-diodes-2`` at 95587c9 (8 threads, 16 minutes): round 1 as in
 ``drive-diodes-1``; round 2 put ``drive_buf_0`` after ``hold42138``, moved

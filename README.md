@@ -83,7 +83,7 @@ read the LEF, passed them.
   sg13g2_buf_2 and added 4,888 diodes, placed up to 70.77 um from their
   pins (431 over 20 um), and 4,190 nets were routed again. Round 2 put an
   sg13g2_buf_2 (`drive_buf_0`) after the delay gate `hold42138`, whose
-  net, routed round engine 0's reversal SRAM, went from 296 to 311.63 fF
+  net, routed round engine 0's reversal SRAM, went from 294.7 to 311.63 fF
   with the diode wires beside it, and made `fanout12873` sg13g2_buf_2,
   whose eight `A_BM` pins with their diodes had a slew of up to 0.5991 ns against
   0.5952. No antenna round was needed, and its check of the result found
@@ -272,11 +272,16 @@ Open:
   0.5952, and engine 1's reversal `word[6]` flop at 294.4 fF against 300.
 - Legalization placed the SRAM pins' diodes where the routed database had
   room: up to 70.77 um from their pins, 431 of 4,888 over 20 um, the
-  farthest at the BIST and mask pins of the traceback SRAMs. The GDS check
-  passes with them, but a diode far from its pin joins the net through
-  the metal that the router chose.
-- The delay gate `hold42138`'s net spans 41 um and is routed round engine
-  0's reversal SRAM, about 1,650 um, as the flow left it; routing it again
+  farthest at the BIST and mask pins of the traceback SRAMs. The 20 um is
+  the stage's own reporting mark, not a rule of the kit or the
+  specification. The GDS check passes with them, but a diode far from its
+  pin joins the net through the metal that the router chose.
+- The placing of a diode at a gate is written twice: in
+  `macro_diodes_add` (`eco/macro_diodes.tcl`) and in the antenna rounds of
+  both ECO stages (`antenna_rounds`, `eco/eco_route.tcl`); merging them
+  would change an input of the late change after its runs.
+- The delay gate `hold42138`'s net joins pins about 45 um apart and is
+  routed round engine 0's reversal SRAM, about 1,750 um, as the flow left it; routing it again
   took the same detour, and the drive ECO buffers it instead.
 - `make check-antenna-gds` takes 18 to 26 minutes at 4 threads on this
   die, and `make own-checks` runs it.
