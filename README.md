@@ -247,7 +247,7 @@ revisions at ae4f825, with `scan_en` timed in shift, on the drive ECO's
 result with the SRAM pins' antenna diodes and the late change on it
 (`so-diodes-3`, `so-late-diodes-3`); the antenna rule on both GDS files
 with the SRAMs' own metal and gates (`own-diodes-3`,
-`own-late-diodes-3`), a check seen to fail on three drawn gates and on the
+`own-late-diodes-3`), a check seen to fail on two of three drawn gates, as it must, and on the
 flow's GDS (`antenna-flow`); one `make
 signoff` end to end at one commit (`rel-6`, and `rel-8` on the drive ECO's result before the diodes); the hand-off views of both revisions on the drive ECO's result
 before the diodes (`views-drive` and `views-late-drive`, `doc/integration.rst`); a GDS with nothing on TopMetal2, and the project's
