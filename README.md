@@ -255,8 +255,9 @@ own scan shift, four-state reset, floorplan and comparison checks, each
 seen to fail on a bad input, and its clock report, which failed on
 release 1.1's database (`rel-5`).
 
-`make ci` passes on a clean clone with an empty HOME at 3c81ef8 in 12.8
-minutes with the machine to itself (`ci-3c81ef8`), at e461607 in 14.2
+`make ci` passes on a clean clone with an empty HOME at e881929 in 12.9
+minutes (`ci-e881929`) and at 3c81ef8 in 12.8, each with the machine to
+itself (`ci-3c81ef8`), at e461607 in 14.2
 minutes beside the late revision's own checks (`ci-e461607`), and at b8137d2 in 10.6
 minutes beside the first stages of a flow run (`ci-b8137d2`), and at 85a19c6 in 11.5 with the machine to itself (`ci-85a19c6`), within the aim of 20.
 At 9d75de6 it took 22.7, also with the machine to itself; the flow's
